@@ -1,0 +1,63 @@
+# Breezeway-ACS top level: limits from the requirements.
+kind = "block"
+kit = "asap7"
+cells = 28000                       # twice the planned 14,000 cells of the top's own logic
+
+[timing]
+max_delay_ns = 0.8                  # Gray pointer bits, 800 ps to the synchronizer; no crossing is bounded looser
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                    # scan shift at 100 MHz on every clock port
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.88889                 # 1.125 GHz
+uncertainty_ns = [0.010, 0.0267]    # hold 10 ps, setup 3% of the period
+
+[[timing.clock]]
+name = "lane*_clk"
+modes = ["func"]
+period_ns = 7.2727                  # 137.5 MHz
+uncertainty_ns = [0.010, 0.2182]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.port]]
+name = ["lane*_data", "lane*_valid", "lane*_marker"]
+modes = ["func"]
+input_ns = [0.0, 2.8]               # valid 2.8 ns after the lane clock at the block's pins
+against = "pin"
+
+[[timing.port]]
+name = "readout_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[limits]
+ir_drop_pct = 2.0                   # the top's share of 3% per rail; each partition has 1%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+[[goal]]
+figure = "bench_block_cycles"       # FIGURE block_cycles from the workload run: core cycles for one block's four replays
+max = 8192
