@@ -1,0 +1,618 @@
+===========================
+Breezeway-ACS Specification
+===========================
+
+Breezeway-ACS is the four-channel lag autocorrelator of the submillimeter
+spectrometer chip. It is built in ASAP7 with a core clock of 1.125 GHz. Each
+channel takes one IF sub-band as two ADC lanes of 4-bit two's complement
+samples (even and odd samples at 137.5 MHz each, 275 MS/s together) and
+accumulates 512 lags of autocorrelation in 32-bit sums. Each sample carries a
+valid bit, and a marker on each lane frames the stream in blocks of 2,048
+samples. This follows the valid-qualified samples and the marker-aligned input
+buffers of the *EVLA Correlator Chip Requirements and Functional
+Specification* (section 5.1, items 6 and 22).
+
+The block is one hardened channel partition, placed four times, and a top
+level that holds the lag memories, dump control, the APB register file and the
+readout. The ports, registers and the outcome of concurrent requests are
+specified in the interface document (``doc/interface.rst``).
+
+=========  =================  ==========================  =============  ===================================
+Level      Module             Instances                   Planned cells  Macros
+=========  =================  ==========================  =============  ===================================
+Partition  ``acs_channel``    ``u_channel0`` to           26,000 each    4 ``fakeram7_128x64`` (single port)
+                              ``u_channel3``
+Top        ``breezeway_acs``  one                         14,000         16 ``fakeregfile_128x64`` (two port)
+=========  =================  ==========================  =============  ===================================
+
+The planned cells of the top exclude the partitions. The sign-off
+configurations are ``signoff/acs_channel.toml`` and
+``signoff/breezeway_acs.toml``, and their limits files are locked.
+
+
+Sizes
+=====
+
+The package ``acs_pkg`` sets the number of lags per channel in ``LAGS``. Each
+product lane computes one lag in each of the four replays of a block, and a
+channel has ``LAGS/4`` lanes in ``LAGS/32`` lag engines of eight lanes. The
+accepted values are 384, 448 and 512, because the lag step of a replay
+(``LAGS/4``) must be a multiple of 16 samples, which is one ring word. 512 is
+planned. After the first synthesis, ``LAGS`` is set to the accepted value
+whose cell count is nearest to 26,000 per partition. The partition is
+instantiated without a parameter override.
+
+================================  ==========================================  =====  =====  =====
+Package name                      Meaning                                     384    448    512
+================================  ==========================================  =====  =====  =====
+``PAIRS = LAGS/8``                lag pairs in the chain and in each replay   48     56     64
+``LANES = LAGS/4``                product lanes                               96     112    128
+``ENGINES = LAGS/32``             lag engines                                 12     14     16
+``REPLAY_LAGS = LAGS/4``          lags per replay                             96     112    128
+``FRAME_PAIRS = LAGS/2``          lag-pair words in a frame                   192    224    256
+``CHAIN_LENGTH = 3*PAIRS - 1``    registers in each delay chain               143    167    191
+================================  ==========================================  =====  =====  =====
+
+A block is 2,048 samples (``BLOCK_SAMPLES``), which is 1,024 words on each lane
+(``LANE_BLOCK_WORDS``) and 128 ring words of 16 samples (``BLOCK_WORDS``).
+Partial sums are taken over windows of 64 samples (``WINDOW``), which gives 32
+windows in a replay. The figures below are given for ``LAGS = 512``.
+
+
+Data flow in a channel
+======================
+
+====  ==================  ===========  ========================================================
+Step  Unit                Clock        Function
+====  ==================  ===========  ========================================================
+1     Elastic buffer      lane, core   32-word asynchronous FIFO of {sample, valid, marker} per
+                                       lane, with 6-bit Gray pointers
+2     Deskew              core         Pairs the even and odd lanes on their markers, forces
+                                       invalid samples to zero and checks the marker period
+3     Ring writer         core         Packs 16 samples into a 64-bit word and writes block
+                                       ``b`` into bank ``b mod 4``
+4     Ring buffer         core         Four ``fakeram7_128x64`` banks of one block each
+5     Replay sequencer    core         Runs one job per complete block from a one-block
+                                       pending slot
+6     Window fetch        core         Reads the reference, delayed and priming streams on
+                                       fixed slots into two-word prefetch buffers
+7     Lag engines         core, gated  16 engines of four lag pairs in a systolic chain, with
+                                       14-bit pre-accumulation over 64 samples
+8     Drain               core         Sends one finished lag pair per cycle to the partition
+                                       outputs through two registered multiplexer stages
+====  ==================  ===========  ========================================================
+
+
+Samples and blocks
+------------------
+
+Lane word ``k`` of a block carries sample ``2k`` on the even lane and sample
+``2k+1`` on the odd lane (``k`` = 0 to 1,023). A word whose valid bit is low
+carries sample 0 and adds nothing to any product. The marker does not depend
+on the valid bit. Ring word ``w`` (0 to 127) holds samples
+``16w`` to ``16w+15``, with sample ``s`` in bits
+``[4*(s%16)+3 : 4*(s%16)]``. Blocks are numbered from 0 after reset, counting
+only the blocks that are kept, and block ``b`` is written to bank ``b mod 4``
+at word addresses 0 to 127.
+
+For a correlated block the lag sums are
+
+.. math::
+
+   S_L = \sum_{n=0}^{2047} x[n]\,x[n-L], \qquad L = 0 \ldots \mathrm{LAGS}-1
+
+where ``x[n]`` for ``n < 0`` is sample ``2048 + n`` of the previous complete
+block. That block is contiguous with the current one, because any break in
+the stream makes the next complete block history-only.
+
+
+Deskew
+------
+
+The deskew pops words from the two elastic buffers of its channel. It has two
+states.
+
+================  ======================================  ==================================================
+State             Condition                               Action
+================  ======================================  ==================================================
+SEARCH            head word of a lane has marker 0        the word is popped and discarded (each lane alone)
+SEARCH            head word of a lane has marker 1        the word is held
+SEARCH            both heads hold a marker                both words are popped as pair 0 of a new block,
+                                                          the state becomes ALIGNED and ``k`` = 1
+ALIGNED, k ≠ 0    both words present, both markers 0      the pair is written and ``k`` advances (1,023
+                                                          wraps to 0)
+ALIGNED, k = 0    both words present, both markers 1      the finished block is complete, and the pair is
+                                                          pair 0 of the next block (``k`` = 1)
+ALIGNED           any other marker pattern                marker error
+================  ======================================  ==================================================
+
+On a marker error the block in progress is dropped, ``status_marker_error``
+and ``status_block_drop`` pulse and the state returns to SEARCH. Words of the
+failing pair that carry a marker stay at the head of their buffer for SEARCH,
+and words without a marker are popped and discarded. A missing, early or late
+marker and a marker on one lane only all end this way. A slipped word is
+caught at the next marker position, before the block is used.
+
+In SEARCH a lane that holds a marker waits for the other lane's marker for at
+most 24 words (``MARKER_HOLD_WORDS``, twice the specified skew). Once the other
+lane has discarded 24 words while the marker is held, the held marker is
+popped and discarded too, and both lanes search on. Without this limit a marker
+that is missing on one lane only leaves the other lane holding its marker for
+a whole block, its 32-word elastic buffer overflows, and which words are lost
+then depends on the lane clock phases. With it, markers up to 16 words apart
+are always paired and markers 32 or more words apart never are. Between the two
+the outcome depends on lane phases and pointer latency, so the reference model
+refuses such input.
+
+A lane reset on either lane of the channel, or ``cfg_enable`` low, also
+returns the deskew to SEARCH. A block in progress is then dropped with a pulse
+on ``status_block_drop`` alone. While ``cfg_enable`` is low all words are
+discarded, markers included. A block is in progress only in the ALIGNED
+state, from its pair 0 until it is complete.
+
+The first complete block after SEARCH is history-only, and so is the first
+complete block after any dropped block (marker error, lane reset, disable or
+ring overrun). The other complete blocks are correlated. A history-only block
+is kept as lag history for its successor and is not correlated itself, because
+its predecessor is not contiguous with it. The reference document keeps
+non-contiguous data apart in the same way (*EVLA Correlator Chip Requirements
+and Functional Specification*, section 5.1, item 13).
+
+
+Rates
+-----
+
+A block of 2,048 samples arrives in 1,024 lane cycles of 7.2727 ns, which is
+7,447.3 ns or 8,378 core cycles of 0.88889 ns. Four replays of 2,048 samples
+take 8,192 core cycles at any ``LAGS``. The correlator therefore has 186 cycles
+of headroom per block (2.2%), and each job ends before the next block is
+complete. The workload run reads the 8,192 cycles of ``status_busy`` from
+``CH_BUSY`` and reports them as ``FIGURE block_cycles``.
+
+The skew between the two lanes of a channel may be up to 12 words in either
+order. While the deskew waits for the later marker, the buffer of the leading
+lane holds its marker word, up to 12 words behind it and one more word whose
+pointer is still in the synchronizer, which is 14 of its 32 places. Once
+aligned, the deskew pops a pair in the core cycle after both words are
+visible, about eight times faster than words arrive.
+
+
+Ring buffer and bank ownership
+------------------------------
+
+The ring holds four blocks. While the writer fills bank ``b mod 4``, the job
+of block ``b-1`` reads banks ``(b-1) mod 4`` (reference, and the delayed
+stream for ``n`` at or above the lag) and ``(b-2) mod 4`` (the delayed stream
+for ``n`` below the lag). The pending slot holds at most one complete block
+that waits for the sequencer. When block ``b-1`` waits there, the running job
+replays block ``b-2`` and reads banks ``(b-2) mod 4`` and ``(b-3) mod 4``.
+The four banks cover this worst case, and the bank being written is not read
+by a running or waiting job.
+
+A block that completes while the pending slot is full is a ring overrun. It is
+dropped whole, ``status_ring_overrun`` and ``status_block_drop`` pulse, and
+its bank is reused by the writer for the next block. Block numbers advance
+only for kept blocks. At the nominal rates each job ends 186 cycles before the
+next block completes, which leaves the pending slot empty. A sustained overrun
+needs lanes that run more than 2.2% fast.
+
+A block that is dropped while it is being written (marker error, lane reset or
+disable) is restarted in the same bank.
+
+
+Replay sequencer
+----------------
+
+A complete block enters the pending slot, and its job starts when the
+sequencer finishes its previous job. Jobs of one block and of the next follow
+each other without a gap.
+
+===========================  ============================================  ==========================
+Block                        Job                                           Reads
+===========================  ============================================  ==========================
+Correlated, bank ``k``       Four replays ``g`` = 0 to 3. Replay ``g``     bank ``k`` (reference and
+                             computes lags ``128g`` to ``128g + 127``      delayed) and bank ``k-1``
+                             with base lag ``B = g*REPLAY_LAGS``.          (delayed history)
+History-only, bank ``k``     Prime job. Samples 1,857 to 2,047 of bank     bank ``k``
+                             ``k`` are shifted into the idle delay chain,
+                             replacing its contents. No beats are made.
+===========================  ============================================  ==========================
+
+Each reference sample of a replay carries a tag. After the last sample of a
+block, the reference pipeline keeps moving with untagged samples. The last
+windows then finish and drain even when the next block is late. ``status_busy``
+is high in each cycle in which the reference stream carries a tagged sample.
+A prime job carries no tagged sample.
+
+
+Systolic chain
+--------------
+
+The engines form one chain of 64 lag pairs. The reference sample moves through
+one register per pair, and pair ``j`` sees ``x[n-j]``. The delayed stream
+enters the chain as ``x[n-B]`` and moves through three registers per pair (one
+per lane and one extra). Lane ``i`` of pair ``j`` taps it ``3j + i`` registers
+from the entry and multiplies ``x[n-j]`` by ``x[n-j-B-2j-i]``, which is lag
+``B + 2j + i``. Pairs 0 to 63 and lanes 0 and 1 give the 128 lags of one
+replay, and global lag pair ``p = g*PAIRS + j`` holds lags ``2p`` and
+``2p+1``. Because the reference reaches each pair one
+cycle after the previous one, it drives a single load, and the pairs finish
+their windows one cycle apart.
+
+The last tap is lane 1 of pair 63, at register ``3*63 + 1 = 190``. A delay
+chain therefore holds ``3*PAIRS - 1 = 191`` registers. When a replay starts,
+its chain holds the 191 delayed samples that precede its first one,
+``x[-B-191]`` to ``x[-B-1]``. Pair ``j`` reads history down to ``x[-B-2j-1]``
+before its first window moves on, so the deepest sample read is
+``x[-B-127]``. There are two delay chains, each
+with a separate shift enable. One serves the current replay, and the other is
+primed for the next replay during the last 191 cycles of the current one and
+then holds until that replay starts. Each pair switches chains at its replay
+boundary, which lets the replays of a block follow each other without a gap.
+
+============================  =====================  =============================
+Chain primed for              Samples                Source
+============================  =====================  =============================
+replay 1 (``B`` = 128)        1,729 to 1,919         previous block, bank ``k-1``
+replay 2 (``B`` = 256)        1,601 to 1,791         previous block, bank ``k-1``
+replay 3 (``B`` = 384)        1,473 to 1,663         previous block, bank ``k-1``
+replay 0 of the next block    1,857 to 2,047         this block, bank ``k``
+prime job                     1,857 to 2,047         the history-only block
+============================  =====================  =============================
+
+Replay 0 of a block is primed during replay 3 of its predecessor. If the next
+job is a prime job instead, it overwrites that chain with the samples of the
+history-only block. A correlated block therefore starts from the tail of its
+contiguous predecessor.
+
+Each engine has one clock gate. It is enabled while the pairs of the engine
+hold tagged samples, while its part of a chain shifts, and while the
+synchronized core reset is asserted, which lets the synchronous reset reach
+all engine flip-flops.
+
+
+Window fetch
+------------
+
+Three streams read the ring: the reference ``x[n]``, the delayed stream of the
+current replay, and in the last 191 cycles of a replay the priming stream of
+the next one. Each consumes one sample per cycle, which is one 64-bit word per
+16 cycles. Window fetch reads each stream on a fixed slot of a 16-cycle frame
+(slot 0 reference, slot 5 delayed, slot 10 priming) into a two-word prefetch
+buffer. All three streams can fall on one bank, and the fixed slots keep them
+apart on its single port. The writer uses a bank that no stream reads, and
+fills it at one word every 8 lane cycles (65.5 core cycles).
+
+
+Drain
+-----
+
+A window is 64 cycles. Pair ``j`` finishes its window ``j`` cycles after pair
+0, and a window yields ``PAIRS`` lag pairs, one in each of its first
+``PAIRS`` cycles. At 512 lags that is one pair in each cycle. The partial sums
+of a pair leave its lanes in the cycle after the window ends, without a wait,
+and lanes ``2j`` and ``2j+1`` always travel together. A block yields
+``FRAME_PAIRS`` pairs in each of 32 windows, which is 8,192 beats at 512 lags,
+and a given pair recurs no sooner than 64 cycles later.
+
+
+Arithmetic
+----------
+
+A product of two samples in -8 to 7 lies in -56 to 64. A window of 64 products
+therefore lies in -3,584 to 4,096, which needs a 14-bit signed partial sum
+(13 bits hold at most 4,095). A lag sum of one block is at most 2,048 × 64 =
+131,072 = 2^17 in magnitude. The longest integration is 16,383 blocks (a
+14-bit ``N``), which gives at most 2^17 × 16,383 = 2,147,352,576, below
+2^31 - 1. The 32-bit signed lag sums therefore cannot overflow at full scale.
+A length of 0 is refused, because a block count that does not meet it would
+run on to 16,384 blocks, and 2^17 × 16,384 = 2^31 overflows. No bit is
+truncated between the products and the frame, as the reference document asks
+of its accumulators (section 5.1, item 9).
+
+
+Top level
+=========
+
+==========================  =====================================================
+Unit                        Function
+==========================  =====================================================
+Partial-sum pipeline        One register per channel in the north channel,
+(``acs_psum_pipe``)         giving all channels the same latency
+Accumulator                 Read-modify-write of one 64-bit lag-pair word per
+(``acs_accumulator``)       cycle in the active buffer of its channel
+Lag memory                  Four ``fakeregfile_128x64`` per channel, two buffers
+Dump control                Counts correlated blocks, swaps the buffers after
+(``acs_dump_control``)      ``N`` blocks and queues or drops the result
+Readout (``acs_readout``)   Sends queued results as frames on a 64-bit
+                            valid/ready port
+APB bridge and register     Bridge in the APB domain, registers in the core
+file (``acs_apb_bridge``,   domain, joined by a request and acknowledge toggle
+``acs_register_file``)      handshake
+==========================  =====================================================
+
+
+Lag memory map
+--------------
+
+Each channel has two buffers. Buffer 0 is banks 0 and 1, and buffer 1 is banks
+2 and 3. Lag pair ``p`` is word ``p mod 128`` of bank ``2*buffer + p/128``,
+with lag ``2p`` in bits 31:0 and lag ``2p+1`` in bits 63:32, each a 32-bit
+two's complement sum to which the partial sums are added sign-extended. At
+512 lags the 256 pairs fill both banks of a buffer. At 384 lags the second bank
+of each buffer uses words 0 to 63.
+
+
+Integration and dump
+--------------------
+
+The first correlated block after core reset starts integration 0. ``N`` is
+taken from ``INTEG`` when an integration starts, at its first beat, and a
+later write applies to the next integration. In the first block of an
+integration, a beat with ``psum_first`` high writes its partial sums without
+the old value. Each pair has one such beat in a block, and the buffers need no
+clearing pass. After the ``psum_last`` beat of the ``N``-th block the buffers
+swap, and the finished buffer is queued for readout if its channel has no
+earlier result queued or being read. Otherwise the result is dropped and the
+overrun flag is carried to the next kept frame of the channel. An ended
+integration uses one dump sequence number whether it is kept or dropped, and a
+gap in the numbers shows a loss. A result is not overwritten and no frame is
+sent corrupted, as the reference document requires (section 5.1, item 16,
+and section 6.2).
+
+With ``N = 1`` each channel produces a frame of 257 words once in 8,378 cycles.
+All four channels together need 1,028 readout cycles in that time, which is
+12.3% of the readout port. A result can only be dropped when the readout is
+held back for longer than an integration.
+
+
+Latency
+-------
+
+A partial sum reaches its accumulator write six core cycles after it leaves its
+lane, against a limit of seven.
+
+=====  ==================================================  =======================
+Cycle  Stage                                               Place
+=====  ==================================================  =======================
+1      Engine drain register (selects the finished pair)   partition
+2      Output register (selects the engine, drives         partition, north edge
+       ``psum_*``)
+3      Channel pipeline register                           north channel
+4      Accumulator input register, read address issued     top region
+5      Read data, two 32-bit adds, sum register            top region
+6      Write port registers data and address               top region
+=====  ==================================================  =======================
+
+A pair recurs in the accumulator after 64 cycles at the earliest, while its
+read and write are two cycles apart. No forwarding path is needed. The RTL
+asserts that no pair is read while a write to it is pending. A beat keeps the
+buffer that it was read from across a swap. The sums of the western channels
+cross most of the strip in the north channel, and the extra pipeline register
+(cycle 3) gives that wire a full cycle in all channels alike.
+
+
+Clocks and modes
+================
+
+================================  ===============  ===============  ============  ===========================
+Clock (SDC name)                  Port             Function period  Shift period  Source
+================================  ===============  ===============  ============  ===========================
+``core_clk``                      ``core_clk``     0.88889 ns       10 ns         chip PLL, east edge
+``lane0_clk`` to ``lane7_clk``    ``laneN_clk``    7.2727 ns        10 ns         PHY-recovered, south edge
+``apb_clk``                       ``apb_clk``      10 ns            10 ns         east edge
+================================  ===============  ===============  ============  ===========================
+
+At the partition the lane clocks are named ``even_clk`` and ``odd_clk``. The
+functional clocks are asynchronous to each other. There are two modes. In
+``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, each clock port
+carries the tester's 100 MHz shift clock in one phase, ``scan_en`` and
+``test_mode`` are 1, and all clocks are timed together. Setup uncertainty is
+3% of each period (26.7 ps for the core clock) and hold uncertainty is 10 ps.
+
+
+Clock-domain crossings
+----------------------
+
+=====================================  ==============================================  =================
+Crossing                               Scheme                                          Bound
+=====================================  ==============================================  =================
+Elastic buffer write and read          6-bit Gray pointers through ``acs_sync``        0.8 ns per bit,
+pointers                                                                               arrival spread
+                                                                                       300 ps
+Elastic buffer storage to the core     qualified by the synchronized write pointer     0.8 ns
+read multiplexer
+APB request and acknowledge toggles    two-flop synchronizers, data held while the     0.8 ns
+and the data they qualify              toggle is in flight
+Reset ports into their domain          ``acs_reset_sync``                              0.8 ns
+Resets into another running domain     ``acs_sync``, asserted and released             0.8 ns
+                                       synchronously
+=====================================  ==============================================  =================
+
+The storage word and the Gray pointer that announces it are launched by the
+same lane edge, and both arrive within 0.8 ns. The core can use the word two
+core edges after the first synchronizer stage captures the pointer, at least
+1.78 ns after the launch. The word has therefore settled with about one core
+cycle to spare. The 300 ps spread keeps the bits of one pointer within one
+capture edge, which preserves the single-bit step of the Gray code.
+
+
+Resets
+======
+
+Each domain has a separate active-low reset port, asserted asynchronously into
+a two-stage reset synchronizer (``acs_reset_sync``) and released synchronously.
+Logic flip-flops use the synchronized reset synchronously, because no ASAP7
+scan flip-flop has an asynchronous reset. A reset that enters another domain
+whose logic keeps running passes through a plain two-flop synchronizer
+(``acs_sync``) in the receiving domain, and asserts and releases synchronously
+there. In ``test_mode`` the reset synchronizers pass the port straight through.
+
+=================  ===============================================  ====================================
+Reset              Logic reset                                      Path into other domains
+=================  ===============================================  ====================================
+``core_rst_n``     All core logic, both sides of all elastic        ``acs_sync`` into the APB end of the
+                   buffers, both ends of the APB handshake          handshake
+``laneN_rst_n``    Both sides of lane ``N``'s elastic buffer and    ``acs_sync`` into the core side of
+                   the deskew of channel ``N/2``                    the buffer and into the deskew
+``apb_rst_n``      APB bridge and both ends of the handshake        ``acs_sync`` into the core end of
+                                                                    the handshake
+=================  ===============================================  ====================================
+
+An elastic buffer is reset by its lane reset or the core reset. Each side
+releases only after it sees, through a synchronizer, that the pointer of the
+other side is cleared, and a word is accepted only while both sides are out of
+reset. The APB handshake follows the same rule. The engine clock gates are
+enabled while the synchronized core reset is asserted. What each reset does
+at the other ports is given in the interface document.
+
+
+Clock structure
+===============
+
+``core_clk`` enters on the east edge. At the top it drives a balanced binary
+tree in the north channel, routed on M6 and M7 with LVT clock buffers, whose
+four leaves drive the ``core_clk`` pins of the partitions at the middle of
+their north edges. A second branch serves the top region and is delayed to the
+latency of the registers in a partition. Each partition has a separate tree
+from its pin to its flip-flops and banks. Each lane clock has one small tree
+beside its lane pins.
+
+=============================================  ======  =====================================
+Budget                                         Limit   Share
+=============================================  ======  =====================================
+Core insertion, port to any register or bank   595 ps  300 ps top tree, 250 ps partition
+                                                       tree, 45 ps margin
+Core skew within a partition                   80 ps
+Core skew across the block                     100 ps  the top balances to the partitions'
+                                                       latency from their timing views
+Lane insertion                                 350 ps
+Lane skew                                      80 ps
+=============================================  ======  =====================================
+
+The top tree must cross the strip from the east edge to ``u_channel0``, a trunk
+of about 590 µm. On M4 or M5 that trunk alone is estimated at 350 to 510 ps.
+The trunk is therefore routed on M6 and M7 to fit its 300 ps share. The 45 ps
+margin holds the 5% derate on the 550 ps of the two trees (27.5 ps) with 17.5
+ps to spare. Insertion, skew, utilization, the Vt mix, the channel widths and
+the Gray-bus arrival spread are measured by scripts of the project, because the
+sign-off command counts the registers of one level only.
+
+
+Floorplan
+=========
+
+The block is a strip of 5:1 with the ADC link PHYs to the south and the
+spectrum processor to the north. From west to east it holds the four
+partitions in channel order and then the top region. A north channel 12 µm
+wide runs along the north edge above the partitions and carries the partial-sum
+buses and the clock trunk. A south channel of at most 12 µm holds the lane
+port buffers, and the partitions are separated by gaps of at most 12 µm.
+
+::
+
+    north edge                                                   readout_*
+   +-------------------- north channel (12 um) -------------+---------------+
+   | u_channel0 | u_channel1 | u_channel2 | u_channel3      |  top region   |
+   |            |            |            |                 |  lag memory   |  APB,
+   |            |            |            |                 |  accumulators |  core_clk,
+   |            |            |            |                 |  readout, APB |  core_rst_n
+   +-------------------- south channel (lane buffers) ------+               |
+   +--------------------------------------------------------+---------------+
+     lane0 lane1  lane2 lane3  lane4 lane5  lane6 lane7          south edge
+
+The lane pins of each channel lie on the south edge directly below their
+partition, even lane west of odd lane. The readout leaves at the east end of
+the north edge, and the APB port, ``core_clk`` and ``core_rst_n`` enter on the
+east edge.
+
+
+Partition
+---------
+
+The four ring banks stand in one column on the west side, mirrored to turn
+their pins (on the west edge of the macro) toward the logic. The elastic
+buffers and the deskew lie along the south edge next to the lane pins. Window
+fetch sits beside the banks, the engine chain runs from there across the
+partition, and the drain collector sits at the middle of the north edge, where
+the ``psum_*``, ``cfg_*``, ``status_*`` and ``core_clk`` pins are.
+
+Utilization counts standard cells (scan flip-flops included, taps and fill
+left out) and macros over the core area, measured after global placement and
+before timing repair. The outline follows from the first synthesis. It is
+sized at 52% utilization with each flip-flop counted at the area of the scan
+flip-flop that replaces it, and made taller than wide so that the top region
+gets the remaining width of the strip.
+
+.. math::
+
+   A_p = \frac{A_{cells} + 4 \times 361.2\,\mu m^2}{0.52}, \qquad
+   h_p \ge 4 \times (21.6\,\mu m + 2 h_m), \qquad w_p = A_p / h_p < h_p
+
+Here 361.2 µm² and 21.6 µm are the area and height of ``fakeram7_128x64``
+(16.72 µm by 21.6 µm), ``h_m`` is the halo around a bank, and ``A_cells``
+is the synthesized standard-cell area with each flip-flop at the area of the
+``SDFH`` cell of its drive (``SDFHx1`` is 0.3645 µm²).
+
+==============================================  =====================================
+Figure                                          Value
+==============================================  =====================================
+``A_cells`` (scan area)                         to be filled from the first synthesis
+Core area ``A_p``                               to be filled from the first synthesis
+Height ``h_p`` by width ``w_p``                 to be filled from the first synthesis
+==============================================  =====================================
+
+
+Strip and top region
+--------------------
+
+The strip height is the partition height plus both channels, and its width is
+five times that. The top region takes the width that the partitions leave.
+
+.. math::
+
+   H = h_p + 12\,\mu m + s, \quad s \le 12\,\mu m, \qquad
+   W = 5H, \qquad w_t = W - 4 w_p - 3g, \quad g \le 12\,\mu m
+
+=================================  =====================================
+Figure                             Value
+=================================  =====================================
+Strip ``W`` by ``H``               to be filled from the first synthesis
+Top region width ``w_t``           to be filled from the first synthesis
+=================================  =====================================
+
+In the top region, the four lag-memory banks of a channel and its accumulator
+form one slice, with the bank pins facing the accumulator. The sixteen
+``fakeregfile_128x64`` (8.36 µm by 33.6 µm) take 4,494 µm². The slices are
+ordered such that the partial-sum buses from the north channel do not cross.
+The readout sits in the north-east corner and the APB bridge on the east
+edge.
+
+
+Layers and power
+================
+
+The partitions route on M1 to M5, and their supply pins are M5 straps. The top
+routes signals on M1 to M7, also over the partitions on M6 and M7, and carries
+its supply grid on M8 and M9 with via stacks down to the M5 straps of the
+partitions.
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top takes 2%, from the bumps across the strip to the
+partition pins and the cells of the top region, and each partition takes 1%
+over its short M5 straps. Each SRAM is taken at 1.5 mW, which is 6 mW in each
+partition and 24 mW in the top region.
+
+
+Scan
+====
+
+The design has full scan with the ASAP7 scan flip-flop (``SDFH``, whose output
+is inverted) and engine clock gates (``ICG``) whose test enable is
+``scan_en``. Flip-flops are swapped after the floorplan and stitched by
+location after the first global placement. Each partition has two chains. The
+top has eight chains, each made of one partition chain and one eighth of the
+flip-flops of the top level, which makes the chains about equal in length. A
+chain passes from one clock tree to another only through a lockup latch
+(``DLLx1``).
+The reset synchronizer flip-flops are not scanned. Until stitching,
+``scan_out`` is tied low in the RTL.

@@ -1,0 +1,259 @@
+==================
+Verification Plan
+==================
+
+Breezeway-ACS is verified against a bit-exact Python reference model. A
+self-checking testbench of the top level compares every readout word with the
+frames of the model, two protocol models check the ring buffer and the
+accumulator rules, and the sign-off command checks the RTL, the netlists and
+the layout. Scripts of the project cover the targets that the command does not
+measure.
+
+
+Reference model
+===============
+
+``model/acs_model.py`` takes the lane words of the eight lanes and gives the
+readout frames of each channel. It implements the deskew rule at word level,
+history-only and correlated blocks, the lag sums with history from the
+previous complete block, integrations of ``N`` blocks, dump sequence numbers,
+the overrun flag and the frame format. Ring overruns and dropped results
+depend on timing. A scenario lists them, and the model applies them. The
+model asserts that every 64-sample partial sum fits in 14 signed bits.
+
+The unit tests in ``tests/model/`` (``python3 -m unittest``) compare the model
+with a direct computation on small random inputs and with hand-made cases of
+a marker error, a history-only block and an overrun flag.
+
+``tests/gen_cases.py`` writes the data of each bench run into
+``tests/cases/NAME/`` from a fixed seed, which makes the output repeatable. The
+generated files are committed with the generator.
+
+
+Testbench
+=========
+
+The testbench ``tb/breezeway_acs_tb.sv`` (module ``breezeway_acs_tb``) holds
+the design once as ``dut``. It is written from the specification, independently
+of the RTL. Each run is selected with ``+test=NAME`` and reads its data from
+``tests/cases/NAME/`` with ``$readmemh``. The core period comes from
+``+period_ns``, which the sign-off command appends, or else from the parameters
+of the run. The eight lane clocks run at 7.2727 ns with random phases and the
+APB clock at 10 ns. Verilator builds and runs the bench as the sign-off command
+does.
+
+=========================  ===================================================================
+Case file                  Content
+=========================  ===================================================================
+``lane0.hex`` to           ``W`` lane words, one a line, as two hex digits
+``lane7.hex``              ``{2'b00, marker, valid, data[3:0]}``. Each word goes out on one
+                           rising edge of its lane clock, and the clock stops after the last
+``frames0.hex`` to         ``P + F`` expected 64-bit words of the channel. ``P`` words are
+``frames3.hex``            expected before the last core reset and ``F`` after it
+``events.hex``             The number of events, then ``KIND``, ``WHEN``, ``ARG1``, ``ARG2``
+                           for each. ``WHEN`` is the index of a lane 0 word
+``params.hex``             Lane, core and APB periods in ps, ready mode, initial ``N``,
+                           figure flag, seed, ``W``, and ``P`` and ``F`` of each channel
+=========================  ===================================================================
+
+====  ================  ===============================================================
+Kind  Event             Arguments
+====  ================  ===============================================================
+1     Core reset        ``core_rst_n`` low for ``ARG1`` ns
+2     Lane reset        ``laneARG2_rst_n`` low for ``ARG1`` ns
+3     APB reset         ``apb_rst_n`` low for ``ARG1`` ns
+4     Pause             all eight lane clocks stop for ``ARG1`` ns
+5     Ready low         ``readout_ready`` low until lane 0 sends word ``ARG1``
+6     APB write         ``ARG1`` written to address ``ARG2``, ``apb_pslverr`` checked 0
+====  ================  ===============================================================
+
+The generator places each event well inside a block, far from the markers, so
+that its effect on blocks is known to the model.
+
+
+Checks of the bench
+-------------------
+
+- Every readout word is compared bit for bit with the expected words of the
+  channel named in the header of its frame. Before the last core reset the
+  received words must be a prefix of the ``P`` words, because a reset can cut
+  a frame. After it they must equal the ``F`` words.
+- ``readout_last`` must be 1 on the 257th word of each frame and 0 elsewhere,
+  and each header must carry the sync pattern.
+- During a core reset ``readout_valid`` must stay low, and APB accesses must
+  end with ``apb_pslverr`` and read data 0.
+- After each reset, an APB read of ``CTRL`` is started in the first
+  ``apb_clk`` cycle after the release. It is repeated while it ends with
+  ``apb_pslverr`` and data 0, which the interface allows for eight cycles, and
+  must then return the reset value after a core reset and the last value
+  written after an APB reset.
+- The other APB accesses are checked for ``apb_pslverr`` and read data.
+- A watchdog ends a run that stops making progress with ``BENCH FAIL``.
+- The last line of a passing run is ``BENCH PASS``.
+
+The RTL carries assertions that all runs evaluate: a Gray pointer changes
+by at most one bit per step, a ring bank does not get a read and a write in one
+cycle, and no lag pair is read while a write to it is pending.
+
+
+Runs
+----
+
+The sign-off command allows at most twelve runs, all under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Run
+     - Stimulus
+     - What it shows
+   * - workload
+     - All four channels at full rate, random data, random skews of 0 to 12
+       words, ``N = 1``
+     - Bit-exact frames under random lane-clock phases, and
+       ``FIGURE block_cycles`` read from ``CH_BUSY`` of channel 0 after the
+       first correlated block (8,192 expected, the sign-off goal is at most
+       8,192)
+   * - skew
+     - Skews of 0 and 12 words in both lane orders
+     - Alignment at the limits of the skew range
+   * - invalid
+     - Random words with ``laneN_valid`` low
+     - Invalid samples count as zero
+   * - markers
+     - A repeated word, a dropped word, a marker on one lane only and a
+       missing marker, one per channel
+     - Marker errors drop the block in progress, and the realigned channel
+       gives bit-exact frames (R5, S1)
+   * - pause
+     - Lane clocks stopped between blocks for about 186 and 5,000 core
+       cycles, and back-to-back blocks elsewhere
+     - The primed delay chain holds while it waits (R2)
+   * - core_reset
+     - Core reset in mid-traffic and mid-frame, with random readout
+       back-pressure, APB accesses during and after it
+     - Framing after a cut frame (R4), the handshake reset rule (R3), and
+       the reset of the engines through their clock gates (S3, with
+       gatesim)
+   * - lane_reset
+     - One lane of each channel reset in mid-traffic, with pulses of 2 to
+       100 ns
+     - The block in progress is dropped, and the frames after the
+       realignment are bit-exact (R6, S1, S2)
+   * - apb_reset
+     - APB reset during traffic with a write in flight
+     - Registers keep their values, and the write in flight takes effect
+       once or not at all (R3, S2)
+   * - backpressure
+     - Random ``readout_ready``, then a long low window that drops a result
+       of each channel
+     - Dropped results, the overrun flag in the next kept frame, and the
+       dump sequence numbers (S5)
+   * - regmap
+     - Register reset values, RW, RO, W1C, an unmapped address, an
+       ``INTEG`` write of 0, ``N`` changed in mid-integration, and ``CTRL``
+       disabling a channel
+     - The register map and the access results of the interface (R7)
+
+The register map checks and the checks around APB resets are procedural in
+the bench and need no case data beyond the parameters.
+
+
+Protocol models
+===============
+
+The block ownership and replay rules of the ring buffer, and the
+read-modify-write pipeline of the lag memory, are model-checked in Murphi. The
+protocol models lie in ``model/protocol/`` and run with ``make model``, outside
+CI. What they cover, what they leave out, what they found and the rules they
+settled are given in ``doc/protocol.rst``, which also names the bench run that
+covers each counterexample.
+
+
+Sign-off and project scripts
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - Check
+     - Covers
+     - Runs in
+   * - Sign-off lock, design and bench checks
+     - Locked limits, the design description (``designs/*.json``) and the
+       bench runs on the RTL
+     - CI
+   * - Sign-off mutants
+     - The bench detects injected faults
+     - CI, from the first passing bench
+   * - Sign-off coverage
+     - Lines, branches or toggles reached by the runs
+     - CI, from RTL freeze
+   * - Synthesis and the flow through global placement of ``acs_channel``
+     - Unconstrained endpoints, constraints that match nothing, illegal
+       macros, unconnected supplies
+     - CI
+   * - Equivalence of the last netlist of that flow with the RTL
+     - Synthesis and placement keep the function
+     - CI
+   * - Sign-off early check of both levels
+     - Constraints and taps before routing
+     - CI
+   * - CI floorplan check
+     - Utilization, keep-outs, pin sides, macro orientation, routing layers,
+       channel widths and scan chains (R8, R11)
+     - CI
+   * - Sign-off gatesim
+     - The bench on the netlists from random start states (S3)
+     - ``make signoff``
+   * - Sign-off crossings, constrained and exceptions checks
+     - Crossing schemes and the 0.8 ns bounds (S2, S4)
+     - ``make signoff``
+   * - Sign-off timing, layout and deck checks
+     - Setup and hold in both modes at both corners, electrical rules, power
+       grid, IR drop, DRC and LVS
+     - ``make signoff``
+   * - Latency check
+     - Six register stages from each lane to the lag-memory write port (R1)
+     - ``make signoff``
+   * - Insertion and skew script
+     - Core and lane clock budgets at both corners, on the routed top and
+       flat (R10)
+     - ``make signoff``
+   * - Gray-bus arrival spread
+     - At most 300 ps for every Gray bus, at both corners
+     - ``make signoff``
+   * - Scan shift simulation
+     - A pattern through every chain in ``shift``
+     - ``make signoff``
+   * - Four-state simulation
+     - No control output is unknown after reset
+     - ``make signoff``
+   * - Flat timing across the hierarchy
+     - Paths between the partitions and the top
+     - ``make signoff``
+   * - Vt mix and utilization scripts
+     - SLVT at most 25% of cells at each level, 52% partition utilization
+     - ``make signoff``
+
+
+Not yet run
+===========
+
+None of the runs and checks above has passed on the complete design yet. The
+RTL, the bench, the model and the generator are being brought up together, and
+their results will be recorded in ``runs/``. These items are known to be open:
+
+- The latency check, the insertion and skew script, the Gray-bus spread
+  script, the scan shift simulation and the four-state simulation are not
+  written yet.
+- The design review asks for a 2 ns pulse on each reset just after a lane
+  edge (R6). The lane_reset run has 2 ns lane reset pulses, but none is timed
+  against a lane edge. ``core_rst_n`` has a minimum width of 20 ns, so its
+  runs use 100 ns.
+- The full-scale bound of the lag sums at 16,383 blocks is derived in the
+  specification and not simulated, because such a run would take about
+  0.12 s of design time and far longer to simulate.
+- Coverage and mutants have not been run.
