@@ -1,0 +1,454 @@
+import bisect
+from dataclasses import dataclass, field
+from typing import NamedTuple
+
+import numpy as np
+from numpy.lib.stride_tricks import sliding_window_view
+
+CHANNELS = 4
+LANES = 2 * CHANNELS
+ACCEPTED_LAGS = (384, 448, 512)
+
+BLOCK_SAMPLES = 2048
+LANE_BLOCK_WORDS = 1024
+WINDOW = 64
+WINDOWS = BLOCK_SAMPLES // WINDOW
+
+PARTIAL_MIN = -(1 << 13)
+PARTIAL_MAX = (1 << 13) - 1
+SUM_MASK = (1 << 32) - 1
+SEQUENCE_MASK = (1 << 16) - 1
+FRAME_SYNC = 0xA5C3
+
+CTRL_ADDRESS = 0x008
+INTEG_ADDRESS = 0x00C
+CTRL_RESET = 0xF
+INTEG_RESET = 1
+INTEG_MASK = (1 << 14) - 1
+
+# Markers this close are paired. A held marker is dropped once the other lane has
+# discarded 24 words, so markers at least STALE_WORDS apart never pair. Between the
+# two the outcome depends on lane phases and pointer latency, and the model refuses.
+ALIGN_WORDS = 16
+STALE_WORDS = 32
+
+# Resets, disables and register writes must stay this far from every marker word.
+# Their effect on blocks is then independent of lane phases and pipeline latency.
+EVENT_MARGIN_WORDS = 32
+
+
+class ModelError(Exception):
+    pass
+
+
+class LaneWord(NamedTuple):
+    data: int
+    valid: int = 1
+    marker: int = 0
+
+    @property
+    def sample(self):
+        return self.data if self.valid else 0
+
+    def encode(self):
+        return (self.marker << 5) | (self.valid << 4) | (self.data & 0xF)
+
+
+@dataclass(frozen=True)
+class CoreReset:
+    start: int
+    end: int
+
+
+@dataclass(frozen=True)
+class LaneReset:
+    lane: int
+    start: int
+    end: int
+
+
+@dataclass(frozen=True)
+class RegisterWrite:
+    time: int
+    address: int
+    data: int
+
+
+@dataclass
+class Frame:
+    channel: int
+    sequence: int
+    blocks: int
+    overrun: bool
+    sums: list
+
+    def words(self):
+        header = (FRAME_SYNC << 48) | (self.sequence << 32) | (self.channel << 30)
+        header |= (self.blocks << 16) | int(self.overrun)
+        pairs = []
+        for pair in range(len(self.sums) // 2):
+            low = self.sums[2 * pair] & SUM_MASK
+            high = self.sums[2 * pair + 1] & SUM_MASK
+            pairs.append((high << 32) | low)
+        return [header] + pairs
+
+
+@dataclass
+class BlockRecord:
+    time: int
+    outcome: str
+    reason: str = ""
+
+
+@dataclass
+class IntegrationRecord:
+    epoch: int
+    index: int
+    sequence: int
+    blocks: int
+    last_block_time: int
+    kept: bool
+
+
+@dataclass
+class ChannelResult:
+    channel: int
+    epochs: list = field(default_factory=lambda: [[]])
+    blocks: list = field(default_factory=list)
+    integrations: list = field(default_factory=list)
+    marker_errors: int = 0
+    block_drops: int = 0
+    ring_overruns: int = 0
+    dump_overruns: int = 0
+
+    @property
+    def frames(self):
+        return [frame for epoch in self.epochs for frame in epoch]
+
+    @property
+    def words_before_reset(self):
+        return [word for epoch in self.epochs[:-1] for frame in epoch for word in frame.words()]
+
+    @property
+    def words_after_reset(self):
+        return [word for frame in self.epochs[-1] for word in frame.words()]
+
+
+def window_sums(previous, current, lags):
+    extended = np.asarray(list(previous) + list(current), dtype=np.int64)
+    reference = extended[BLOCK_SAMPLES:]
+    delayed = sliding_window_view(extended, BLOCK_SAMPLES)[BLOCK_SAMPLES - lags + 1:BLOCK_SAMPLES + 1][::-1]
+    partial = (reference[np.newaxis, :] * delayed).reshape(lags, WINDOWS, WINDOW).sum(axis=2)
+    if partial.min() < PARTIAL_MIN or partial.max() > PARTIAL_MAX:
+        raise AssertionError("a window partial sum does not fit in 14 bits signed")
+    return partial
+
+
+def correlate(previous, current, lags):
+    return [int(value) for value in window_sums(previous, current, lags).sum(axis=1)]
+
+
+class Completed(NamedTuple):
+    time: int
+    samples: list
+    first_after_search: bool
+
+
+class Dropped(NamedTuple):
+    time: int
+    reason: str
+
+
+class Restart(NamedTuple):
+    time: int
+
+
+class Deskew:
+    def __init__(self, outcomes):
+        self.outcomes = outcomes
+        self.aligned = False
+        self.position = 0
+        self.samples = []
+        self.first_after_search = True
+        self.held = False
+
+    def consume(self, even, odd, offset):
+        e = 0
+        o = 0
+        while True:
+            if not self.aligned:
+                while e < len(even) and not even[e].marker:
+                    e += 1
+                while o < len(odd) and not odd[o].marker:
+                    o += 1
+                if e == len(even) or o == len(odd):
+                    self.held = (e < len(even)) or (o < len(odd))
+                    return
+                distance = abs(e - o)
+                if distance >= STALE_WORDS:
+                    # the earlier marker lost its partner and is dropped
+                    if e < o:
+                        e += 1
+                    else:
+                        o += 1
+                    continue
+                self._check_distance(offset + e, offset + o)
+                self.aligned = True
+                self.first_after_search = True
+                self._begin(even[e], odd[o])
+                e += 1
+                o += 1
+                continue
+
+            if e == len(even) or o == len(odd):
+                self.held = False
+                return
+            even_word = even[e]
+            odd_word = odd[o]
+            self._check_distance(offset + e, offset + o)
+            time = offset + max(e, o)
+            expected = 0 if self.position else 1
+            if even_word.marker == expected and odd_word.marker == expected:
+                if expected:
+                    self.outcomes.append(Completed(time, self.samples, self.first_after_search))
+                    self.first_after_search = False
+                    self._begin(even_word, odd_word)
+                else:
+                    self._append(even_word, odd_word)
+                e += 1
+                o += 1
+                continue
+
+            # words that carry a marker stay at the head for the search
+            self.outcomes.append(Dropped(time, "marker error"))
+            self.aligned = False
+            if not even_word.marker:
+                e += 1
+            if not odd_word.marker:
+                o += 1
+
+    def cut(self, time, reason):
+        if self.held:
+            raise ModelError(f"a lane holds a marker when traffic is cut at word {time}")
+        if self.aligned:
+            self.outcomes.append(Dropped(time, reason))
+        self.aligned = False
+
+    def _begin(self, even_word, odd_word):
+        self.samples = []
+        self.position = 0
+        self._append(even_word, odd_word)
+
+    def _append(self, even_word, odd_word):
+        self.samples.append(even_word.sample)
+        self.samples.append(odd_word.sample)
+        self.position = (self.position + 1) % LANE_BLOCK_WORDS
+
+    @staticmethod
+    def _check_distance(even_index, odd_index):
+        if abs(even_index - odd_index) > ALIGN_WORDS:
+            raise ModelError(
+                f"lane words {even_index} and {odd_index} are paired; their markers are too far apart to predict")
+
+
+class Registers:
+    def __init__(self, writes, core_resets, integration):
+        self.integration = integration
+        entries = [(write.time, 1, write) for write in writes]
+        entries += [(reset.start, 0, reset) for reset in core_resets]
+        self.entries = sorted(entries, key=lambda entry: (entry[0], entry[1]))
+
+    def integration_at(self, time):
+        value = self.integration
+        for when, _, entry in self.entries:
+            if when >= time:
+                break
+            if isinstance(entry, CoreReset):
+                value = INTEG_RESET
+            elif entry.address == INTEG_ADDRESS and entry.data & INTEG_MASK:
+                value = entry.data & INTEG_MASK
+        return value
+
+    def disabled_intervals(self, channel):
+        intervals = []
+        enabled = True
+        start = None
+        for when, _, entry in self.entries:
+            if isinstance(entry, CoreReset):
+                now_enabled = True
+            elif entry.address == CTRL_ADDRESS:
+                now_enabled = bool((entry.data >> channel) & 1)
+            else:
+                continue
+            if enabled and not now_enabled:
+                start = when
+            elif not enabled and now_enabled:
+                intervals.append((start, when, "disable"))
+            enabled = now_enabled
+        if not enabled:
+            intervals.append((start, None, "disable"))
+        return intervals
+
+
+class Channel:
+    def __init__(self, channel, lags, registers, dropped_dumps, ring_overruns):
+        self.lags = lags
+        self.registers = registers
+        self.dropped_dumps = dropped_dumps
+        self.ring_overruns = ring_overruns
+        self.result = ChannelResult(channel)
+        self.block_count = 0
+        self.integration_count = 0
+        self._restart()
+
+    def _restart(self):
+        self.previous = None
+        self.sequence = 0
+        self.overrun_pending = False
+        self.open = None
+
+    def apply(self, outcome):
+        if isinstance(outcome, Restart):
+            self.result.epochs.append([])
+            self._restart()
+        elif isinstance(outcome, Dropped):
+            self._drop(outcome.time, outcome.reason)
+        else:
+            self._complete(outcome)
+
+    def _drop(self, time, reason):
+        self.result.blocks.append(BlockRecord(time, "dropped", reason))
+        self.result.block_drops += 1
+        if reason == "marker error":
+            self.result.marker_errors += 1
+        self.previous = None
+
+    def _complete(self, block):
+        ordinal = self.block_count
+        self.block_count += 1
+        if ordinal in self.ring_overruns:
+            self.result.ring_overruns += 1
+            self._drop(block.time, "ring overrun")
+            return
+
+        if block.first_after_search or self.previous is None:
+            self.result.blocks.append(BlockRecord(block.time, "history"))
+            self.previous = block.samples
+            return
+
+        self.result.blocks.append(BlockRecord(block.time, "correlated"))
+        sums = correlate(self.previous, block.samples, self.lags)
+        self.previous = block.samples
+
+        if self.open is None:
+            self.open = {"length": self.registers.integration_at(block.time), "count": 0, "sums": [0] * self.lags}
+        self.open["count"] += 1
+        self.open["sums"] = [total + value for total, value in zip(self.open["sums"], sums)]
+        if self.open["count"] == self.open["length"]:
+            self._dump(block.time)
+
+    def _dump(self, time):
+        index = self.integration_count
+        self.integration_count += 1
+        kept = index not in self.dropped_dumps
+        record = IntegrationRecord(len(self.result.epochs) - 1, index, self.sequence, self.open["length"], time, kept)
+        self.result.integrations.append(record)
+        if kept:
+            frame = Frame(self.result.channel, self.sequence, self.open["length"], self.overrun_pending, self.open["sums"])
+            self.result.epochs[-1].append(frame)
+            self.overrun_pending = False
+        else:
+            self.result.dump_overruns += 1
+            self.overrun_pending = True
+        self.sequence = (self.sequence + 1) & SEQUENCE_MASK
+        self.open = None
+
+
+def _merge(intervals):
+    merged = []
+    for start, end, reason in sorted(intervals, key=lambda interval: interval[0]):
+        if merged and (merged[-1][1] is None or start <= merged[-1][1]):
+            first, last, first_reason = merged[-1]
+            if last is not None:
+                last = None if end is None else max(last, end)
+            merged[-1] = (first, last, first_reason)
+        else:
+            merged.append((start, end, reason))
+    return merged
+
+
+def _check_clear(markers, start, end, what):
+    for edge in (start, end):
+        if edge is None:
+            continue
+        index = bisect.bisect_left(markers, edge - EVENT_MARGIN_WORDS)
+        if index < len(markers) and markers[index] <= edge + EVENT_MARGIN_WORDS:
+            raise ModelError(
+                f"{what} at word {edge} is within {EVENT_MARGIN_WORDS} words of the marker at word {markers[index]}")
+
+
+def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overruns=()):
+    """Frames of every channel for eight lane streams.
+
+    Event times are lane word indices. dropped_dumps and ring_overruns hold
+    (channel, n) pairs, n counting the channel's ended integrations or complete
+    blocks from the start of the run.
+    """
+    if lags not in ACCEPTED_LAGS:
+        raise ModelError(f"LAGS = {lags} is not one of {ACCEPTED_LAGS}")
+    if len(lanes) != LANES:
+        raise ModelError(f"{len(lanes)} lane streams given, {LANES} expected")
+    if not 1 <= integration <= INTEG_MASK:
+        raise ModelError(f"integration length {integration} out of range")
+
+    for lane in lanes:
+        for word in lane:
+            if not -8 <= word.data <= 7 or word.valid not in (0, 1) or word.marker not in (0, 1):
+                raise ModelError(f"lane word {word} is not a 4-bit sample with valid and marker bits")
+
+    core_resets = sorted((event for event in events if isinstance(event, CoreReset)), key=lambda reset: reset.start)
+    lane_resets = [event for event in events if isinstance(event, LaneReset)]
+    writes = [event for event in events if isinstance(event, RegisterWrite)]
+    registers = Registers(writes, core_resets, integration)
+
+    markers = [[index for index, word in enumerate(lane) if word.marker] for lane in lanes]
+    every_marker = sorted(index for lane in markers for index in lane)
+    for write in writes:
+        if write.address == INTEG_ADDRESS:
+            _check_clear(every_marker, write.time, write.time, "INTEG write")
+
+    results = []
+    for channel in range(CHANNELS):
+        even = lanes[2 * channel]
+        odd = lanes[2 * channel + 1]
+
+        cuts = [(reset.start, reset.end, "core reset") for reset in core_resets]
+        cuts += [(reset.start, reset.end, "lane reset") for reset in lane_resets if reset.lane // 2 == channel]
+        cuts += registers.disabled_intervals(channel)
+        channel_markers = sorted(markers[2 * channel] + markers[2 * channel + 1])
+        for start, end, reason in cuts:
+            _check_clear(channel_markers, start, end, reason)
+
+        outcomes = []
+        deskew = Deskew(outcomes)
+        position = 0
+        for start, end, reason in _merge(cuts):
+            deskew.consume(even[position:start], odd[position:start], position)
+            deskew.cut(start, reason)
+            for reset in core_resets:
+                if start <= reset.start and (end is None or reset.start <= end):
+                    outcomes.append(Restart(reset.start))
+            if end is None:
+                break
+            position = end
+        else:
+            deskew.consume(even[position:], odd[position:], position)
+
+        back_end = Channel(
+            channel, lags, registers,
+            {n for owner, n in dropped_dumps if owner == channel},
+            {n for owner, n in ring_overruns if owner == channel})
+        for outcome in outcomes:
+            back_end.apply(outcome)
+        results.append(back_end.result)
+    return results

@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import re
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import acs_model as model  # noqa: E402
+
+LANE_PERIOD_PS = 7273
+CORE_PERIOD_PS = 889
+APB_PERIOD_PS = 10000
+MAX_SKEW_WORDS = 12
+
+# pad words after the last marker give the lane side a few more clock edges
+TAIL_WORDS = 8
+
+# a reset takes effect until its synchronizers release, a few lane words after the pulse
+RELEASE_WORDS = 4
+
+CORE_RESET = 1
+LANE_RESET = 2
+APB_RESET = 3
+PAUSE = 4
+READY_LOW = 5
+APB_WRITE = 6
+
+# readout timing estimates, in lane words, for checking the dropped dumps of a run
+DUMP_DELAY_WORDS = round((8192 + 128) * CORE_PERIOD_PS / LANE_PERIOD_PS)
+READOUT_WORDS = 200
+READOUT_MARGIN_WORDS = 64
+
+
+@dataclass(frozen=True)
+class Edit:
+    kind: str
+    lane: int
+    block: int
+    offset: int = 0
+
+
+@dataclass(frozen=True)
+class Event:
+    kind: int
+    block: int
+    offset: int
+    argument: int = 0
+    lane: int = 0
+    address: int = 0
+    until: tuple = ()
+
+
+@dataclass(frozen=True)
+class Run:
+    name: str
+    seed: int
+    blocks: int
+    delays: tuple = ()
+    lead: int = 48
+    invalid: float = 0.0
+    ready_random: bool = False
+    integration: int = 1
+    figure: bool = False
+    edits: tuple = ()
+    events: tuple = ()
+    dropped: tuple = ()
+
+
+def core_reset(block, offset, ns):
+    return Event(CORE_RESET, block, offset, argument=ns)
+
+
+def lane_reset(lane, block, offset, ns):
+    return Event(LANE_RESET, block, offset, argument=ns, lane=lane)
+
+
+def apb_reset(block, offset, ns):
+    return Event(APB_RESET, block, offset, argument=ns)
+
+
+def pause(block, offset, ns):
+    return Event(PAUSE, block, offset, argument=ns)
+
+
+def ready_low(block, offset, end_block, end_offset):
+    return Event(READY_LOW, block, offset, until=(end_block, end_offset))
+
+
+def apb_write(block, offset, address, data):
+    return Event(APB_WRITE, block, offset, argument=data, address=address)
+
+
+RUNS = (
+    Run("workload", seed=4101, blocks=4, figure=True),
+    Run("skew", seed=4102, blocks=2, delays=(0, 0, 0, 12, 12, 0, 12, 12)),
+    Run("invalid", seed=4103, blocks=2, invalid=0.25),
+    Run("markers", seed=4104, blocks=4, edits=(
+        Edit("repeat", lane=0, block=0, offset=600),
+        Edit("drop", lane=3, block=0, offset=600),
+        Edit("move", lane=5, block=1, offset=1),
+        Edit("clear", lane=7, block=1))),
+    Run("pause", seed=4105, blocks=4, events=(
+        pause(1, 512, 4445),
+        pause(2, 512, 166))),
+    Run("core_reset", seed=4106, blocks=6, ready_random=True, events=(
+        core_reset(3, 64, 100),)),
+    Run("lane_reset", seed=4107, blocks=5, events=(
+        lane_reset(0, 1, 300, 2),
+        lane_reset(3, 2, 400, 40),
+        lane_reset(4, 1, 700, 100),
+        lane_reset(7, 2, 150, 2))),
+    Run("apb_reset", seed=4108, blocks=2, events=(
+        apb_write(0, 200, model.CTRL_ADDRESS, 0xF),
+        apb_reset(1, 400, 100))),
+    Run("backpressure", seed=4109, blocks=5, ready_random=True,
+        events=(ready_low(2, 500, 4, 150),),
+        dropped=((0, 1), (1, 1), (2, 1), (3, 1))),
+    Run("regmap", seed=4110, blocks=4, lead=400, integration=2,
+        edits=(Edit("repeat", lane=7, block=0, offset=600),),
+        events=(
+            apb_write(1, 300, model.CTRL_ADDRESS, 0xB),
+            apb_write(1, 700, model.CTRL_ADDRESS, 0xF),
+            apb_write(2, 500, model.INTEG_ADDRESS, 1))),
+)
+
+
+def package_lags():
+    text = (ROOT / "rtl" / "acs_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+LAGS\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit("LAGS not found in rtl/acs_pkg.sv")
+    return int(match.group(1))
+
+
+def event_time(run, block, offset):
+    return run.lead + model.LANE_BLOCK_WORDS * block + offset
+
+
+def duration_words(ns):
+    return math.ceil(ns * 1000 / LANE_PERIOD_PS) + RELEASE_WORDS
+
+
+def build_lanes(run, rng):
+    delays = run.delays or tuple(rng.randint(0, MAX_SKEW_WORDS) for _ in range(model.LANES))
+
+    def word(marker=0):
+        return model.LaneWord(rng.randint(-8, 7), int(rng.random() >= run.invalid), marker)
+
+    lanes = []
+    for lane in range(model.LANES):
+        words = [word() for _ in range(run.lead + delays[lane])]
+        for _ in range(run.blocks):
+            words.append(word(1))
+            words += [word() for _ in range(model.LANE_BLOCK_WORDS - 1)]
+        words.append(word(1))
+        lanes.append(words)
+
+    # latest position first, so earlier positions stay where the table puts them
+    edits = sorted(run.edits, key=lambda edit: (edit.lane, -edit.block, -edit.offset))
+    for edit in edits:
+        words = lanes[edit.lane]
+        position = run.lead + delays[edit.lane] + model.LANE_BLOCK_WORDS * edit.block
+        if edit.kind == "repeat":
+            words.insert(position + edit.offset, words[position + edit.offset])
+        elif edit.kind == "drop":
+            del words[position + edit.offset]
+        elif edit.kind == "move":
+            words[position] = words[position]._replace(marker=0)
+            words[position + edit.offset] = words[position + edit.offset]._replace(marker=1)
+        elif edit.kind == "clear":
+            words[position] = words[position]._replace(marker=0)
+        else:
+            raise ValueError(f"unknown edit {edit.kind}")
+
+    length = max(len(words) for words in lanes) + TAIL_WORDS
+    pad = model.LaneWord(0, 0, 0)
+    for words in lanes:
+        words += [pad] * (length - len(words))
+    return lanes
+
+
+def model_events(run):
+    events = []
+    for event in run.events:
+        start = event_time(run, event.block, event.offset)
+        if event.kind == CORE_RESET:
+            events.append(model.CoreReset(start, start + duration_words(event.argument)))
+        elif event.kind == LANE_RESET:
+            events.append(model.LaneReset(event.lane, start, start + duration_words(event.argument)))
+        elif event.kind == APB_WRITE:
+            events.append(model.RegisterWrite(start, event.address, event.argument))
+    return events
+
+
+def bench_events(run):
+    rows = []
+    for event in run.events:
+        when = event_time(run, event.block, event.offset)
+        if event.kind == READY_LOW:
+            rows.append((READY_LOW, when, event_time(run, *event.until), 0))
+        elif event.kind == LANE_RESET:
+            rows.append((LANE_RESET, when, event.argument, event.lane))
+        elif event.kind == APB_WRITE:
+            rows.append((APB_WRITE, when, event.argument, event.address))
+        else:
+            rows.append((event.kind, when, event.argument, 0))
+    return sorted(rows, key=lambda row: row[1])
+
+
+def expected_drops(run, results):
+    windows = [(event_time(run, event.block, event.offset), event_time(run, *event.until))
+               for event in run.events if event.kind == READY_LOW]
+    drops = set()
+    for result in results:
+        last_kept = None
+        for record in result.integrations:
+            dump = record.last_block_time + DUMP_DELAY_WORDS
+            stalled = last_kept is not None and any(
+                start <= last_kept - READOUT_MARGIN_WORDS and end >= dump + READOUT_MARGIN_WORDS
+                for start, end in windows)
+            clear = last_kept is None or all(
+                end + READOUT_WORDS + READOUT_MARGIN_WORDS <= dump or start >= dump + READOUT_MARGIN_WORDS
+                for start, end in windows)
+            if stalled == clear:
+                raise SystemExit(f"{run.name}: readout timing of channel {result.channel} dump {record.index} is too close to call")
+            if stalled:
+                drops.add((result.channel, record.index))
+            else:
+                last_kept = dump
+    return drops
+
+
+def check_run(run, results):
+    resets = [event for event in run.events if event.kind == CORE_RESET]
+    if len(resets) > 1:
+        raise SystemExit(f"{run.name}: the bench takes at most one core reset")
+    if resets and run.integration != model.INTEG_RESET:
+        raise SystemExit(f"{run.name}: INTEG returns to its reset value after a core reset")
+    drops = expected_drops(run, results)
+    if drops != set(run.dropped):
+        raise SystemExit(f"{run.name}: the ready-low windows drop {sorted(drops)}, the table lists {sorted(run.dropped)}")
+    for result in results:
+        if not result.words_after_reset:
+            raise SystemExit(f"{run.name}: channel {result.channel} expects no frame after the last core reset")
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_run(run, lags, directory):
+    rng = random.Random(run.seed)
+    lanes = build_lanes(run, rng)
+    results = model.run(lanes, model_events(run), lags, run.integration, run.dropped)
+    check_run(run, results)
+
+    directory.mkdir(parents=True, exist_ok=True)
+    for lane, words in enumerate(lanes):
+        write_lines(directory / f"lane{lane}.hex", [f"{word.encode():02x}" for word in words])
+    for result in results:
+        words = result.words_before_reset + result.words_after_reset
+        write_lines(directory / f"frames{result.channel}.hex", [f"{word:016x}" for word in words])
+
+    rows = bench_events(run)
+    write_lines(directory / "events.hex", [f"{len(rows):08x}"] + [f"{value:08x}" for row in rows for value in row])
+
+    params = [
+        LANE_PERIOD_PS, CORE_PERIOD_PS, APB_PERIOD_PS,
+        int(run.ready_random), run.integration, int(run.figure), run.seed, len(lanes[0])]
+    params += [len(result.words_before_reset) for result in results]
+    params += [len(result.words_after_reset) for result in results]
+    write_lines(directory / "params.hex", [f"{value:08x}" for value in params])
+    return lanes, results
+
+
+def summary(run, lanes, results):
+    outcomes = []
+    for result in results:
+        letters = "".join({"history": "H", "correlated": "C", "dropped": "x"}[block.outcome] for block in result.blocks)
+        outcomes.append(f"{letters}:{len(result.words_before_reset)}+{len(result.words_after_reset)}")
+    return f"{run.name:13s} W={len(lanes[0]):5d} events={len(run.events)}  " + "  ".join(outcomes)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("runs", nargs="*", help="names of runs to write (default: all)")
+    arguments = parser.parse_args()
+
+    names = [run.name for run in RUNS]
+    unknown = set(arguments.runs) - set(names)
+    if unknown:
+        raise SystemExit(f"unknown runs: {', '.join(sorted(unknown))}")
+
+    lags = package_lags()
+    started = time.monotonic()
+    for run in RUNS:
+        if arguments.runs and run.name not in arguments.runs:
+            continue
+        lanes, results = write_run(run, lags, arguments.out / run.name)
+        print(summary(run, lanes, results))
+    print(f"LAGS {lags}, {time.monotonic() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
