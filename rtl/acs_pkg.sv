@@ -22,6 +22,9 @@ package acs_pkg;
   localparam int WINDOW = 64;
   localparam int WINDOWS = BLOCK_SAMPLES / WINDOW;
 
+  // a held marker is dropped after the other lane discards this many words
+  localparam int MARKER_HOLD_WORDS = 24;
+
   localparam int CHAIN_LENGTH = 3 * PAIRS - 1;
   localparam int PRIME_START = BLOCK_SAMPLES - CHAIN_LENGTH;
 
