@@ -1,0 +1,45 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/breezeway_acs
+COMMON_DIR := $(PROJECT_DIR)/flow/common
+PARTITION_DIR := $(PROJECT_DIR)/build/flow/acs_channel
+
+export DESIGN_NAME = breezeway_acs
+export PLATFORM = asap7
+
+# synthesis, with the partition as a black box
+export SYNTH_BLACKBOXES = acs_channel
+export CORNER = WC
+# the first Vt named gives the flip-flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# corners and macros, with the partition's views written from its placed database
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_DIR)/acs_channel.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_DIR)/acs_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_DIR)/acs_channel_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan, with the strip sized from the partition's outline
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# signals route up to M7 and cross the partitions on M6 and M7, while M8 and M9 carry the grid
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_checks.tcl
+export SKIP_REPORT_METRICS = 1
