@@ -20,11 +20,8 @@ module acs_accumulator
   localparam int BANKS = 4;
   localparam int WORD_BITS = 7;
 
-  logic                        issue_valid;
-  logic [1:0]                  issue_bank;
-  logic [WORD_BITS-1:0]        issue_address;
-  logic [2*PARTIAL_BITS-1:0]   issue_data;
-  logic                        issue_fresh;
+  logic [1:0]                  beat_bank;
+  logic                        beat_fresh;
 
   logic                        sum_valid;
   logic [1:0]                  sum_bank;
@@ -51,31 +48,17 @@ module acs_accumulator
   logic [SUM_BITS-1:0]         low_partial;
   logic [SUM_BITS-1:0]         high_partial;
 
-  // input register, read address issued
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-    end else begin
-      issue_valid <= beat_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    issue_bank <= {active_buffer, beat_pair[WORD_BITS]};
-    issue_address <= beat_pair[WORD_BITS-1:0];
-    issue_data <= beat_data;
-    issue_fresh <= first_block & beat_first;
-  end
-
-  // lag memory banks
+  // read address issued from the channel pipeline register, in parallel with the input register
   // a fresh beat, the first of its pair in an integration, is written without reading the bank
+  assign beat_bank = {active_buffer, beat_pair[WORD_BITS]};
+  assign beat_fresh = first_block & beat_first;
   assign dump_bank = {dump_read_buffer, dump_read_pair[WORD_BITS]};
 
   for (genvar k = 0; k < BANKS; k++) begin : bank
-    assign accumulate_read[k] = issue_valid & ~issue_fresh & (issue_bank == k);
+    assign accumulate_read[k] = beat_valid & ~beat_fresh & (beat_bank == k);
     assign dump_read[k] = dump_read_enable & (dump_bank == k);
     assign bank_read_enable[k] = accumulate_read[k] | dump_read[k];
-    assign bank_read_address[k] = accumulate_read[k] ? issue_address : dump_read_pair[WORD_BITS-1:0];
+    assign bank_read_address[k] = accumulate_read[k] ? beat_pair[WORD_BITS-1:0] : dump_read_pair[WORD_BITS-1:0];
     assign bank_write_enable[k] = write_valid & (write_bank == k);
 
     acs_regfile_2p u_lag_memory (
@@ -89,21 +72,21 @@ module acs_accumulator
     );
   end
 
-  // read data and adds
+  // input register, aligned with the read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= issue_valid;
+      sum_valid <= beat_valid;
     end
   end
 
   // the bank select is registered one-hot to keep its decode out of the add cycle, and is all zero for a fresh beat
   always_ff @(posedge clk) begin
-    sum_bank <= issue_bank;
+    sum_bank <= beat_bank;
     sum_select <= accumulate_read;
-    sum_address <= issue_address;
-    sum_data <= issue_data;
+    sum_address <= beat_pair[WORD_BITS-1:0];
+    sum_data <= beat_data;
   end
 
   always_comb begin
@@ -143,16 +126,16 @@ module acs_accumulator
 
   // read-modify-write hazards
   always_ff @(posedge clk) begin
-    if (rst_n && issue_valid) begin
-      assert (!(sum_valid && sum_bank == issue_bank && sum_address == issue_address))
-        else $error("lag pair %0d of bank %0d read while its write is pending", issue_address, issue_bank);
-      assert (!(write_valid && write_bank == issue_bank && write_address == issue_address))
-        else $error("lag pair %0d of bank %0d read while its write is pending", issue_address, issue_bank);
+    if (rst_n && beat_valid) begin
+      assert (!(sum_valid && sum_bank == beat_bank && sum_address == beat_pair[WORD_BITS-1:0]))
+        else $error("lag pair %0d of bank %0d read while its write is pending", beat_pair, beat_bank);
+      assert (!(write_valid && write_bank == beat_bank && write_address == beat_pair[WORD_BITS-1:0]))
+        else $error("lag pair %0d of bank %0d read while its write is pending", beat_pair, beat_bank);
     end
     if (rst_n && dump_read_enable) begin
       assert ((accumulate_read & dump_read) == '0)
         else $error("readout and accumulator read bank %0d in one cycle", dump_bank);
-      assert (!(issue_valid && issue_bank == dump_bank && issue_address == dump_read_pair[WORD_BITS-1:0]))
+      assert (!(beat_valid && beat_bank == dump_bank && beat_pair[WORD_BITS-1:0] == dump_read_pair[WORD_BITS-1:0]))
         else $error("readout reads a lag pair that is still being accumulated");
       assert (!(sum_valid && sum_bank == dump_bank && sum_address == dump_read_pair[WORD_BITS-1:0]))
         else $error("readout reads a lag pair that is still being accumulated");
