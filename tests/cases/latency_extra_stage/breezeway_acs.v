@@ -1,0 +1,33 @@
+module breezeway_acs(core_clk);
+  input core_clk;
+  wire psum0, beat0, extra0, issue0, sum0, write0;
+  wire psum1, beat1, extra1, issue1, sum1, write1;
+  wire psum2, beat2, extra2, issue2, sum2, write2;
+  wire psum3, beat3, extra3, issue3, sum3, write3;
+
+  acs_channel u_channel0 (.core_clk(core_clk), .psum_data(psum0));
+  acs_channel u_channel1 (.core_clk(core_clk), .psum_data(psum1));
+  acs_channel u_channel2 (.core_clk(core_clk), .psum_data(psum2));
+  acs_channel u_channel3 (.core_clk(core_clk), .psum_data(psum3));
+  DFFHQNx1_ASAP7_75t_R \slice[0].beat$_DFF_P_  (.QN(beat0), .CLK(core_clk), .D(psum0));
+  DFFHQNx1_ASAP7_75t_R \slice[0].extra$_DFF_P_  (.QN(extra0), .CLK(core_clk), .D(beat0));
+  DFFHQNx1_ASAP7_75t_R \slice[0].issue$_DFF_P_  (.QN(issue0), .CLK(core_clk), .D(extra0));
+  DFFHQNx1_ASAP7_75t_R \slice[0].sum$_DFF_P_  (.QN(sum0), .CLK(core_clk), .D(issue0));
+  DFFHQNx1_ASAP7_75t_R \slice[0].write$_DFF_P_  (.QN(write0), .CLK(core_clk), .D(sum0));
+  DFFHQNx1_ASAP7_75t_R \slice[1].beat$_DFF_P_  (.QN(beat1), .CLK(core_clk), .D(psum1));
+  DFFHQNx1_ASAP7_75t_R \slice[1].extra$_DFF_P_  (.QN(extra1), .CLK(core_clk), .D(beat1));
+  DFFHQNx1_ASAP7_75t_R \slice[1].issue$_DFF_P_  (.QN(issue1), .CLK(core_clk), .D(extra1));
+  DFFHQNx1_ASAP7_75t_R \slice[1].sum$_DFF_P_  (.QN(sum1), .CLK(core_clk), .D(issue1));
+  DFFHQNx1_ASAP7_75t_R \slice[1].write$_DFF_P_  (.QN(write1), .CLK(core_clk), .D(sum1));
+  DFFHQNx1_ASAP7_75t_R \slice[2].beat$_DFF_P_  (.QN(beat2), .CLK(core_clk), .D(psum2));
+  DFFHQNx1_ASAP7_75t_R \slice[2].extra$_DFF_P_  (.QN(extra2), .CLK(core_clk), .D(beat2));
+  DFFHQNx1_ASAP7_75t_R \slice[2].issue$_DFF_P_  (.QN(issue2), .CLK(core_clk), .D(extra2));
+  DFFHQNx1_ASAP7_75t_R \slice[2].sum$_DFF_P_  (.QN(sum2), .CLK(core_clk), .D(issue2));
+  DFFHQNx1_ASAP7_75t_R \slice[2].write$_DFF_P_  (.QN(write2), .CLK(core_clk), .D(sum2));
+  DFFHQNx1_ASAP7_75t_R \slice[3].beat$_DFF_P_  (.QN(beat3), .CLK(core_clk), .D(psum3));
+  DFFHQNx1_ASAP7_75t_R \slice[3].extra$_DFF_P_  (.QN(extra3), .CLK(core_clk), .D(beat3));
+  DFFHQNx1_ASAP7_75t_R \slice[3].issue$_DFF_P_  (.QN(issue3), .CLK(core_clk), .D(extra3));
+  DFFHQNx1_ASAP7_75t_R \slice[3].sum$_DFF_P_  (.QN(sum3), .CLK(core_clk), .D(issue3));
+  DFFHQNx1_ASAP7_75t_R \slice[3].write$_DFF_P_  (.QN(write3), .CLK(core_clk), .D(sum3));
+  fakeregfile_128x64 u_lag_memory (.wclk(core_clk), .wdata_in({ write3, write2, write1, write0 }));
+endmodule
