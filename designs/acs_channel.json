@@ -1,0 +1,114 @@
+{
+  "top": "acs_channel",
+  "files": [
+    "rtl/acs_pkg.sv",
+    "rtl/common/acs_clock_gate.sv",
+    "rtl/common/acs_regfile_2p.sv",
+    "rtl/common/acs_reset_sync.sv",
+    "rtl/common/acs_sram_sp.sv",
+    "rtl/common/acs_sync.sv",
+    "rtl/channel/acs_channel.sv",
+    "rtl/channel/acs_correlator.sv",
+    "rtl/channel/acs_deskew.sv",
+    "rtl/channel/acs_drain_collector.sv",
+    "rtl/channel/acs_elastic_buffer.sv",
+    "rtl/channel/acs_lag_engine.sv",
+    "rtl/channel/acs_replay_sequencer.sv",
+    "rtl/channel/acs_ring_buffer.sv",
+    "rtl/channel/acs_ring_writer.sv",
+    "rtl/channel/acs_window_fetch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "even_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "odd_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "even_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "odd_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "breezeway_acs_tb",
+    "files": [
+      "rtl/acs_pkg.sv",
+      "rtl/common/acs_clock_gate.sv",
+      "rtl/common/acs_regfile_2p.sv",
+      "rtl/common/acs_reset_sync.sv",
+      "rtl/common/acs_sram_sp.sv",
+      "rtl/common/acs_sync.sv",
+      "rtl/top/acs_accumulator.sv",
+      "rtl/top/acs_apb_bridge.sv",
+      "rtl/top/acs_dump_control.sv",
+      "rtl/top/acs_psum_pipe.sv",
+      "rtl/top/acs_readout.sv",
+      "rtl/top/acs_register_file.sv",
+      "rtl/top/breezeway_acs.sv",
+      "tb/acs_tb_lane_driver.sv",
+      "tb/breezeway_acs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=skew",
+      "+test=invalid",
+      "+test=markers",
+      "+test=pause",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=apb_reset",
+      "+test=backpressure",
+      "+test=regmap"
+    ],
+    "instance": "dut.u_channel0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/acs_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/acs_channel/config.mk",
+    "sdc": [
+      "constraints/acs_channel.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "EVLA Correlator Chip Requirements and Functional Specification"
+    ]
+  }
+}

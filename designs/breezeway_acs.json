@@ -1,0 +1,182 @@
+{
+  "top": "breezeway_acs",
+  "files": [
+    "rtl/acs_pkg.sv",
+    "rtl/common/acs_clock_gate.sv",
+    "rtl/common/acs_regfile_2p.sv",
+    "rtl/common/acs_reset_sync.sv",
+    "rtl/common/acs_sram_sp.sv",
+    "rtl/common/acs_sync.sv",
+    "rtl/channel/acs_channel.sv",
+    "rtl/channel/acs_correlator.sv",
+    "rtl/channel/acs_deskew.sv",
+    "rtl/channel/acs_drain_collector.sv",
+    "rtl/channel/acs_elastic_buffer.sv",
+    "rtl/channel/acs_lag_engine.sv",
+    "rtl/channel/acs_replay_sequencer.sv",
+    "rtl/channel/acs_ring_buffer.sv",
+    "rtl/channel/acs_ring_writer.sv",
+    "rtl/channel/acs_window_fetch.sv",
+    "rtl/top/acs_accumulator.sv",
+    "rtl/top/acs_apb_bridge.sv",
+    "rtl/top/acs_dump_control.sv",
+    "rtl/top/acs_psum_pipe.sv",
+    "rtl/top/acs_readout.sv",
+    "rtl/top/acs_register_file.sv",
+    "rtl/top/breezeway_acs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane4_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane5_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane6_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "lane7_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane7_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "breezeway_acs_tb",
+    "files": [
+      "tb/acs_tb_lane_driver.sv",
+      "tb/breezeway_acs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=skew",
+      "+test=invalid",
+      "+test=markers",
+      "+test=pause",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=apb_reset",
+      "+test=backpressure",
+      "+test=regmap"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/acs_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "acs_channel"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/breezeway_acs/config.mk",
+    "sdc": [
+      "constraints/breezeway_acs.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "EVLA Correlator Chip Requirements and Functional Specification"
+    ]
+  }
+}
