@@ -527,7 +527,11 @@ release of the core end in under one).
 =========================================================  ====================================================
 Access                                                     Outcome
 =========================================================  ====================================================
-starts while ``core_rst_n`` is asserted                    ``apb_pslverr``, read data 0, no effect
+starts while ``core_rst_n`` is asserted                    held with ``apb_pready`` low for up to eight
+                                                           ``apb_clk`` cycles. If the core end leaves reset
+                                                           within them, the access completes normally after
+                                                           the release, otherwise with ``apb_pslverr``, read
+                                                           data 0 and no effect
 in flight when ``core_rst_n`` is asserted                  normal completion or ``apb_pslverr`` (order free).
                                                            The registers are reset in either case
 made while ``apb_rst_n`` is asserted                       ``apb_pslverr`` with no effect, or held with
@@ -539,8 +543,9 @@ of either reset                                            0 and no effect (orde
 starts later                                               normal completion
 =========================================================  ====================================================
 
-A reset does not make the core end see a request that the master did not
-issue, and it does not repeat a write. After an APB reset with a write in
+No access completes normally while ``core_rst_n`` is asserted. A reset does
+not make the core end see a request that the master did not issue, and it
+does not repeat a write. After an APB reset with a write in
 flight, a read returns either the old value or the value of that write.
 
 
