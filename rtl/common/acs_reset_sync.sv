@@ -19,6 +19,11 @@ module acs_reset_sync (
   end
 
   // scan controls the reset straight from the port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  acs_test_mux u_bypass (
+    .test_mode (test_mode),
+    .test_value(rst_n_in),
+    .func_value(stage2),
+    .selected  (rst_n_out)
+  );
 
 endmodule

@@ -62,7 +62,12 @@ module acs_apb_bridge (
     .q  (reset_echo)
   );
 
-  assign core_reset_seen = test_mode ? core_reset_flag : core_reset_sync;
+  acs_test_mux u_bypass_core_reset (
+    .test_mode (test_mode),
+    .test_value(core_reset_flag),
+    .func_value(core_reset_sync),
+    .selected  (core_reset_seen)
+  );
 
   // apb end of the handshake
   // the reset flag stays set until the core end echoes it

@@ -96,7 +96,12 @@ module acs_register_file
     .q  (reset_echo)
   );
 
-  assign apb_reset_seen = test_mode ? apb_reset_flag : apb_reset_sync;
+  acs_test_mux u_bypass_apb_reset (
+    .test_mode (test_mode),
+    .test_value(apb_reset_flag),
+    .func_value(apb_reset_sync),
+    .selected  (apb_reset_seen)
+  );
 
   // core end of the handshake
   // the reset flag stays set until the apb end echoes it, so that a core reset shorter than an apb_clk cycle still
