@@ -7,6 +7,7 @@
     "rtl/common/acs_reset_sync.sv",
     "rtl/common/acs_sram_sp.sv",
     "rtl/common/acs_sync.sv",
+    "rtl/common/acs_test_mux.sv",
     "rtl/channel/acs_channel.sv",
     "rtl/channel/acs_correlator.sv",
     "rtl/channel/acs_deskew.sv",
@@ -56,12 +57,6 @@
   "bench": {
     "top": "breezeway_acs_tb",
     "files": [
-      "rtl/acs_pkg.sv",
-      "rtl/common/acs_clock_gate.sv",
-      "rtl/common/acs_regfile_2p.sv",
-      "rtl/common/acs_reset_sync.sv",
-      "rtl/common/acs_sram_sp.sv",
-      "rtl/common/acs_sync.sv",
       "rtl/top/acs_accumulator.sv",
       "rtl/top/acs_apb_bridge.sv",
       "rtl/top/acs_dump_control.sv",
@@ -95,7 +90,8 @@
   "spec": "doc/plan.rst",
   "model": "model/acs_model.py",
   "macros": [
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -7,6 +7,7 @@
     "rtl/common/acs_reset_sync.sv",
     "rtl/common/acs_sram_sp.sv",
     "rtl/common/acs_sync.sv",
+    "rtl/common/acs_test_mux.sv",
     "rtl/channel/acs_channel.sv",
     "rtl/channel/acs_correlator.sv",
     "rtl/channel/acs_deskew.sv",
