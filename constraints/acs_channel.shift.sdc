@@ -1,0 +1,45 @@
+# clocks
+# every clock port carries the tester's shift clock in one phase, so the clocks are timed together
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name even_clk -period 10000 [get_ports even_clk]
+create_clock -name odd_clk -period 10000 [get_ports odd_clk]
+
+# setup uncertainty is 3% of the period
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# scan shift, and the reset ports straight to the logic past the synchronizers
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the ring banks have a typical view only, so they carry twice the derate of the cells
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk interfaces
+# the tester holds every port but scan_in and scan_out still during shift. all ports get 4,500 ps outside,
+# the top's 4,000 ps plus its wire to this block, which leaves more than 5 ns inside.
+set core_reference [at_mean_arrival core_clk]
+set_input_delay {*}$core_reference -max 4500 [get_ports {scan_in* cfg_enable core_rst_n}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in* cfg_enable core_rst_n}]
+set_output_delay {*}$core_reference -max 4500 [get_ports {scan_out* psum_* status_*}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out* psum_* status_*}]
+
+# lane interfaces
+# with test_mode at 1 the lane resets drive the lane logic directly, so they are timed with the lane data
+set even_reference [at_mean_arrival even_clk]
+set_input_delay {*}$even_reference -max 4500 [get_ports {even_data* even_valid even_marker even_rst_n}]
+set_input_delay {*}$even_reference -min 0 [get_ports {even_data* even_valid even_marker even_rst_n}]
+set odd_reference [at_mean_arrival odd_clk]
+set_input_delay {*}$odd_reference -max 4500 [get_ports {odd_data* odd_valid odd_marker odd_rst_n}]
+set_input_delay {*}$odd_reference -min 0 [get_ports {odd_data* odd_valid odd_marker odd_rst_n}]

@@ -1,0 +1,117 @@
+# clocks
+create_clock -name core_clk -period 888.89 [get_ports core_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name lane${lane}_clk -period 7272.7 [get_ports lane${lane}_clk]
+}
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+# setup uncertainty is 3% of each period
+set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+set_clock_uncertainty -setup 218.2 [get_clocks {lane*_clk}]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# scan shift and the test-mode reset bypass are off in this mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the lag-memory banks have a typical view only, so they carry twice the derate of the cells
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk interfaces
+set core_reference [at_mean_arrival core_clk]
+
+# readout
+set_output_delay {*}$core_reference -max 400 [get_ports {readout_data* readout_valid readout_last}]
+set_output_delay {*}$core_reference -min 0 [get_ports {readout_data* readout_valid readout_last}]
+set_input_delay {*}$core_reference -max 400 [get_ports readout_ready]
+set_input_delay {*}$core_reference -min 0 [get_ports readout_ready]
+
+# scan_in is static in this mode and reaches only scan inputs, whose checks scan_en turns off
+set_input_delay {*}$core_reference -max 355 [get_ports {scan_in*}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in*}]
+
+# apb_clk interface
+set apb_reference [at_mean_arrival apb_clk]
+set_input_delay {*}$apb_reference -max 4500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_reference -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$apb_reference -max 4500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_reference -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# lane interfaces
+# the lane budget counts from the lane clock at the pin, not from its registers
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_valid lane${lane}_marker]]
+  set_input_delay -clock lane${lane}_clk -max 2800 $lane_inputs
+  set_input_delay -clock lane${lane}_clk -min 0 $lane_inputs
+}
+
+# resets
+# the reset ports are asserted asynchronously. with test_mode at 0 they reach only the clear pins of the
+# reset synchronizers, but synthesis can fold the bypass mux into gates that keep the port sensitized, so
+# every path from them is bounded like a crossing. removal is left to the synchronizer. the zero input
+# delay only names the domain of each port.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay -clock lane${lane}_clk 0 [get_ports lane${lane}_rst_n]
+}
+set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# the partitions synchronize their own resets, so their reset pins are asynchronous ends of the same kind.
+set_max_delay -ignore_clock_latency 800 -to [get_pins {u_channel*/core_rst_n u_channel*/even_rst_n u_channel*/odd_rst_n}]
+set_false_path -hold -to [get_pins {u_channel*/core_rst_n u_channel*/even_rst_n u_channel*/odd_rst_n}]
+
+# apb_clk to core_clk
+# the request toggle, the APB end's reset flag and the echo of the core end's flag enter the first stage of
+# a two-flop synchronizer. each bit is bounded at 800 ps, and hold is meaningless across the clocks.
+set apb_to_core [get_pins {*u_register_file.u_sync_*.stage1*/D}]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks apb_clk] -to $apb_to_core
+set_false_path -hold -from [get_clocks apb_clk] -to $apb_to_core
+
+# the request words stay unchanged from the request toggle until the acknowledge returns, so the core end
+# reads them only after the synchronized toggle. they are bounded like the toggle.
+set request_words [get_cells {*u_apb_bridge.request_address* *u_apb_bridge.request_write* *u_apb_bridge.request_data*}]
+set_max_delay -ignore_clock_latency 800 -from $request_words -to [get_clocks core_clk]
+set_false_path -hold -from $request_words -to [get_clocks core_clk]
+
+# the APB end's reset flag also reaches the core end through the test-mode bypass of its synchronizer.
+# synthesis can keep that bypass sensitized with test_mode at 0, so the flag's other paths are bounded alike.
+set_max_delay -ignore_clock_latency 800 -from [get_cells {*u_apb_bridge.apb_reset_flag*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*u_apb_bridge.apb_reset_flag*}] -to [get_clocks core_clk]
+
+# core_clk to apb_clk
+# the acknowledge toggle, the core end's reset flag and the echo of the APB end's flag enter the first stage
+# of a two-flop synchronizer.
+set core_to_apb [get_pins {*u_apb_bridge.u_sync_*.stage1*/D}]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $core_to_apb
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_apb
+
+# the response words stay unchanged from the acknowledge toggle until the next request, and the APB end reads
+# them only after the synchronized toggle.
+set response_words [get_cells {*u_register_file.response_*}]
+set_max_delay -ignore_clock_latency 800 -from $response_words -to [get_clocks apb_clk]
+set_false_path -hold -from $response_words -to [get_clocks apb_clk]
+
+# the core end's reset flag and its test-mode bypass, as above
+set_max_delay -ignore_clock_latency 800 -from [get_cells {*u_register_file.core_reset_flag*}] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_cells {*u_register_file.core_reset_flag*}] -to [get_clocks apb_clk]
+
+# scan outputs
+# scan_out changes only in shift, and the last flip-flop of a chain can lie in any clock domain, so the
+# port is bounded like an asynchronous output in this mode. the zero output delay only names a domain.
+set_output_delay -clock core_clk 0 [get_ports {scan_out*}]
+set_max_delay -ignore_clock_latency 800 -to [get_ports {scan_out*}]
+set_false_path -hold -to [get_ports {scan_out*}]
