@@ -37,7 +37,8 @@ set_tie_cells -per_port \
   -high [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 1]] \
   -low [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 1]]
 
-read_sdc $::env(SDC_FILE)
+# the constraints source sign-off's helper for port budgets at the mean clock arrival
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 file delete -force $results/1_2_stages
 synthesize -stages $results/1_2_stages

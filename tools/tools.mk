@@ -28,3 +28,25 @@ tool-versions:
 	@$(LAYPNR) -version
 	@$(EQCHECK) --version
 	@$(POPPY) --version
+
+# four-state reset simulation
+
+RESET_X_DIR := build/reset_x
+KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+# the sources are the prerequisites that the Makefile gives reset-x; the kit's models supply the clock gate and test muxes
+reset-x:
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(abspath $^) > $(RESET_X_DIR)/files.f
+	$(POPPY) sim -f $(RESET_X_DIR)/files.f $(addprefix -v ,$(KIT_CELL_MODELS)) --top reset_x_tb --timescale 1ns/1ps \
+		--threads 4 --seed 1 > $(RESET_X_DIR)/sim.log 2>&1 || { tail -n 30 $(RESET_X_DIR)/sim.log; exit 1; }
+	grep '^RESET-X PASS' $(RESET_X_DIR)/sim.log
+
+# scan shift simulation of a level, with its file list, chain lengths and log in one folder
+
+define simulate_scan_shift
+$(POPPY) sim -f $(1)/files.f -nospecify --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 $$(cat $(1)/chains.args) \
+	> $(1)/sim.log 2>&1 || { tail -n 30 $(1)/sim.log; exit 1; }
+grep -E '^(chain|SCAN-SHIFT PASS)' $(1)/sim.log
+endef
