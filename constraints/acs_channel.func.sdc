@@ -79,6 +79,16 @@ set_output_delay -clock core_clk 0 [get_ports {scan_out*}]
 set_max_delay -ignore_clock_latency 800 -to [get_ports {scan_out*}]
 set_false_path -hold -to [get_ports {scan_out*}]
 
+# scan lockup latches
+# a chain passes to another clock tree through a lockup latch, which the stitching after the first global
+# placement adds, so the latches exist only from then on. in this mode scan_en is 0 and the latch to scan input
+# path carries no data, but it joins two asynchronous clocks, so it keeps the crossings' bound and no hold check.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups] > 0} {
+  set_max_delay -ignore_clock_latency 800 -from $scan_lockups
+  set_false_path -hold -from $scan_lockups
+}
+
 # even_clk and odd_clk to core_clk
 # gray write pointer bits, the flush acknowledge and the synchronized lane reset enter the first stage of a
 # two-flop synchronizer. each bit is bounded at 800 ps, and hold is meaningless across the clocks.
