@@ -48,9 +48,12 @@ set_input_delay {*}$core_reference -min -20 [get_ports cfg_enable]
 set_output_delay {*}$core_reference -max 620 [get_ports {status_*}]
 set_output_delay {*}$core_reference -min -30 [get_ports {status_*}]
 
-# scan_in is static in this mode and reaches only scan inputs, whose checks scan_en turns off
+# scan_in carries no data in this mode, since scan_en holds every scan flip-flop on its functional input.
+# the delay names the port's domain for the budget. the setup check is removed because shift times that
+# path, and the hold check stays.
 set_input_delay {*}$core_reference -max 355 [get_ports {scan_in*}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in*}]
+set_false_path -setup -from [get_ports {scan_in*}]
 
 # lane interfaces
 # the top's budget is 2.8 ns after laneN_clk at its pin. its south-channel buffer and wire add at most
@@ -73,11 +76,10 @@ set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n even_rst_n 
 set_false_path -hold -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
 
 # scan outputs
-# scan_out changes only in shift, and the last flip-flop of a chain can lie in any clock domain, so the
-# port is bounded like an asynchronous output in this mode. the zero output delay only names a domain.
+# scan_out follows the last flip-flop of a chain, which keeps its functional data in this mode, and nothing
+# outside samples it before shift, which times its setup. the zero output delay only names a domain.
 set_output_delay -clock core_clk 0 [get_ports {scan_out*}]
-set_max_delay -ignore_clock_latency 800 -to [get_ports {scan_out*}]
-set_false_path -hold -to [get_ports {scan_out*}]
+set_false_path -setup -to [get_ports {scan_out*}]
 
 # scan lockup latches
 # a chain passes to another clock tree through a lockup latch, which the stitching after the first global

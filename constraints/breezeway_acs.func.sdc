@@ -38,9 +38,12 @@ set_output_delay {*}$core_reference -min 0 [get_ports {readout_data* readout_val
 set_input_delay {*}$core_reference -max 400 [get_ports readout_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports readout_ready]
 
-# scan_in is static in this mode and reaches only scan inputs, whose checks scan_en turns off
+# scan_in carries no data in this mode, since scan_en holds every scan flip-flop on its functional input.
+# the delay names the port's domain for the budget. the setup check is removed because shift times that
+# path, and the hold check stays.
 set_input_delay {*}$core_reference -max 355 [get_ports {scan_in*}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in*}]
+set_false_path -setup -from [get_ports {scan_in*}]
 
 # apb_clk interface
 set apb_reference [at_mean_arrival apb_clk]
@@ -110,11 +113,14 @@ set_max_delay -ignore_clock_latency 800 -from [get_cells {*u_register_file.core_
 set_false_path -hold -from [get_cells {*u_register_file.core_reset_flag*}] -to [get_clocks apb_clk]
 
 # scan outputs
-# scan_out changes only in shift, and the last flip-flop of a chain can lie in any clock domain, so the
-# port is bounded like an asynchronous output in this mode. the zero output delay only names a domain.
+# scan_out follows the last flip-flop of a chain, which keeps its functional data in this mode, and nothing
+# outside samples it before shift, which times its setup. the zero output delay only names a domain.
 set_output_delay -clock core_clk 0 [get_ports {scan_out*}]
-set_max_delay -ignore_clock_latency 800 -to [get_ports {scan_out*}]
-set_false_path -hold -to [get_ports {scan_out*}]
+set_false_path -setup -to [get_ports {scan_out*}]
+
+# a partition's scan_out joins the top's part of its chain, and its scan_in hangs on the top's scan_in, so
+# these pins carry no data in this mode either
+set_false_path -setup -through [get_pins {u_channel*/scan_out*}]
 
 # scan lockup latches
 # a chain passes to another clock tree through a lockup latch, which the stitching after the first global

@@ -40,8 +40,11 @@ set_tie_cells -per_port \
 # the constraints source sign-off's helper for port budgets at the mean clock arrival
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# a level may ask for speed where its long adders would otherwise be built as ripple chains
+set goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "balanced"}]
+
 file delete -force $results/1_2_stages
-synthesize -stages $results/1_2_stages
+synthesize -goal $goal -stages $results/1_2_stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_stat.txt
