@@ -36,10 +36,17 @@ set_output_delay {*}$core_reference -max 4500 [get_ports {scan_out* psum_* statu
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out* psum_* status_*}]
 
 # lane interfaces
-# with test_mode at 1 the lane resets drive the lane logic directly, so they are timed with the lane data
+# with test_mode at 1 the lane resets drive the lane logic directly, so their delays name the lane clock
 set even_reference [at_mean_arrival even_clk]
 set_input_delay {*}$even_reference -max 4500 [get_ports {even_data* even_valid even_marker even_rst_n}]
 set_input_delay {*}$even_reference -min 0 [get_ports {even_data* even_valid even_marker even_rst_n}]
 set odd_reference [at_mean_arrival odd_clk]
 set_input_delay {*}$odd_reference -max 4500 [get_ports {odd_data* odd_valid odd_marker odd_rst_n}]
 set_input_delay {*}$odd_reference -min 0 [get_ports {odd_data* odd_valid odd_marker odd_rst_n}]
+
+# resets
+# the tester holds the resets still during shift, and each one also reaches flip-flops of other clock trees
+# (the core side's synchronizer of a lane reset), so they keep the asynchronous inputs' bound of func mode
+# and no hold or removal check, as there
+set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n even_rst_n odd_rst_n}]

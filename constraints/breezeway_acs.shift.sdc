@@ -45,9 +45,17 @@ set_output_delay {*}$apb_reference -max 4000 [get_ports {apb_prdata* apb_pready 
 set_output_delay {*}$apb_reference -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # lane interfaces
-# with test_mode at 1 the lane resets drive the lane logic directly, so they are timed with the lane data
+# with test_mode at 1 the lane resets drive the lane logic directly, so their delays name the lane clock
 for {set lane 0} {$lane < 8} {incr lane} {
   set lane_inputs [get_ports [list lane${lane}_data* lane${lane}_valid lane${lane}_marker lane${lane}_rst_n]]
   set_input_delay -clock lane${lane}_clk -max 4000 $lane_inputs
   set_input_delay -clock lane${lane}_clk -min 0 $lane_inputs
 }
+
+# resets
+# the tester holds the resets still during shift, and each one also reaches flip-flops of other clock trees
+# (a partition's core-side synchronizer of a lane reset), so they keep the asynchronous inputs' bound of func
+# mode and no hold or removal check, as there
+set reset_ports [get_ports {core_rst_n apb_rst_n lane*_rst_n}]
+set_max_delay -ignore_clock_latency 800 -from $reset_ports
+set_false_path -hold -from $reset_ports

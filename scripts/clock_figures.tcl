@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] load_timing.tcl]
+
+start_report clock_figures
+if {$level eq "flat"} {
+  set partitions [read_flat func]
+} else {
+  read_level {final cts}
+  set partitions {}
+}
+
+# at the top the partitions' clock pins stand apart, since their registers lie a partition tree further on
+proc sink_scope {pin} {
+  if {$::level eq "acs_channel"} {
+    return acs_channel
+  }
+  if {[get_property [$pin instance] ref_name] eq "acs_channel"} {
+    return "partition pins"
+  }
+  foreach partition $::partitions {
+    if {[string first $partition/ [get_full_name $pin]] == 0} {
+      return $partition
+    }
+  }
+  return top
+}
+
+# {insertion skew}, with no skew limit on the partition pins of the top alone
+proc limits {clock scope} {
+  if {$clock ne "core_clk"} {
+    return {350 80}
+  }
+  switch $scope {
+    top - block {
+      return {595 100}
+    }
+    "partition pins" {
+      return {595 -}
+    }
+    default {
+      return {595 80}
+    }
+  }
+}
+
+# the timer counts a macro's clock pin as a register pin only where the macro's view has a check on it
+set macros [dict get {acs_channel {fakeram7_128x64} breezeway_acs {fakeregfile_128x64 acs_channel}
+  flat {fakeram7_128x64 fakeregfile_128x64}} $level]
+
+proc clock_sinks {clock} {
+  set sinks [all_registers -clock_pins -clock [get_clocks $clock]]
+  foreach master $::macros {
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master" *] -filter "direction == input"] {
+      if {$clock in [lmap found [get_property $pin clocks] {get_name $found}] && $pin ni $sinks} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc figure_row {clock scope count figure values limit} {
+  set over [expr {$limit ne "-" && [tcl::mathfunc::max {*}$values] > $limit}]
+  report [format "%-10s %-15s %6d  %-10s %8.1f %8.1f %6s  %s" $clock $scope $count $figure {*}$values $limit \
+    [expr {$over ? "over" : ""}]]
+  return $over
+}
+
+report "clock figures of $level from $inputs"
+report "insertion is the latest late arrival, skew the spread of the late arrivals (ps)"
+report [format "%-10s %-15s %6s  %-10s %8s %8s %6s" clock sinks count figure slow fast limit]
+
+set clocks [lsort -dictionary [lsearch -all -inline -regexp [lmap clock [all_clocks] {get_name $clock}] \
+  {^(core_clk|even_clk|odd_clk|lane[0-9]+_clk)$}]]
+set misses 0
+foreach clock $clocks {
+  set arrivals {}
+  set counts {}
+  foreach pin [clock_sinks $clock] {
+    set scopes [list [sink_scope $pin]]
+    if {$level eq "flat" && $clock eq "core_clk"} {
+      lappend scopes block
+    }
+    foreach scene {slow fast} {
+      set late [lindex [edge_arrival $pin $clock $scene] 1]
+      foreach scope $scopes {
+        dict lappend arrivals [list $scope $scene] $late
+      }
+    }
+    foreach scope $scopes {
+      dict incr counts $scope
+    }
+  }
+  if {[dict size $counts] == 0} {
+    fail "$clock reaches no register or macro clock pin"
+  }
+
+  foreach scope [concat acs_channel {{partition pins}} $partitions top block] {
+    if {![dict exists $counts $scope]} {
+      continue
+    }
+    lassign [limits $clock $scope] insertion_limit skew_limit
+    set insertion {}
+    set skew {}
+    foreach scene {slow fast} {
+      set latest [tcl::mathfunc::max {*}[dict get $arrivals [list $scope $scene]]]
+      set earliest [tcl::mathfunc::min {*}[dict get $arrivals [list $scope $scene]]]
+      lappend insertion $latest
+      lappend skew [expr {$latest - $earliest}]
+    }
+    set count [dict get $counts $scope]
+    incr misses [figure_row $clock $scope $count insertion $insertion $insertion_limit]
+    incr misses [figure_row $clock $scope $count skew $skew $skew_limit]
+  }
+}
+
+finish_report $misses
