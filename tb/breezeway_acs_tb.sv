@@ -958,6 +958,21 @@ module breezeway_acs_tb;
     end
   endtask
 
+  // the reset bypasses pass the reset ports straight through, so with every reset high test mode changes nothing
+  task automatic test_mode_entry();
+    logic [31:0] status;
+
+    register_read(ADDRESS_STATUS, status);
+    test_mode = 1'b1;
+    repeat (SETTLE_APB_CYCLES) @(posedge apb_clk);
+    register_expect("STATUS in test mode", ADDRESS_STATUS, status);
+    register_expect("CTRL in test mode", ADDRESS_CTRL, ctrl_value);
+    register_expect("INTEG in test mode", ADDRESS_INTEG, integ_value);
+    test_mode = 1'b0;
+    repeat (SETTLE_APB_CYCLES) @(posedge apb_clk);
+    register_expect("STATUS after test mode", ADDRESS_STATUS, status);
+  endtask
+
   // the core side sees a lane reset through its own synchronizer, so this works with the lane clock stopped
   task automatic closing_lane_resets();
     logic [31:0] status;
@@ -1240,6 +1255,7 @@ module breezeway_acs_tb;
 
     acquire_apb();
     audit_registers();
+    test_mode_entry();
     if (regmap_run) begin
       regmap_channel_enable();
     end else begin

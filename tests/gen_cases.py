@@ -74,6 +74,7 @@ class Run:
     edits: tuple = ()
     events: tuple = ()
     dropped: tuple = ()
+    tail: int = 0
 
 
 def core_reset(block, offset, ns):
@@ -102,7 +103,9 @@ def apb_write(block, offset, address, data):
 
 RUNS = (
     Run("workload", seed=4101, blocks=4, figure=True),
-    Run("skew", seed=4102, blocks=2, delays=(0, 0, 0, 12, 12, 0, 12, 12)),
+    Run("skew", seed=4102, blocks=2, delays=(0, 0, 0, 12, 12, 12, 12, 0), tail=128, edits=(
+        Edit("mark", lane=6, block=2, offset=64),
+        Edit("mark", lane=7, block=2, offset=88))),
     Run("invalid", seed=4103, blocks=2, invalid=0.25),
     Run("markers", seed=4104, blocks=4, edits=(
         Edit("repeat", lane=0, block=0, offset=600),
@@ -130,7 +133,7 @@ RUNS = (
         events=(
             apb_write(1, 300, model.CTRL_ADDRESS, 0xB),
             apb_write(1, 700, model.CTRL_ADDRESS, 0xF),
-            apb_write(2, 500, model.INTEG_ADDRESS, 1))),
+            apb_write(3, 500, model.INTEG_ADDRESS, 1))),
 )
 
 
@@ -163,6 +166,7 @@ def build_lanes(run, rng):
             words.append(word(1))
             words += [word() for _ in range(model.LANE_BLOCK_WORDS - 1)]
         words.append(word(1))
+        words += [model.LaneWord(0, 0, 0)] * run.tail
         lanes.append(words)
 
     # latest position first, so earlier positions stay where the table puts them
@@ -179,6 +183,8 @@ def build_lanes(run, rng):
             words[position + edit.offset] = words[position + edit.offset]._replace(marker=1)
         elif edit.kind == "clear":
             words[position] = words[position]._replace(marker=0)
+        elif edit.kind == "mark":
+            words[position + edit.offset] = words[position + edit.offset]._replace(marker=1)
         else:
             raise ValueError(f"unknown edit {edit.kind}")
 

@@ -1,0 +1,132 @@
+Surviving mutants
+=================
+
+The sign-off mutant check (``signoff run signoff/breezeway_acs.toml --only mutants``) passed its bars with six survivors, catching 28 of 30 mutants drawn over all modules and 16 of 20 in control logic. Each survivor was applied by hand to a copy of the RTL, on the one instance that the report names, and the ten runs were repeated in Verilator from an all-ones start with assertions off, as the check runs them. All six passed every run, so the report was reproduced. Two of them now have tests, three change no output in mission mode from any state that a reset leads to, and one is still open.
+
+Sequencer tail term (20, now 21)
+--------------------------------
+
+``acs_replay_sequencer.sv:160``, in channel 3, holds ``tail_frames != 0`` true in the serve term of chain 0, so chain 0 keeps shifting whenever it was the last chain to serve a replay. This costs power and nothing else. A chain that holds a primed window is never the tail chain, because priming always fills the chain other than ``serve_chain``, and between jobs the tail chain equals ``serve_chain``. The extra shifts therefore fall on a chain whose 191 registers are all rewritten by its next prime before any pair reads them. In the first prime frame they also shift in sample 1856 ahead of sample 1857, and the 191 prime shifts push it out again. No test is possible.
+
+Engine tap bit (24, now 25)
+---------------------------
+
+``acs_lag_engine.sv:92``, in engine 10 of channel 1, inverts bit 0 of tap 0 of chain 1 on the hold path, so that bit toggles on every gated clock edge on which chain 1 does not shift. It matters only while chain 1 holds a primed window for a later replay. During such a hold the engine's clock runs only for the other chain's tail of 4 frames, or for part of it when the next job starts on an earlier frame edge. The bit therefore toggles a multiple of 16 times and ends unchanged. A core reset toggles it too, but the first block after a reset is history-only, and each chain is primed again before it is read. The only other way to clock the engine is the clock gate's test enable. A copy of the pause run that raised ``scan_en`` for one core cycle during the 4,445 ns pause failed with the mutant and passed without it::
+
+    BENCH FAIL channel 1 word 61 (frame word 61) is fffffee200000259, expected fffffedd00000259
+
+The bench holds ``scan_en`` low, because in the laid-out netlist it selects the scan path. A mutant that shows only through a clock gate's test pin is the kind that the check sets aside once its analysis settles it, and here the analysis left it undecided.
+
+Elastic buffer release (90)
+---------------------------
+
+``acs_elastic_buffer.sv:136``, on the even lane of channel 0, drops ``!request`` from ``release_ready``. During a core reset longer than one round trip of the flush handshake the buffer then releases ``flush`` while the reset is still asserted, and the handshake starts over. When the reset ends, the buffer waits for the handshake to come back to flush and acknowledge, so the lane side opens later. A probe in a copy of the core_reset run measured the effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mid-traffic core reset
+     - Original
+     - Mutant
+   * - ``in_reset`` falls
+     - 23,613.7 ns
+     - 23,623.5 ns
+   * - First lane word written
+     - 23,650.0 ns
+     - 23,657.3 ns
+
+One more lane word is lost after the reset, which changes an output only if that word carries a marker. The cases keep every reset at least 32 words from a marker, because closer than that the outcome depends on the lane clock phases, and the model refuses such cases. This mutant is still open. A test needs a marker placed within a lane word of the release, with the lane phase fixed against it.
+
+Dump control integration flag (98)
+----------------------------------
+
+``acs_dump_control.sv:39``, in the slice of channel 3, holds ``integrating`` at 0, so the integration length is taken again at every beat and an ``INTEG`` write during an integration changes it. The regmap run wrote ``INTEG`` in block 2, before channel 3's first correlated beat, because channel 3 drops block 0. The write now comes in block 3, when channels 0 and 1 are in the second block of an integration of 2 and channel 3 is in its first. Channel 3 sends one frame of blocks 2 and 3, and the mutant closes the integration after one block::
+
+    BENCH FAIL channel 3 word 0 (frame word 0) is a5c30000c0010000, expected a5c30000c0020000
+
+Engine clock enable (102)
+-------------------------
+
+``acs_lag_engine.sv:55``, in engine 0 of channel 3, inverts the activity term of ``clock_enable``. The gate then runs while the engine is idle, and during reset only while a shift bit is set. From every state that a completed reset leads to, a busy engine 0 has a shift bit set, because its tags and window state never outlast the shift enables, which run 64 cycles past the last tag. The first edge in reset therefore passes and clears the engine, and an idle engine already holds its reset values. A difference needs a power-up state with both shift bits low and a tag, window or drain bit high. The check starts from all ones, where the shift bits are high. From random starts (``+verilator+rand+reset+2``) the skew run failed with the mutant for 3 of 6 seeds and passed for all 6 without it::
+
+    BENCH FAIL channel 3 word 1 (frame word 1) is ffffff74ffffff74, expected fffff9f60000a921
+
+The bench cannot choose the power-up state, so no run of the mutant check can catch it. Random starts are what the gate-level runs exercise.
+
+Deskew hold count (108)
+-----------------------
+
+``acs_deskew.sv:96``, in channel 3, no longer clears ``hold_count`` outside the search. The count then keeps the step taken in the cycle of a marker error, and a marker held after the error is dropped once the other lane has discarded 23 words instead of 24. No run had a partner marker that late after a marker error. In the skew run channel 3 now has the 12/0 delays and channel 2 the 12/12 ones, and after the last block the even lane carries a lone marker whose partner comes after 23 discarded words. The channel must realign and end aligned. The mutant drops the even marker first, then the odd one, and ends in the search::
+
+    BENCH FAIL channel 3 is not aligned at the end of the lane words, so its lane reset is not checked
+
+The original passed and the mutant failed for lane phase seeds 1 to 8.
+
+Test-mode reset bypass (16, new draw)
+-------------------------------------
+
+The reset bypasses were moved into ``acs_test_mux`` while this work was in progress, which changed the RTL text and therefore the draw. The first check on the new tests reported a new survivor in ``acs_test_mux.sv:16``, the bypass of channel 0's odd-lane reset synchronizer, where ``test_value`` is inverted at pin A2 of the AO22 cell. It shows only with ``test_mode`` high, which no run drove. Every run now raises ``test_mode`` for 12 APB cycles with every reset high, once the frames are in, and checks that STATUS, CTRL and INTEG keep their values. With the mutant, channel 0 loses alignment in every run::
+
+    BENCH FAIL STATUS in test mode (0x010) reads 0000000e, expected 0000000f
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 20 (21), sequencer tail term
+     - Survived
+     - Survives, power only
+   * - 24 (25), engine tap bit
+     - Survived
+     - Survives, reached only through ``scan_en``
+   * - 90, elastic buffer release
+     - Survived
+     - Survives, open
+   * - 98, dump control integration flag
+     - Survived
+     - Caught by regmap
+   * - 102, engine clock enable
+     - Survived
+     - Survives, reached only from a power-up state
+   * - 108, deskew hold count
+     - Survived
+     - Caught by skew
+   * - 16, test-mode reset bypass
+     - Not drawn
+     - Caught by apb_reset and every other run
+
+The check's figures, against its bars of 26 of 30 and 14 of 20, were as follows. The middle column is the first check on the new draw, before the test-mode check was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - New draw, first check
+     - Final
+   * - All modules
+     - 28 of 30
+     - 27 of 30
+     - 28 of 30
+   * - Control logic
+     - 16 of 20
+     - 18 of 20
+     - 18 of 20
+
+The final check's report gives::
+
+    PASS  mutants      2 of 2 items passed, 768 s
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+With the new case data and the test-mode check, the lock, design, bench and coverage checks pass. The ten runs take 19.4 s of simulation, and coverage is 744 of 744 lines and 306 of 306 branches.
+
+Open and unchecked
+------------------
+
+Mutant 90 is open. The ``scan_en`` pulse, the random starts and the release probe were run on copies of the bench and RTL outside the repository, and none of them is part of the bench. The hand-applied mutants were matched to the report by instance and expression, not by comparing netlists with the check's own.
