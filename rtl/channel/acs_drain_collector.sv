@@ -85,6 +85,7 @@ module acs_drain_collector
     end
   end
 
-  one_engine_per_cycle: assert property (@(posedge clk) disable iff (!rst_n) (drain_valid & (drain_valid - 1'b1)) == '0);
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
+  one_engine_per_cycle: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) (drain_valid & (drain_valid - 1'b1)) == '0);
 
 endmodule

@@ -207,9 +207,10 @@ module acs_elastic_buffer (
   assign head_marker = head_word[5];
 
   // pointer checks
-  write_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_rst_n) flush_synced || ((write_gray ^ write_gray_next) & ((write_gray ^ write_gray_next) - 1'b1)) == '0);
-  read_gray_step: assert property (@(posedge clk) disable iff (!rst_n) request || in_reset || ((read_gray ^ read_gray_next) & ((read_gray ^ read_gray_next) - 1'b1)) == '0);
-  flush_in_reset: assert property (@(posedge clk) disable iff (!rst_n) !flush || in_reset);
-  pop_present: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_present);
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
+  write_gray_step: assert property (@(posedge lane_clk) disable iff (!lane_rst_n || $realtime == 0) flush_synced || ((write_gray ^ write_gray_next) & ((write_gray ^ write_gray_next) - 1'b1)) == '0);
+  read_gray_step: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) request || in_reset || ((read_gray ^ read_gray_next) & ((read_gray ^ read_gray_next) - 1'b1)) == '0);
+  flush_in_reset: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) !flush || in_reset);
+  pop_present: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) !pop || head_present);
 
 endmodule

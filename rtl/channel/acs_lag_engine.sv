@@ -152,6 +152,7 @@ module acs_lag_engine
     end
   end
 
-  one_pair_per_cycle: assert property (@(posedge clk) disable iff (!rst_n) (window_done & (window_done - 1'b1)) == '0);
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
+  one_pair_per_cycle: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) (window_done & (window_done - 1'b1)) == '0);
 
 endmodule

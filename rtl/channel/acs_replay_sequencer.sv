@@ -161,7 +161,8 @@ module acs_replay_sequencer
     assign plan_chain_prime[chain] = plan_prime && serve_chain != chain;
   end
 
-  block_done_while_pending: assert property (@(posedge clk) disable iff (!rst_n) !(block_done && pending_valid));
-  chain_shift_overlap: assert property (@(posedge clk) disable iff (!rst_n) (plan_chain_serve & plan_chain_prime) == 2'b00);
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
+  block_done_while_pending: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) !(block_done && pending_valid));
+  chain_shift_overlap: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) (plan_chain_serve & plan_chain_prime) == 2'b00);
 
 endmodule

@@ -45,6 +45,7 @@ module acs_ring_buffer (
   assign read_data = bank_data[return_bank];
 
   // the writer owns its bank for the whole block
-  bank_port_conflict: assert property (@(posedge clk) disable iff (!rst_n) (write_hit & read_hit) == 4'b0000);
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
+  bank_port_conflict: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) (write_hit & read_hit) == 4'b0000);
 
 endmodule

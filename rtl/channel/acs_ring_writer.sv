@@ -115,6 +115,7 @@ module acs_ring_writer
     end
   end
 
-  complete_or_drop: assert property (@(posedge clk) disable iff (!rst_n) !(block_complete && block_drop));
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
+  complete_or_drop: assert property (@(posedge clk) disable iff (!rst_n || $realtime == 0) !(block_complete && block_drop));
 
 endmodule

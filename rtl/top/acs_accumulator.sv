@@ -124,15 +124,16 @@ module acs_accumulator
 
   assign dump_read_data = bank_read_data[dump_data_bank];
 
-  // read-modify-write hazards
+  // read-modify-write hazards, checked after time zero, before which a simulator may see a clock edge
+  // from the start state
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid) begin
+    if (rst_n && beat_valid && $realtime > 0) begin
       assert (!(sum_valid && sum_bank == beat_bank && sum_address == beat_pair[WORD_BITS-1:0]))
         else $error("lag pair %0d of bank %0d read while its write is pending", beat_pair, beat_bank);
       assert (!(write_valid && write_bank == beat_bank && write_address == beat_pair[WORD_BITS-1:0]))
         else $error("lag pair %0d of bank %0d read while its write is pending", beat_pair, beat_bank);
     end
-    if (rst_n && dump_read_enable) begin
+    if (rst_n && dump_read_enable && $realtime > 0) begin
       assert ((accumulate_read & dump_read) == '0)
         else $error("readout and accumulator read bank %0d in one cycle", dump_bank);
       assert (!(beat_valid && beat_bank == dump_bank && beat_pair[WORD_BITS-1:0] == dump_read_pair[WORD_BITS-1:0]))

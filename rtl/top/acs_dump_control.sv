@@ -98,8 +98,9 @@ module acs_dump_control
     end
   end
 
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $realtime > 0) begin
       assert (!(dump_released && !dump_held))
         else $error("readout released a buffer that holds no dump");
       assert (!(beat_valid && !integrating && blocks_done != '0))

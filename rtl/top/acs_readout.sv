@@ -207,8 +207,9 @@ module acs_readout
     end
   end
 
+  // checks start after time zero, before which a simulator may see a clock edge from the start state
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $realtime > 0) begin
       assert (!(fetch_valid && skid_write_index - skid_read_index == 3'(SKID_DEPTH) && !skid_pop))
         else $error("readout skid buffer overflow");
       assert (queue_count_next <= (CHANNEL_BITS+1)'(CHANNELS))
