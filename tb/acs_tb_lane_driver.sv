@@ -6,7 +6,7 @@ module acs_tb_lane_driver (
   input  var real    period_ns,
   input  var real    phase_ns,
   input  logic [7:0] word,
-  output logic       clk,
+  output logic       clk = 1'b0,
   output logic [3:0] data,
   output logic       valid,
   output logic       marker,

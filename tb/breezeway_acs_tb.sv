@@ -63,14 +63,14 @@ module breezeway_acs_tb;
   localparam int RETRY_LIMIT = 8;
 
   // design ports
-  logic        core_clk;
+  logic        core_clk = 1'b0;
   logic        core_rst_n;
   logic [LANE_COUNT-1:0] lane_clk;
   logic [LANE_COUNT-1:0] lane_rst_n;
   logic [3:0]  lane_data [LANE_COUNT];
   logic [LANE_COUNT-1:0] lane_valid;
   logic [LANE_COUNT-1:0] lane_marker;
-  logic        apb_clk;
+  logic        apb_clk = 1'b0;
   logic        apb_rst_n;
   logic        apb_psel;
   logic        apb_penable;
@@ -1136,9 +1136,9 @@ module breezeway_acs_tb;
 
     failed = 1'b0;
     clocks_running = 1'b0;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
-    lane_rst_n = '0;
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    lane_rst_n = '1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -1220,7 +1220,12 @@ module breezeway_acs_tb;
     watchdog_ns = 20000.0 + extra_ns + real'(lane_word_count) * lane_period_ns
                   + real'(8 * BLOCK_BUSY_CYCLES) * core_period_ns;
 
-    // power-on reset, asserted before the first clock edge
+    // power-on reset, a falling edge on every reset before the first clock edge, so that the reset
+    // synchronizers clear at once from any start state
+    #0.5;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    lane_rst_n = '0;
     monitor_on = 1'b1;
     #1.0;
     clocks_running = 1'b1;
