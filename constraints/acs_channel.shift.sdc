@@ -45,8 +45,5 @@ set_input_delay {*}$odd_reference -max 4500 [get_ports {odd_data* odd_valid odd_
 set_input_delay {*}$odd_reference -min 0 [get_ports {odd_data* odd_valid odd_marker odd_rst_n}]
 
 # resets
-# the tester holds the resets still during shift, and each one also reaches flip-flops of other clock trees
-# (the core side's synchronizer of a lane reset), so they keep the asynchronous inputs' bound of func mode
-# and no hold or removal check, as there
-set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
+# the tester holds every reset released for the whole shift, so the reset ports are constant in this mode
+set_case_analysis 1 [get_ports {core_rst_n even_rst_n odd_rst_n}]

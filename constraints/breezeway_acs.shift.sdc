@@ -53,9 +53,5 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # resets
-# the tester holds the resets still during shift, and each one also reaches flip-flops of other clock trees
-# (a partition's core-side synchronizer of a lane reset), so they keep the asynchronous inputs' bound of func
-# mode and no hold or removal check, as there
-set reset_ports [get_ports {core_rst_n apb_rst_n lane*_rst_n}]
-set_max_delay -ignore_clock_latency 800 -from $reset_ports
-set_false_path -hold -from $reset_ports
+# the tester holds every reset released for the whole shift, so the reset ports are constant in this mode
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n lane*_rst_n}]

@@ -52,6 +52,46 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "even_rst_n", "odd_rst_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2", "u_reset_sync_even.stage1", "u_reset_sync_even.stage2", "u_reset_sync_odd.stage1", "u_reset_sync_odd.stage2"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously into its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_even_buffer.write_gray", "u_odd_buffer.write_gray", "u_even_buffer.read_gray", "u_odd_buffer.read_gray"]
+reason = "Gray-coded elastic-buffer pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_even_buffer.flush", "u_odd_buffer.flush", "u_even_buffer.write_ack", "u_odd_buffer.write_ack"]
+reason = "level handshake of the elastic buffers' reset, held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_even.stage2", "u_reset_sync_odd.stage2"]
+reason = "a lane's synchronized reset enters the running core side through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_even_buffer.storage", "u_odd_buffer.storage"]
+to = ["u_even_buffer.head_word", "u_odd_buffer.head_word"]
+reason = "a stored word is read only once the synchronized write pointer shows it, and it is held from its write until its slot is freed"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in carries no data in func mode, where scan_en holds every scan flip-flop on its functional input"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
