@@ -47,3 +47,16 @@ set_input_delay {*}$odd_reference -min 0 [get_ports {odd_data* odd_valid odd_mar
 # resets
 # the tester holds every reset released for the whole shift, so the reset ports are constant in this mode
 set_case_analysis 1 [get_ports {core_rst_n even_rst_n odd_rst_n}]
+
+# functional crossings
+# scan_en routes every scan flip-flop's scan input in this mode, so the functional paths between the core and
+# lane trees are never captured. they join flip-flops of different trees, whose skew would make their hold
+# checks fail without guarding anything, so they keep the func mode's bounds and no hold check.
+set lane_to_core [get_pins {*u_sync_write_pointer.stage1*/D *u_sync_write_ack.stage1*/D *u_sync_lane_reset.stage1*/D}]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks {even_clk odd_clk}] -to $lane_to_core
+set_false_path -hold -from [get_clocks {even_clk odd_clk}] -to $lane_to_core
+set_max_delay -ignore_clock_latency 800 -from [get_cells {*_buffer.storage*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*_buffer.storage*}] -to [get_clocks core_clk]
+set core_to_lane [get_pins {*u_sync_read_pointer.stage1*/D *u_sync_flush.stage1*/D}]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $core_to_lane
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_lane

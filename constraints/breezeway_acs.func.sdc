@@ -61,10 +61,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # resets
-# the reset ports are asserted asynchronously. with test_mode at 0 they reach only the clear pins of the
-# reset synchronizers, but synthesis can fold the bypass mux into gates that keep the port sensitized, so
-# every path from them is bounded like a crossing. removal is left to the synchronizer. the zero input
-# delay only names the domain of each port.
+# the reset ports are asserted asynchronously. with test_mode at 0 the kept bypass cells let them reach only
+# the clear pins of the reset synchronizers, and every path from them is bounded like a crossing. removal is
+# left to the synchronizer. the zero input delay only names the domain of each port.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -90,8 +89,8 @@ set request_words [get_cells {*u_apb_bridge.request_address* *u_apb_bridge.reque
 set_max_delay -ignore_clock_latency 800 -from $request_words -to [get_clocks core_clk]
 set_false_path -hold -from $request_words -to [get_clocks core_clk]
 
-# the APB end's reset flag also reaches the core end through the test-mode bypass of its synchronizer.
-# synthesis can keep that bypass sensitized with test_mode at 0, so the flag's other paths are bounded alike.
+# the APB end's reset flag also reaches the core end through the test-mode bypass of its synchronizer, which
+# case analysis cuts in this mode. its paths to core_clk are bounded alike in case a cut is lost.
 set_max_delay -ignore_clock_latency 800 -from [get_cells {*u_apb_bridge.apb_reset_flag*}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells {*u_apb_bridge.apb_reset_flag*}] -to [get_clocks core_clk]
 

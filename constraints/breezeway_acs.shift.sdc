@@ -55,3 +55,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # resets
 # the tester holds every reset released for the whole shift, so the reset ports are constant in this mode
 set_case_analysis 1 [get_ports {core_rst_n apb_rst_n lane*_rst_n}]
+
+# functional crossings
+# scan_en routes every scan flip-flop's scan input in this mode, so the functional paths between the APB and
+# core trees are never captured. they join flip-flops of different trees, whose skew would make their hold
+# checks fail without guarding anything, so they keep the func mode's bounds and no hold check.
+set apb_to_core [get_pins {*u_register_file.u_sync_*.stage1*/D}]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks apb_clk] -to $apb_to_core
+set_false_path -hold -from [get_clocks apb_clk] -to $apb_to_core
+set request_words [get_cells {*u_apb_bridge.request_address* *u_apb_bridge.request_write* *u_apb_bridge.request_data*}]
+set_max_delay -ignore_clock_latency 800 -from $request_words -to [get_clocks core_clk]
+set_false_path -hold -from $request_words -to [get_clocks core_clk]
+set core_to_apb [get_pins {*u_apb_bridge.u_sync_*.stage1*/D}]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to $core_to_apb
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_apb
+set response_words [get_cells {*u_register_file.response_*}]
+set_max_delay -ignore_clock_latency 800 -from $response_words -to [get_clocks apb_clk]
+set_false_path -hold -from $response_words -to [get_clocks apb_clk]
