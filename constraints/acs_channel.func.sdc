@@ -65,10 +65,9 @@ set_input_delay -clock odd_clk -max 2950 [get_ports {odd_data* odd_valid odd_mar
 set_input_delay -clock odd_clk -min -100 [get_ports {odd_data* odd_valid odd_marker}]
 
 # resets
-# the reset ports are asserted asynchronously. with test_mode at 0 they reach only the clear pins of the
-# reset synchronizers, but synthesis can fold the bypass mux into gates that keep the port sensitized, so
-# every path from them is bounded like a crossing. removal is left to the synchronizer. the zero input
-# delay only names the domain of each port.
+# the reset ports are asserted asynchronously. with test_mode at 0 the kept bypass cells let them reach only
+# the clear pins of the reset synchronizers, and every path from them is bounded like a crossing. removal is
+# left to the synchronizer. the zero input delay only names the domain of each port.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock even_clk 0 [get_ports even_rst_n]
 set_input_delay -clock odd_clk 0 [get_ports odd_rst_n]
