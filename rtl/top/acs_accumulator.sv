@@ -127,20 +127,20 @@ module acs_accumulator
   // read-modify-write hazards, checked after time zero, before which a simulator may see a clock edge
   // from the start state
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid && $realtime > 0) begin
-      assert (!(sum_valid && sum_bank == beat_bank && sum_address == beat_pair[WORD_BITS-1:0]))
+    if (rst_n && beat_valid) begin
+      assert ($realtime == 0 || !(sum_valid && sum_bank == beat_bank && sum_address == beat_pair[WORD_BITS-1:0]))
         else $error("lag pair %0d of bank %0d read while its write is pending", beat_pair, beat_bank);
-      assert (!(write_valid && write_bank == beat_bank && write_address == beat_pair[WORD_BITS-1:0]))
+      assert ($realtime == 0 || !(write_valid && write_bank == beat_bank && write_address == beat_pair[WORD_BITS-1:0]))
         else $error("lag pair %0d of bank %0d read while its write is pending", beat_pair, beat_bank);
     end
-    if (rst_n && dump_read_enable && $realtime > 0) begin
-      assert ((accumulate_read & dump_read) == '0)
+    if (rst_n && dump_read_enable) begin
+      assert ($realtime == 0 || (accumulate_read & dump_read) == '0)
         else $error("readout and accumulator read bank %0d in one cycle", dump_bank);
-      assert (!(beat_valid && beat_bank == dump_bank && beat_pair[WORD_BITS-1:0] == dump_read_pair[WORD_BITS-1:0]))
+      assert ($realtime == 0 || !(beat_valid && beat_bank == dump_bank && beat_pair[WORD_BITS-1:0] == dump_read_pair[WORD_BITS-1:0]))
         else $error("readout reads a lag pair that is still being accumulated");
-      assert (!(sum_valid && sum_bank == dump_bank && sum_address == dump_read_pair[WORD_BITS-1:0]))
+      assert ($realtime == 0 || !(sum_valid && sum_bank == dump_bank && sum_address == dump_read_pair[WORD_BITS-1:0]))
         else $error("readout reads a lag pair that is still being accumulated");
-      assert (!(write_valid && write_bank == dump_bank && write_address == dump_read_pair[WORD_BITS-1:0]))
+      assert ($realtime == 0 || !(write_valid && write_bank == dump_bank && write_address == dump_read_pair[WORD_BITS-1:0]))
         else $error("readout reads a lag pair that is still being accumulated");
     end
   end

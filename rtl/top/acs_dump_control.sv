@@ -100,10 +100,10 @@ module acs_dump_control
 
   // checks start after time zero, before which a simulator may see a clock edge from the start state
   always_ff @(posedge clk) begin
-    if (rst_n && $realtime > 0) begin
-      assert (!(dump_released && !dump_held))
+    if (rst_n) begin
+      assert ($realtime == 0 || !(dump_released && !dump_held))
         else $error("readout released a buffer that holds no dump");
-      assert (!(beat_valid && !integrating && blocks_done != '0))
+      assert ($realtime == 0 || !(beat_valid && !integrating && blocks_done != '0))
         else $error("integration started with blocks already counted");
     end
   end

@@ -209,10 +209,10 @@ module acs_readout
 
   // checks start after time zero, before which a simulator may see a clock edge from the start state
   always_ff @(posedge clk) begin
-    if (rst_n && $realtime > 0) begin
-      assert (!(fetch_valid && skid_write_index - skid_read_index == 3'(SKID_DEPTH) && !skid_pop))
+    if (rst_n) begin
+      assert ($realtime == 0 || !(fetch_valid && skid_write_index - skid_read_index == 3'(SKID_DEPTH) && !skid_pop))
         else $error("readout skid buffer overflow");
-      assert (queue_count_next <= (CHANNEL_BITS+1)'(CHANNELS))
+      assert ($realtime == 0 || queue_count_next <= (CHANNEL_BITS+1)'(CHANNELS))
         else $error("readout queue overflow");
     end
   end
