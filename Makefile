@@ -17,6 +17,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(FLOW)/$(1) \
 	VERILOG_FILES="$(abspath $(RTL_$(1)))" \
 	SDC_FILE=$(abspath $(CONSTRAINTS)/$(1).func.sdc) \
+	FUNC_SDC_FILE=$(abspath $(CONSTRAINTS)/$(1).func.sdc) \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(PLACE_ROUTE_EXE)
 
@@ -39,19 +40,27 @@ LAYOUT_SCRIPTS = flow/$(1)/config.mk $(sort $(wildcard flow/$(1)/*.tcl)) $(sort 
 CLOCK_PORTS_acs_channel := core_clk even_clk odd_clk
 CLOCK_PORTS_breezeway_acs := core_clk apb_clk $(foreach lane,0 1 2 3 4 5 6 7,lane$(lane)_clk)
 
-.PHONY: all synth floorplan place check equivalence early ci model bench signoff clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts route gds layout views pictures check equivalence early ci model bench signoff clean-flow FORCE
+all: layout
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds layout: $(foreach level,$(LEVELS),gds-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
-$(foreach level,$(LEVELS),$(eval .PHONY: synth-$(level) floorplan-$(level) place-$(level) check-$(level) early-$(level)))
+$(foreach level,$(LEVELS),$(eval .PHONY: synth-$(level) floorplan-$(level) place-$(level) cts-$(level) \
+	global-route-$(level) route-$(level) gds-$(level) check-$(level) early-$(level)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(FLOW)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(FLOW)/$(level)/floorplan.def))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(FLOW)/$(level)/placed.def))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(FLOW)/$(level)/cts.odb))
+$(foreach level,$(LEVELS),$(eval global-route-$(level): $(FLOW)/$(level)/global_routed.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(FLOW)/$(level)/routed.odb))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(FLOW)/$(level)/final.gds))
 
 # synthesis
 
@@ -87,18 +96,64 @@ $(FLOW)/%/placed.def: $(FLOW)/%/placed.odb
 	$(call write_def,$(abspath $<),$(abspath $@))
 	$(call write_def,$(abspath $(call results,$*))/3_3_place_gp.odb,$(abspath $(FLOW)/$*/global_placed.def))
 
-# partition abstract for the top, one session a corner
+# clock trees, then timing repair on them
 
-ABSTRACT_breezeway_acs := $(FLOW)/acs_channel/acs_channel.lef
-$(FLOW)/breezeway_acs/floorplan.inputs: $(ABSTRACT_breezeway_acs)
+$(FLOW)/%/cts.inputs: $(FLOW)/%/placed.odb FORCE
+	$(call stamp,$(FLOW)/$*/placed.odb $(call LAYOUT_SCRIPTS,$*))
 
-$(FLOW)/acs_channel/acs_channel.lef: $(FLOW)/acs_channel/placed.odb
+$(FLOW)/%/cts.odb: $(FLOW)/%/cts.inputs
+	$(call orfs,$*) do-cts
+	cp $(call results,$*)/4_cts.odb $@
+
+# global route with repair, detailed route and fill
+
+$(FLOW)/%/route.inputs: $(FLOW)/%/cts.odb FORCE
+	$(call stamp,$(FLOW)/$*/cts.odb $(call LAYOUT_SCRIPTS,$*))
+
+$(FLOW)/%/global_routed.odb: $(FLOW)/%/route.inputs
+	$(call orfs,$*) do-5_1_grt
+	cp $(call results,$*)/5_1_grt.odb $@
+
+$(FLOW)/%/routed.odb: $(FLOW)/%/global_routed.odb
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results,$*)/5_route.odb $@
+
+# final report with extraction, and the GDS
+
+$(FLOW)/%/final.gds: $(FLOW)/%/routed.odb
+	$(call orfs,$*) do-finish
+	$(call orfs,$*) do-gds
+	cp $(call results,$*)/6_final.odb $(FLOW)/$*/final.odb
+	cp $(call results,$*)/6_final.def $(FLOW)/$*/final.def
+	cp $(call results,$*)/6_final.gds $@
+
+$(FLOW)/%/final.def: $(FLOW)/%/final.gds ;
+
+# partition views for the top from the routed partition, one session a corner
+
+views: $(FLOW)/acs_channel/acs_channel.lef
+
+$(FLOW)/acs_channel/acs_channel.lef: $(FLOW)/acs_channel/final.gds flow/acs_channel/views.tcl
 	for corner in slow fast typical; do \
-	  $(call orfs,acs_channel) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner \
-	    > $(FLOW)/acs_channel/abstract_$$corner.log 2>&1; \
+	  $(call orfs,acs_channel) run RUN_SCRIPT=$(CURDIR)/flow/acs_channel/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner > $(FLOW)/acs_channel/views_$$corner.log 2>&1; \
 	  cp $(call results,acs_channel)/acs_channel_$$corner.lib $(FLOW)/acs_channel/; \
 	done
 	cp $(call results,acs_channel)/acs_channel.lef $@
+
+# pictures of the final layouts, drawn by OpenROAD from the DEF
+
+pictures: $(foreach level,$(LEVELS),$(FLOW)/pictures/$(level).png)
+
+$(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  OPENROAD_EXE=$(shell command -v openroad) > $(FLOW)/$*/picture.log 2>&1
+
+ABSTRACT_breezeway_acs := $(FLOW)/acs_channel/acs_channel.lef
+$(FLOW)/breezeway_acs/floorplan.inputs: $(ABSTRACT_breezeway_acs)
+$(FLOW)/breezeway_acs/final.gds: $(FLOW)/acs_channel/final.gds
 
 # floorplan and scan targets of the placed level
 
@@ -129,17 +184,157 @@ model:
 	model/protocol/run.sh
 
 ci:
-	signoff run signoff/acs_channel.toml --only lock,design,bench --out build/signoff/ci_bench -j $(FLOW_THREADS)
+	python3 -m unittest discover -s tests/model
+	signoff run signoff/breezeway_acs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j $(FLOW_THREADS)
+	signoff run signoff/acs_channel.toml --only lock,design --out build/signoff/ci_channel -j $(FLOW_THREADS)
+	$(MAKE) reset-x
 	$(MAKE) synth-acs_channel synth-breezeway_acs
+	$(MAKE) latency vt-mix-synth
 	$(MAKE) place-acs_channel
 	$(MAKE) equivalence
 	$(MAKE) early-acs_channel early-breezeway_acs
 	$(MAKE) check-acs_channel
+	$(MAKE) scan-shift-acs_channel
 
-# clock tree, routing, the GDS and the hand-off views have no stage yet, so this stops after placement
-signoff: place check equivalence early
-	@echo "signoff: the flow ends at placement; clock tree, routing, GDS and hand-off views are missing" >&2
-	@exit 1
+# both levels to the GDS, then one whole sign-off at a time, the partition first
+# the project's own target scripts run whatever the verdicts, and any failure fails the target
+OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths
+
+signoff: layout check
+	status=0; \
+	signoff run signoff/acs_channel.toml -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/breezeway_acs.toml -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# project target checks, each also run on a case that must fail
+
+.PHONY: latency vt-mix vt-mix-synth reset-x
+
+latency: $(FLOW)/acs_channel/synth.v $(FLOW)/breezeway_acs/synth.v
+	! python3 scripts/check_latency.py tests/cases/latency_extra_stage/acs_channel.v tests/cases/latency_extra_stage/breezeway_acs.v
+	python3 scripts/check_latency.py $^
+
+vt-mix: $(foreach level,$(LEVELS),$(FLOW)/$(level)/final.def)
+	! python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy/acs_channel.v
+	status=0; for layout in $^; do python3 scripts/check_vt_mix.py $$layout || status=1; done; exit $$status
+
+# the same on the synthesized netlists, for CI, which stops before routing
+vt-mix-synth: $(foreach level,$(LEVELS),$(FLOW)/$(level)/synth.v)
+	! python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy/acs_channel.v
+	status=0; for netlist in $^; do python3 scripts/check_vt_mix.py $$netlist || status=1; done; exit $$status
+
+reset-x: $(RTL_breezeway_acs) $(sort $(wildcard rtl/models/*.sv)) tests/reset_x/reset_x_tb.sv
+
+# scan shift simulation of the placed netlists, the top with its partitions' netlists inside
+
+.PHONY: scan-shift scan-shift-acs_channel scan-shift-breezeway_acs
+
+SCAN := build/scan
+SCAN_LAYOUTS ?= $(FLOW)
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+ASAP7_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+
+SCAN_LEFS_acs_channel := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_LEF)/fakeram7_128x64.lef
+SCAN_LEFS_breezeway_acs := $(SCAN_LEFS_acs_channel) $(ASAP7_LEF)/fakeregfile_128x64.lef \
+	$(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
+scan_logs = $(SCAN_LAYOUTS)/$(1)/logs/asap7/$(1)/base
+
+scan-shift: scan-shift-acs_channel scan-shift-breezeway_acs
+
+$(SCAN)/%/placed.v: $(SCAN_LAYOUTS)/%/placed.def tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(SCAN_LEFS_$*)" DEF_FILE=$< NETLIST_FILE=$@ openroad -exit -no_init -threads 1 tests/scan/write_netlist.tcl \
+		> $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+$(SCAN)/%/chains.args: $(SCAN_LAYOUTS)/%/placed.def tests/scan/trace_chains.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(SCAN_LEFS_$*)" DEF_FILE=$< CHAINS_FILE=$@ $(SCAN_PARTITION_CHAINS_$*) \
+		SWAP_LOG=$(call scan_logs,$*)/2_1_floorplan.log STITCH_LOG=$(call scan_logs,$*)/3_3_place_gp.log \
+		openroad -exit -no_init -threads 1 tests/scan/trace_chains.tcl > $(@D)/chains.log 2>&1 \
+		|| { tail -n 20 $(@D)/chains.log; exit 1; }
+	grep -E '^(chain|stitcher|traced)' $(@D)/chains.log
+
+SCAN_PARTITION_CHAINS_breezeway_acs := PARTITION_CHAINS=$(SCAN)/acs_channel/chains.args
+$(SCAN)/breezeway_acs/placed.v $(SCAN)/breezeway_acs/chains.args: $(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
+$(SCAN)/breezeway_acs/chains.args: $(SCAN)/acs_channel/chains.args
+
+# the kit has models of the R cells only, so the L and SL cells get renamed copies without the UDPs,
+# which the R files already define
+$(SCAN)/models/asap7_%.v: $(ASAP7_CELL_MODELS)
+	mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/^module \([A-Za-z0-9_]*\)_ASAP7_75t_R\b/module \1_ASAP7_75t_$*/' $^ > $@
+
+SCAN_CELL_MODELS := $(ASAP7_CELL_MODELS) $(SCAN)/models/asap7_L.v $(SCAN)/models/asap7_SL.v
+
+scan-shift-acs_channel: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv $(SCAN)/acs_channel/placed.v \
+		tests/scan/scan_flush.sv tests/scan/scan_shift_tb.sv $(SCAN)/acs_channel/chains.args
+	printf '%s\n' $(abspath $(filter-out %.args,$^)) > $(SCAN)/acs_channel/files.f
+	$(call simulate_scan_shift,$(SCAN)/acs_channel,scan_shift_tb)
+
+scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
+		$(SCAN)/acs_channel/placed.v $(SCAN)/breezeway_acs/placed.v tests/scan/scan_flush.sv \
+		tests/scan/scan_shift_top_tb.sv $(SCAN)/breezeway_acs/chains.args
+	printf '%s\n' $(abspath $(filter-out %.args,$^)) > $(SCAN)/breezeway_acs/files.f
+	$(call simulate_scan_shift,$(SCAN)/breezeway_acs,scan_shift_top_tb)
+
+# clock figures, Gray buses, flat timing and channel widths
+# each run takes the latest stage that the flow has reached, and fails on an input that is not there yet
+
+.PHONY: clock-figures gray-spread flat-timing channel-widths
+
+TIMING := build/timing
+TIMING_THREADS ?= 4
+timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING) CONSTRAINTS=$(CONSTRAINTS) \
+	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
+
+# the flow's netlist and extraction of a final database, taken only from the run that wrote that database
+$(TIMING)/%/final.spef: $(FLOW)/%/final.odb
+	cmp -s $(call results,$*)/6_final.odb $< || { echo "$(call results,$*) holds another run than $<"; exit 1; }
+	mkdir -p $(@D)
+	cp $(call results,$*)/6_final.v $(@D)/final.v
+	cp $(call results,$*)/6_final.spef $@
+
+final_extraction = $(if $(wildcard $(FLOW)/$(1)/final.odb),$(TIMING)/$(1)/final.spef)
+TIMING_INPUTS_acs_channel = $(call final_extraction,acs_channel)
+TIMING_INPUTS_breezeway_acs = $(call final_extraction,breezeway_acs)
+TIMING_INPUTS_flat = $(TIMING_INPUTS_acs_channel) $(TIMING_INPUTS_breezeway_acs)
+
+# script, level, report and settings: the log is kept, the report shown and the exit status passed on
+define timing_script
+mkdir -p $(TIMING)/$(2)
+rm -f $(TIMING)/$(2)/$(3).txt
+LEVEL=$(2) $(4) $(timing_run) scripts/$(1).tcl > $(TIMING)/$(2)/$(3).log 2>&1 || \
+	{ cat $(TIMING)/$(2)/$(3).txt 2>/dev/null || grep -h '^FAIL' $(TIMING)/$(2)/$(3).log || tail -n 5 $(TIMING)/$(2)/$(3).log; exit 1; }
+cat $(TIMING)/$(2)/$(3).txt
+endef
+
+$(foreach run,$(LEVELS) flat,$(eval clock-figures-$(run): $(TIMING_INPUTS_$(run))))
+$(foreach run,acs_channel flat,$(eval gray-spread-$(run): $(TIMING_INPUTS_$(run))))
+flat-timing-func flat-timing-shift: $(TIMING_INPUTS_flat)
+
+clock-figures-%:
+	$(call timing_script,clock_figures,$*,clock_figures)
+
+gray-spread-%:
+	$(call timing_script,gray_spread,$*,gray_spread)
+
+flat-timing-%:
+	$(call timing_script,flat_timing,flat,flat_timing_$*,MODE=$*)
+
+clock-figures:
+	status=0; for run in $(LEVELS) flat; do $(MAKE) --no-print-directory clock-figures-$$run || status=1; done; exit $$status
+
+gray-spread:
+	status=0; for run in acs_channel flat; do $(MAKE) --no-print-directory gray-spread-$$run || status=1; done; exit $$status
+
+flat-timing:
+	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
+
+channel-widths:
+	python3 scripts/channel_widths.py $(or $(wildcard $(FLOW)/breezeway_acs/final.def),$(FLOW)/breezeway_acs/placed.def) \
+		$(FLOW)/acs_channel/acs_channel.lef

@@ -46,3 +46,14 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_checks.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, with timing repaired once the constraints are read again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing and final report
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/clock_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_figures.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_figures.tcl

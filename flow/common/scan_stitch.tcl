@@ -74,13 +74,15 @@ foreach inst $core_flops {
 set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
 set share [expr {int(ceil(double([llength $ordered]) / $chains))}]
-set segments {}
+set core_shares {}
+set other_segments {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  dict set segments $chain [list [lrange $ordered [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]]
+  dict set core_shares $chain [lrange $ordered [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+  dict set other_segments $chain {}
 }
 set chain 0
 dict for {source flops} $domains {
-  dict lappend segments [expr {$chain % $chains}] $flops
+  dict lappend other_segments [expr {$chain % $chains}] $flops
   incr chain
 }
 
@@ -97,7 +99,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the chain ends on the loads that the tie cell or the partition's scan_out drove
-  if {[[[$head_driver getInst] getMaster] isBlock]} {
+  set after_partition [[[$head_driver getInst] getMaster] isBlock]
+  if {$after_partition} {
     set previous_net $tail_net
     set previous_clock [[[$head_driver getInst] findITerm core_clk] getNet]
     set previous_source [[$head_driver getInst] getName]
@@ -113,9 +116,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $bterm connect $tail_net
     }
   } else {
+    # scan_in is timed on core_clk, so a chain that starts in another domain starts with a lockup latch
     set previous_net [[$block findBTerm [lindex $scan_inputs $chain]] getNet]
-    set previous_clock NULL
-    set previous_source NULL
+    set previous_clock [[$block findBTerm $core] getNet]
+    set previous_source $core
     set tie [$head_driver getInst]
     $head_driver disconnect
     odb::dbInst_destroy $tie
@@ -123,16 +127,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # the core share runs toward scan_out, so the last link to the port is short
   set port [[$scan_out getBBox] center]
-  set core_share [lindex [dict get $segments $chain] 0]
+  set core_share [dict get $core_shares $chain]
   if {[llength $core_share] > 1} {
     set first [odb::Point {*}[[lindex $core_share 0] getLocation]]
     set last [odb::Point {*}[[lindex $core_share end] getLocation]]
     if {[odb::Point_manhattanDistance $first $port] < [odb::Point_manhattanDistance $last $port]} {
-      dict set segments $chain [lreplace [dict get $segments $chain] 0 0 [lreverse $core_share]]
+      set core_share [lreverse $core_share]
     }
   }
 
-  foreach segment [dict get $segments $chain] {
+  # core_clk flip-flops sit next to the partition's chain at the top and end the chain in a partition,
+  # so that a partition's scan_out is on core_clk and the top's lockup latches stay on one clock
+  if {$after_partition} {
+    set segments [concat [list $core_share] [dict get $other_segments $chain]]
+  } else {
+    set segments [concat [dict get $other_segments $chain] [list $core_share]]
+  }
+
+  foreach segment $segments {
     if {[llength $segment] == 0} {
       continue
     }
@@ -147,8 +159,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # a lockup latch where the chain passes to another clock tree
     set source [clock_source [[[lindex $segment 0] findITerm CLK] getNet]]
     if {$previous_source ne "NULL" && $previous_source ne $source} {
+      # the latch sits at the element that launches into it, so its half cycle is not spent on the wire
+      set launch [driver_of $previous_net]
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
-      $latch setLocation {*}[[lindex $segment 0] getLocation]
+      if {$launch eq "NULL"} {
+        $latch setLocation {*}[[[lindex [$previous_net getBTerms] 0] getBBox] center]
+      } elseif {[[[$launch getInst] getMaster] isBlock]} {
+        $latch setLocation {*}[[$launch getBBox] center]
+      } else {
+        $latch setLocation {*}[[$launch getInst] getLocation]
+      }
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm D] connect $previous_net
@@ -172,6 +192,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $bterm connect $previous_net
   }
   odb::dbNet_destroy $tail_net
+}
+
+# the port buffers were placed before the chains existed, so the scan ports get theirs here
+set port_buffer [regsub {^SDFHx\d} [[[lindex $core_flops 0] getMaster] getName] BUFx2]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    lassign [[$bterm getBBox] center] x y
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_port_buffer -net_name scan_port
+  }
 }
 
 puts "scan chains: $chains, [llength $core_flops] flip-flops on $core, [dict size $domains] other clocks, $latches lockup latches"

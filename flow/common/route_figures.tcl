@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] figures.tcl]
+
+report_figures 5_1_grt
