@@ -190,7 +190,7 @@ Sign-off and project scripts
      - CI, from the first passing bench
    * - Sign-off coverage
      - Lines, branches or toggles reached by the runs
-     - CI, from RTL freeze
+     - CI
    * - Synthesis and the flow through global placement of ``acs_channel``
      - Unconstrained endpoints, constraints that match nothing, illegal
        macros, unconnected supplies
@@ -217,7 +217,7 @@ Sign-off and project scripts
      - ``make signoff``
    * - Latency check
      - Six register stages from each lane to the lag-memory write port (R1)
-     - ``make signoff``
+     - CI on the synthesized netlists, and ``make signoff``
    * - Insertion and skew script
      - Core and lane clock budgets at both corners, on the routed top and
        flat (R10)
@@ -227,28 +227,25 @@ Sign-off and project scripts
      - ``make signoff``
    * - Scan shift simulation
      - A pattern through every chain in ``shift``
-     - ``make signoff``
+     - CI for the placed partition, and ``make signoff`` for both levels
    * - Four-state simulation
      - No control output is unknown after reset
-     - ``make signoff``
+     - CI and ``make signoff``
    * - Flat timing across the hierarchy
      - Paths between the partitions and the top
      - ``make signoff``
-   * - Vt mix and utilization scripts
-     - SLVT at most 25% of cells at each level, 52% partition utilization
-     - ``make signoff``
+   * - Vt mix script
+     - SLVT at most 25% of cells at each level
+     - CI on the synthesized netlists, and ``make signoff`` on the final layouts
 
 
-Not yet run
-===========
+Open items
+==========
 
-None of the runs and checks above has passed on the complete design yet. The
-RTL, the bench, the model and the generator are being brought up together, and
-their results will be recorded in ``runs/``. These items are known to be open:
+The results of each check stand in ``runs/`` with the run that gave them, and
+what the sign-off still fails is listed in ``signoff/pending``. These items
+are known to be open in the verification itself:
 
-- The latency check, the insertion and skew script, the Gray-bus spread
-  script, the scan shift simulation and the four-state simulation are not
-  written yet.
 - The design review asks for a 2 ns pulse on each reset just after a lane
   edge (R6). The lane_reset run has 2 ns lane reset pulses, but none is timed
   against a lane edge. ``core_rst_n`` has a minimum width of 20 ns, so its
@@ -256,4 +253,8 @@ their results will be recorded in ``runs/``. These items are known to be open:
 - The full-scale bound of the lag sums at 16,383 blocks is derived in the
   specification and not simulated, because such a run would take about
   0.12 s of design time and far longer to simulate.
-- Coverage and mutants have not been run.
+- A ring overrun cannot be reached at the bench's clock ratio, so only the
+  ring protocol model covers it.
+- One mutant of the even lane's elastic buffer release survives, because it
+  shows only when the lost word is a marker, and the cases keep resets 32 words
+  away from markers (``runs/mutants.rst``).
