@@ -39,8 +39,13 @@ channel has ``LAGS/4`` lanes in ``LAGS/32`` lag engines of eight lanes. The
 accepted values are 384, 448 and 512, because the lag step of a replay
 (``LAGS/4``) must be a multiple of 16 samples, which is one ring word. 512 is
 planned. After the first synthesis, ``LAGS`` is set to the accepted value
-whose cell count is nearest to 26,000 per partition. The partition is
-instantiated without a parameter override.
+whose cell count is nearest to 26,000 per partition. The first synthesis gave
+24,808 cells per partition at 512 lags, the nearest of the three, so ``LAGS``
+is 512. The partition is instantiated without a parameter override.
+
+The RTL is frozen at 512 lags with the partition outline and the strip of
+the floorplan section below. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``.
 
 ================================  ==========================================  =====  =====  =====
 Package name                      Meaning                                     384    448    512
@@ -539,7 +544,8 @@ the ``psum_*``, ``cfg_*``, ``status_*`` and ``core_clk`` pins are.
 
 Utilization counts standard cells (scan flip-flops included, taps and fill
 left out) and macros over the core area, measured after global placement and
-before timing repair. The outline follows from the first synthesis. It is
+before timing repair. The outline follows from the first synthesis at 512
+lags, with the aspect ratio of the core at 1.3 and a margin of 1.08 µm. It is
 sized at 52% utilization with each flip-flop counted at the area of the scan
 flip-flop that replaces it, and made taller than wide so that the top region
 gets the remaining width of the strip.
@@ -557,9 +563,9 @@ is the synthesized standard-cell area with each flip-flop at the area of the
 ==============================================  =====================================
 Figure                                          Value
 ==============================================  =====================================
-``A_cells`` (scan area)                         to be filled from the first synthesis
-Core area ``A_p``                               to be filled from the first synthesis
-Height ``h_p`` by width ``w_p``                 to be filled from the first synthesis
+``A_cells`` (scan area)                         4,231.9 µm²
+Core area ``A_p``                               10,917 µm²
+Core ``h_p`` by ``w_p`` (die 121.50 by 93.64)   119.34 µm by 91.48 µm
 ==============================================  =====================================
 
 
@@ -577,8 +583,8 @@ five times that. The top region takes the width that the partitions leave.
 =================================  =====================================
 Figure                             Value
 =================================  =====================================
-Strip ``W`` by ``H``               to be filled from the first synthesis
-Top region width ``w_t``           to be filled from the first synthesis
+Strip ``W`` by ``H``               699.30 µm by 139.86 µm
+Top region width ``w_t``           301.0 µm
 =================================  =====================================
 
 In the top region, the four lag-memory banks of a channel and its accumulator
