@@ -72,3 +72,9 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_apb
 set response_words [get_cells {*u_register_file.response_*}]
 set_max_delay -ignore_clock_latency 800 -from $response_words -to [get_clocks apb_clk]
 set_false_path -hold -from $response_words -to [get_clocks apb_clk]
+# each end's reset flag reaches the other end through its synchronizer's test-mode bypass, which test_mode
+# opens in this mode; the flags hold still while the resets do, so these paths keep the bound of func mode too
+set_max_delay -ignore_clock_latency 800 -from [get_cells {*u_apb_bridge.apb_reset_flag*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {*u_apb_bridge.apb_reset_flag*}] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 800 -from [get_cells {*u_register_file.core_reset_flag*}] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_cells {*u_register_file.core_reset_flag*}] -to [get_clocks apb_clk]
