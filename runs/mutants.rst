@@ -130,3 +130,24 @@ Open and unchecked
 ------------------
 
 Mutant 90 is open. The ``scan_en`` pulse, the random starts and the release probe were run on copies of the bench and RTL outside the repository, and none of them is part of the bench. The hand-applied mutants were matched to the report by instance and expression, not by comparing netlists with the check's own.
+
+Partition draw
+--------------
+
+The partition's own sign-off draws its mutants over the partition's modules
+alone, and its run at ``5be7124`` passed the bars with six survivors, none of
+which has been analysed yet:
+
+=====  =======  ===========================================================================
+Draw   Kind     Mutant
+=====  =======  ===========================================================================
+4      all      ``acs_window_fetch.sv:110``, ``slot == PRIME_SLOT + 1`` inverted in ``load_prime``
+10     all      ``acs_clock_gate.sv:8``, the test enable of engine 11's clock gate inverted
+11     all      ``acs_reset_sync.sv:11``, ``u_reset_sync_odd.stage1`` never reset
+15     all      engine 15's ``tap_next[46]`` stuck at 1
+92     control  ``acs_deskew.sv:83``, ``even_marker`` stuck at 1 in ``even_pop``
+105    control  ``acs_elastic_buffer.sv:70``, the odd buffer's ``full`` stuck at 0 in ``push``
+=====  =======  ===========================================================================
+
+Each of them still needs a better test, or the reasoning that it changes no
+output.

@@ -1,0 +1,15 @@
+name,figure,value
+acs_channel,bench_block_cycles,8192
+acs_channel,cell_area_um2,4373.75
+acs_channel,core_area_um2,10916.7
+acs_channel,die_area_um2,11376.8
+acs_channel,excepted_endpoints,194
+acs_channel,exceptions,23
+acs_channel,hold_slack_ns,0.009853
+acs_channel,max_delays_ns,0.8
+acs_channel,period_ns,0.88889
+acs_channel,power_mw,28.8696
+acs_channel,setup_slack_ns,0.020316
+acs_channel,synth_cells,24804
+acs_channel,timed_endpoints,25347
+acs_channel,wire_length_um,129014
