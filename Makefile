@@ -151,6 +151,27 @@ $(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE=$(shell command -v openroad) > $(FLOW)/$*/picture.log 2>&1
 
+# hand-off views for chip integration: GDS, netlist and extracted parasitics of both levels, the partition's
+# abstract and timing views, and the constraints of both modes
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(FLOW)/breezeway_acs/final.gds $(FLOW)/acs_channel/acs_channel.lef
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(FLOW)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(CONSTRAINTS)/$$level.func.sdc $(CONSTRAINTS)/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(FLOW)/acs_channel/acs_channel.lef $(FLOW)/acs_channel/acs_channel_*.lib $(HANDOFF)/
+
+# the README's picture, the top's layout picture scaled down
+.PHONY: readme-picture
+readme-picture: $(FLOW)/pictures/breezeway_acs.png
+	mkdir -p doc/images
+	convert $< -resize 1000x -strip -colors 128 doc/images/breezeway_acs.png
+
 ABSTRACT_breezeway_acs := $(FLOW)/acs_channel/acs_channel.lef
 $(FLOW)/breezeway_acs/floorplan.inputs: $(ABSTRACT_breezeway_acs)
 $(FLOW)/breezeway_acs/final.gds: $(FLOW)/acs_channel/final.gds
