@@ -4,7 +4,7 @@ Sign-off of the partition
 ``signoff run signoff/acs_channel.toml --record`` at commit ``5be7124`` gave
 SIGNOFF PASS, with every check passed or not applicable, and wrote the
 partition's row of ``runs/signoff.csv``. The layout it judged was built by the
-flow of ``b7e594e``. The run took 28 minutes on eight threads.
+flow of ``b7e594e``. The run took 31 minutes on eight threads.
 
 ::
 

@@ -1,0 +1,117 @@
+Runs
+====
+
+Each row is one run of a level, with the commit that it ran from. Slacks are
+at the slow corner in the func mode unless the row says otherwise, and are
+the sign-off's figures once a level has been signed off. Records of the runs
+that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 16 9 9 9 8 7 12
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (µm²)
+   * - r01
+     - ``9b0ffd9``
+     - acs_channel
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 5,159 cells
+   * - r01
+     - ``9b0ffd9``
+     - breezeway_acs
+     - synthesis
+     - -22 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,634 with macros
+   * - r02
+     - ``9b0ffd9``
+     - acs_channel
+     - detailed placement
+     - -272.8
+     - -544.5
+     - -81.3 (ideal clocks)
+     - n/a
+     - n/a
+     - 10,917 core
+   * - r02
+     - ``6537abf``
+     - acs_channel
+     - detailed placement
+     - +49.3
+     - 0
+     - -81.3 (ideal clocks)
+     - n/a
+     - n/a
+     - 10,917 core
+   * - r02
+     - working tree of ``9b0ffd9``
+     - breezeway_acs
+     - detailed placement
+     - -113.8
+     - -6,500
+     - +31.9 (ideal clocks)
+     - n/a
+     - n/a
+     - 97,804 die
+   * - r03
+     - flow of ``b7e594e``, constraints before ``c565753``
+     - breezeway_acs
+     - GDS and sign-off
+     - +55
+     - 0
+     - -281.7 (shift)
+     - 0 (17 tracks over the reduced capacity)
+     - 839
+     - 97,804 die
+   * - r04
+     - ``5be7124``
+     - acs_channel
+     - GDS and sign-off
+     - +20.3 (all modes and corners)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 11,377 die
+   * - r06
+     - ``196181d``
+     - breezeway_acs
+     - GDS and sign-off
+     - +57.5 (all modes and corners)
+     - 0
+     - +9.8
+     - 0 (89 edges over the reduced capacity)
+     - 0
+     - 97,804 die
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: the first synthesis of both levels and the
+  choice of 512 lags.
+- ``r02_placement_timing.rst``: placed timing of both levels, the scan
+  crossings and the top's adders.
+- ``r03_first_layout.rst``: both levels to GDS, the first sign-off runs, and
+  what they found.
+- ``r04_partition_signoff.rst``: the partition's sign-off.
+- ``r06_top_signoff.rst``: the top's sign-off.
+- ``r05_partial_sum_path.rst``: the partial-sum latency and the flat timing of both
+  modes.
+- ``mutants.rst``: the surviving mutants and the tests that answer them.
