@@ -84,7 +84,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level |
 | `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths) |
-| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations and the locked limits |
 | `designs/` | Design descriptions of both levels for the sign-off |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `runs/` | The table of runs and a record of each run that decided something |
