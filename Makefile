@@ -166,6 +166,11 @@ handoff: $(FLOW)/breezeway_acs/final.gds $(FLOW)/acs_channel/acs_channel.lef
 	done
 	cp $(FLOW)/acs_channel/acs_channel.lef $(FLOW)/acs_channel/acs_channel_*.lib $(HANDOFF)/
 
+# the feed points of the top's grid at the bump plan, for its sign-off configuration
+.PHONY: bumps
+bumps: $(FLOW)/breezeway_acs/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/breezeway_acs.bumps.toml
+
 # the README's picture, the top's layout picture scaled down
 .PHONY: readme-picture
 readme-picture: $(FLOW)/pictures/breezeway_acs.png

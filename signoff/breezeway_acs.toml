@@ -1,4 +1,5 @@
-include = "signoff/breezeway_acs.limits.toml"
+# the bump feed points of the supply grid come from the plan in scripts/bump_sources.py
+include = ["signoff/breezeway_acs.limits.toml", "signoff/breezeway_acs.bumps.toml"]
 design = "designs/breezeway_acs.json"
 
 [files]
