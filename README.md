@@ -17,14 +17,17 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-Both levels give SIGNOFF PASS: `signoff run signoff/acs_channel.toml --record`
-at commit `5be7124` and `signoff run signoff/breezeway_acs.toml --record` at
-commit `196181d`, on the layouts that the flow of `b7e594e` built (run records
-`runs/r04_partition_signoff.rst` and `runs/r06_top_signoff.rst`). The
-project's own target scripts all pass on the same layouts. These layouts were
-built in a working tree whose stage stamps match the committed inputs, and a
-single `make signoff` from a clean checkout has not been run yet, so the
-release run is still open. The RTL is frozen at 512 lags (`doc/plan.rst`).
+The partition `acs_channel` is signed off: `signoff run signoff/acs_channel.toml
+--record` gave SIGNOFF PASS at commit `5be7124` (run record
+`runs/r04_partition_signoff.rst`). The top `breezeway_acs` is not signed off,
+and so neither is the block. Its full run gave SIGNOFF PASS at commit `196181d`
+with the grid fed over every M9 supply pin (`runs/r06_top_signoff.rst`), but
+with feed points at the bump plan that its configuration now holds, the static
+IR drop is 3.95% on VDD and 5.55% on VSS against its 2% share, and both rows
+stand in `signoff/pending`. The project's own target scripts all pass on the
+same layouts, which the flow of `b7e594e` built in a working tree whose stage
+stamps match the committed inputs. A single `make signoff` from a clean
+checkout has not been run yet. The RTL is frozen at 512 lags (`doc/plan.rst`).
 The figures below come from those runs unless the row names another.
 
 | Target | Limit | Measured | Status |
@@ -40,7 +43,7 @@ The figures below come from those runs unless the row names another.
 | Top channels and gaps | 12 um | north 11.88, south 6.48, gaps 5.39 to 5.44 um | met |
 | SLVT share per level | 25% | partition 4.2%, top 0.0% (final layouts) | met |
 | Routing layers | M5; M7 with M8, M9 for power | partition M2 to M5, top signals up to M7 | met |
-| Static IR drop per rail | 1% partition, 2% top | 0.53%, 1.64% (fed over every M9 pin of the top) | met, see below |
+| Static IR drop per rail | 1% partition, 2% top | 0.53%; top 3.95% VDD and 5.55% VSS at the bump plan, 1.64% fed over every M9 pin | open at the top |
 | DRC, LVS, router | clean | 0 markers beyond the stock blocks' rules, LVS and routing clean at both levels | met |
 | Block cycles (bench figure) | 8,192 | 8,192 | met |
 | Cells | 52,000 per partition, 28,000 top | 24,804 per partition, 9,860 top (synthesis); 109,040 placed in all | met |
@@ -48,9 +51,10 @@ The figures below come from those runs unless the row names another.
 
 Open items:
 
-- The top's IR drop is fed over all 65 of its M9 supply pins. Feed points at
-  the chip's real bump positions (`power.sources`) are not set yet, and the
-  drop with them is not known.
+- The top's static IR drop at the bump plan (`scripts/bump_sources.py`: each
+  rail every 50 um in two rows, 16 um pads) is 3.95% on VDD and 5.55% on VSS
+  against 2%. The M8 and M9 grid needs more metal, or the chip a denser bump
+  plan (`signoff/pending`).
 - Ten surviving mutants over the two draws still need tests or the reasoning
   that they change no output (`runs/mutants.rst`).
 - The top's clock share to the partition pins is 295 ps of its 300 ps.
