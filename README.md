@@ -87,8 +87,8 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `model/` | The bit-exact reference model and the protocol models |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level |
-| `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths) |
-| `signoff/` | Sign-off configurations and the locked limits |
+| `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths) and the bump plan |
+| `signoff/` | Sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `designs/` | Design descriptions of both levels for the sign-off |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `runs/` | The table of runs and a record of each run that decided something |
