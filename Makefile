@@ -53,13 +53,14 @@ check: $(foreach level,$(LEVELS),check-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
 $(foreach level,$(LEVELS),$(eval .PHONY: synth-$(level) floorplan-$(level) place-$(level) cts-$(level) \
-	global-route-$(level) route-$(level) gds-$(level) check-$(level) early-$(level)))
+	global-route-$(level) route-$(level) eco-$(level) gds-$(level) check-$(level) early-$(level)))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(FLOW)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(FLOW)/$(level)/floorplan.def))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(FLOW)/$(level)/placed.def))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(FLOW)/$(level)/cts.odb))
 $(foreach level,$(LEVELS),$(eval global-route-$(level): $(FLOW)/$(level)/global_routed.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(FLOW)/$(level)/routed.odb))
+$(foreach level,$(LEVELS),$(eval eco-$(level): $(FLOW)/$(level)/eco.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(FLOW)/$(level)/final.gds))
 
 # synthesis
@@ -118,9 +119,29 @@ $(FLOW)/%/routed.odb: $(FLOW)/%/global_routed.odb
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(call results,$*)/5_route.odb $@
 
+# ECO on the routed database: each mode in a session of its own repairs setup and hold at both corners where it
+# misses, the func round first, and both modes are then timed again on the result, so that a repair in one mode
+# cannot leave the other broken. The result replaces the flow's routed database ahead of the final report.
+
+eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco_$(2)_$(3) \
+	ECO_MODE=$(2) ECO_STEP=$(3) ECO_REPAIR=$(if $(filter repair,$(3)),1,0) ECO_SDC=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) \
+	ECO_INPUT=$(abspath $(4)) ECO_OUTPUT=$(if $(5),$(abspath $(5)))
+
+$(FLOW)/%/eco.inputs: $(FLOW)/%/routed.odb FORCE
+	$(call stamp,$(FLOW)/$*/routed.odb $(CONSTRAINTS)/$*.func.sdc $(CONSTRAINTS)/$*.shift.sdc $(call LAYOUT_SCRIPTS,$*))
+
+$(FLOW)/%/eco.odb: $(FLOW)/%/eco.inputs
+	$(call eco_session,$*,func,repair,$(FLOW)/$*/routed.odb,$(FLOW)/$*/eco_func.odb)
+	$(call eco_session,$*,shift,repair,$(FLOW)/$*/eco_func.odb,$(FLOW)/$*/eco_shift.odb)
+	$(call eco_session,$*,func,final,$(FLOW)/$*/eco_shift.odb,)
+	$(call eco_session,$*,shift,final,$(FLOW)/$*/eco_shift.odb,)
+	cat $(FLOW)/$*/reports/asap7/$*/base/eco_*_repair.txt $(FLOW)/$*/reports/asap7/$*/base/eco_*_final.txt
+	cp $(FLOW)/$*/eco_shift.odb $(call results,$*)/5_route.odb
+	cp $(FLOW)/$*/eco_shift.odb $@
+
 # final report with extraction, and the GDS
 
-$(FLOW)/%/final.gds: $(FLOW)/%/routed.odb
+$(FLOW)/%/final.gds: $(FLOW)/%/eco.odb
 	$(call orfs,$*) do-finish
 	$(call orfs,$*) do-gds
 	cp $(call results,$*)/6_final.odb $(FLOW)/$*/final.odb
