@@ -34,3 +34,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram7_128x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen with the RTL: 52% utilization with every flip-flop at scan-flop area
+max = 11377

@@ -61,3 +61,7 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_block_cycles"       # FIGURE block_cycles from the workload run: core cycles for one block's four replays
 max = 8192
+
+[[goal]]
+figure = "die_area_um2"             # 5:1 strip frozen with the RTL: the partitions' height, 12 um north and south channels at most
+max = 97805
