@@ -150,17 +150,21 @@ $(FLOW)/%/final.gds: $(FLOW)/%/eco.odb
 
 $(FLOW)/%/final.def: $(FLOW)/%/final.gds ;
 
-# partition views for the top from the routed partition, one session a corner
+# abstract and timing views of a level from its routed database, one session a corner; the partition's serve
+# the top, and both serve chip integration
 
-views: $(FLOW)/acs_channel/acs_channel.lef
+views: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef)
 
-$(FLOW)/acs_channel/acs_channel.lef: $(FLOW)/acs_channel/final.gds flow/acs_channel/views.tcl
+define views_rule
+$(FLOW)/$(1)/$(1).lef: $(FLOW)/$(1)/final.gds flow/common/views.tcl
 	for corner in slow fast typical; do \
-	  $(call orfs,acs_channel) run RUN_SCRIPT=$(CURDIR)/flow/acs_channel/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner > $(FLOW)/acs_channel/views_$$corner.log 2>&1; \
-	  cp $(call results,acs_channel)/acs_channel_$$corner.lib $(FLOW)/acs_channel/; \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner > $(FLOW)/$(1)/views_$$$$corner.log 2>&1; \
+	  cp $$(call results,$(1))/$(1)_$$$$corner.lib $(FLOW)/$(1)/; \
 	done
-	cp $(call results,acs_channel)/acs_channel.lef $@
+	cp $$(call results,$(1))/$(1).lef $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
 # pictures of the final layouts, drawn by OpenROAD from the DEF
 
@@ -172,25 +176,30 @@ $(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE=$(shell command -v openroad) > $(FLOW)/$*/picture.log 2>&1
 
-# hand-off views for chip integration: GDS, netlist and extracted parasitics of both levels, the partition's
-# abstract and timing views, and the constraints of both modes
+# hand-off views for chip integration: GDS, abstract, timing views, netlist and extracted parasitics of both
+# levels, and the constraints of both modes
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: $(FLOW)/breezeway_acs/final.gds $(FLOW)/acs_channel/acs_channel.lef
+handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp $(FLOW)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(FLOW)/$$level/$$level.lef $(FLOW)/$$level/$${level}_*.lib $(HANDOFF)/; \
 	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
 	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
 	  cp $(CONSTRAINTS)/$$level.func.sdc $(CONSTRAINTS)/$$level.shift.sdc $(HANDOFF)/; \
 	done
-	cp $(FLOW)/acs_channel/acs_channel.lef $(FLOW)/acs_channel/acs_channel_*.lib $(HANDOFF)/
 
-# the feed points of the top's grid at the bump plan, for its sign-off configuration
-.PHONY: bumps
+# the feed points of the top's grid at the bump plan, for its sign-off configuration, and a check that the
+# committed points are those of the layout
+.PHONY: bumps bumps-current
 bumps: $(FLOW)/breezeway_acs/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< signoff/breezeway_acs.bumps.toml
+
+bumps-current: $(FLOW)/breezeway_acs/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< $(FLOW)/breezeway_acs/bumps.toml
+	cmp $(FLOW)/breezeway_acs/bumps.toml signoff/breezeway_acs.bumps.toml
 
 # the README's picture, the top's layout picture scaled down
 .PHONY: readme-picture
@@ -247,10 +256,12 @@ ci:
 # the project's own target scripts run whatever the verdicts, and any failure fails the target
 OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths
 
-signoff: layout check
+SIGNOFF_FLAGS ?=
+
+signoff: layout handoff check bumps-current
 	status=0; \
-	signoff run signoff/acs_channel.toml -j $(FLOW_THREADS) || status=1; \
-	signoff run signoff/breezeway_acs.toml -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/acs_channel.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
