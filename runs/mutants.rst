@@ -6,7 +6,13 @@ The sign-off mutant check (``signoff run signoff/breezeway_acs.toml --only mutan
 Sequencer tail term (20, now 21)
 --------------------------------
 
-``acs_replay_sequencer.sv:160``, in channel 3, holds ``tail_frames != 0`` true in the serve term of chain 0, so chain 0 keeps shifting whenever it was the last chain to serve a replay. This costs power and nothing else. A chain that holds a primed window is never the tail chain, because priming always fills the chain other than ``serve_chain``, and between jobs the tail chain equals ``serve_chain``. The extra shifts therefore fall on a chain whose 191 registers are all rewritten by its next prime before any pair reads them. In the first prime frame they also shift in sample 1856 ahead of sample 1857, and the 191 prime shifts push it out again. No test is possible.
+``acs_replay_sequencer.sv:160``, in channel 3, holds ``tail_frames != 0`` true in the serve term of chain 0, so chain 0 keeps shifting in every frame in which ``tail_chain`` is 0. During a replay the tail chain is the chain that served the replay before, which is also the chain being primed for the next one, so the extra shifts fall on registers that all 191 prime shifts rewrite before the chain serves again. In the first prime frame chain 0 also shifts in sample 1856 ahead of sample 1857, and the prime pushes it out again. Between jobs the tail chain equals ``serve_chain``, and the held window is in the other chain. This also holds after a core reset, which sets both to chain 0 while the first block, history-only, primes chain 1. The shift enables come from the sequencer alone, so ``scan_en`` and ``test_mode`` cannot change this. No input sequence tells the mutant apart at the ports, and it costs power only.
+
+The RTL does see it. Chain 0 is served and primed at once, and the assertion ``chain_shift_overlap`` failed in all ten runs with the mutant in channel 3 alone and assertions on::
+
+    %Error: acs_replay_sequencer.sv:166: Assertion failed in breezeway_acs_tb.dut.u_channel3.u_correlator.u_sequencer.chain_shift_overlap: 'assert' failed.
+
+The mutant check reads the RTL without its assertions, so it still counts a survivor.
 
 Engine tap bit (24, now 25)
 ---------------------------
@@ -15,7 +21,7 @@ Engine tap bit (24, now 25)
 
     BENCH FAIL channel 1 word 61 (frame word 61) is fffffee200000259, expected fffffedd00000259
 
-The bench holds ``scan_en`` low, because in the laid-out netlist it selects the scan path. A mutant that shows only through a clock gate's test pin is the kind that the check sets aside once its analysis settles it, and here the analysis left it undecided.
+This was repeated with the mutant applied by hand in channel 1 alone, from an all-ones start with assertions off, with single-cycle pulses at four times within the pause, and gave the same line each time. Five-cycle pulses fail as well. To tell the mutant apart, ``scan_en`` must be high for an odd number of core cycles while chain 1 of engine 10 holds a primed window, and the state must then carry on into mission traffic. No legal sequence does that. In ``func`` mode ``scan_en`` is 0. In the laid-out netlist every cycle with ``scan_en`` high loads each scan flip-flop from its neighbour in the chain, so no frame is defined after such a pulse until a core reset, after which each chain is primed again before it is read. ``test_mode`` does not reach the clock gates. The bench therefore keeps ``scan_en`` low. The check's rule sets aside a mutant that shows only when a clock gate's test pin rises, since ``[[inserted]]`` holds ``scan_en`` at 0, but it reported this one as a survivor.
 
 Elastic buffer release (90)
 ---------------------------
@@ -51,7 +57,7 @@ Engine clock enable (102)
 
     BENCH FAIL channel 3 word 1 (frame word 1) is ffffff74ffffff74, expected fffff9f60000a921
 
-The bench cannot choose the power-up state, so no run of the mutant check can catch it. Random starts are what the gate-level runs exercise.
+No port sequence reaches that state from a reset. ``scan_en`` raises the gate's test enable, which the mutant leaves alone, so both designs clock engine 0 alike while it is high. ``test_mode`` passes ``core_rst_n`` straight to the engines, but the shift bits and the gated registers still take the reset on the same clock edge, so a busy engine still has a shift bit set on the first edge in reset. With the mutant applied by hand, the partition outputs of all four channels were compared cycle by cycle with the original's and matched in the ten runs, in the pause run with ``scan_en`` pulses of one and five cycles at 12 times, in the core_reset run with pulses of 1, 3 and 40 cycles around the reset, and with ``test_mode`` high and ``core_rst_n`` pulses of 0.2 to 1.3 ns at eight times during traffic. What the mutant needs is a start state, which the bench cannot choose, so no run of the mutant check can catch it. Random starts are what the gate-level runs exercise.
 
 Deskew hold count (108)
 -----------------------
@@ -80,10 +86,10 @@ Results
      - After
    * - 20 (21), sequencer tail term
      - Survived
-     - Survives, power only
+     - Survives, power only, and the RTL assertion fails
    * - 24 (25), engine tap bit
      - Survived
-     - Survives, reached only through ``scan_en``
+     - Survives, needs ``scan_en`` high in mission traffic
    * - 90, elastic buffer release
      - Survived
      - Survives, open
@@ -92,7 +98,7 @@ Results
      - Caught by regmap
    * - 102, engine clock enable
      - Survived
-     - Survives, reached only from a power-up state
+     - Survives, needs a power-up state
    * - 108, deskew hold count
      - Survived
      - Caught by skew
