@@ -57,7 +57,7 @@ Engine clock enable (102)
 
     BENCH FAIL channel 3 word 1 (frame word 1) is ffffff74ffffff74, expected fffff9f60000a921
 
-No port sequence reaches that state from a reset. ``scan_en`` raises the gate's test enable, which the mutant leaves alone, so both designs clock engine 0 alike while it is high. ``test_mode`` passes ``core_rst_n`` straight to the engines, but the shift bits and the gated registers still take the reset on the same clock edge, so a busy engine still has a shift bit set on the first edge in reset. With the mutant applied by hand, the partition outputs of all four channels were compared cycle by cycle with the original's and matched in the ten runs, in the pause run with ``scan_en`` pulses of one and five cycles at 12 times, in the core_reset run with pulses of 1, 3 and 40 cycles around the reset, and with ``test_mode`` high and ``core_rst_n`` pulses of 0.2 to 1.3 ns at eight times during traffic. What the mutant needs is a start state, which the bench cannot choose, so no run of the mutant check can catch it. Random starts are what the gate-level runs exercise.
+No port sequence reaches that state from a reset. ``scan_en`` raises the gate's test enable, which the mutant leaves alone, so both designs clock engine 0 alike while it is high. ``test_mode`` passes ``core_rst_n`` straight to the engines, but the shift bits and the gated registers still take the reset on the same clock edge, so a busy engine still has a shift bit set on the first edge in reset. With the mutant applied by hand, a copy of the bench that writes out the partition outputs of all four channels in every core cycle showed them equal to the original's in the ten runs, in the pause run with ``scan_en`` pulses of one and five cycles at 12 times, in the core_reset run with pulses of 1, 3 and 40 cycles around the reset, and with ``test_mode`` high and ``core_rst_n`` pulses of 0.2 to 1.3 ns at eight times during traffic. What the mutant needs is a start state, which the bench cannot choose, so no run of the mutant check can catch it. Random starts are what the gate-level runs exercise.
 
 Deskew hold count (108)
 -----------------------
@@ -155,5 +155,46 @@ Draw   Kind     Mutant
 105    control  ``acs_elastic_buffer.sv:70``, the odd buffer's ``full`` stuck at 0 in ``push``
 =====  =======  ===========================================================================
 
-Each of them still needs a better test, or the reasoning that it changes no
-output.
+The check was repeated at ``e54e584`` (``signoff run signoff/acs_channel.toml --only mutants``) and drew the same six survivors. The draw over all the partition's modules is exactly at its bar, so one more survivor there fails the check::
+
+    PASS  mutants      2 of 2 items passed, 738 s
+    all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Mutants 4, 10 and 15 change no output of the partition under any input, for the reasons below. Each was applied by hand in channel 0 of a copy of the RTL, and the ten runs passed from an all-ones start with assertions off. With each applied by hand, a copy of the bench that writes out the partition outputs of all four channels in every core cycle showed them equal to the original's in the ten runs, in the pause run with ``scan_en`` pulses of one and five cycles at 12 times, and in the core_reset run with pulses of 1, 3 and 40 cycles around the reset. These comparisons cover only the stimuli named, and the probes and pulses are not part of the bench.
+
+Prime capture slot (4)
+----------------------
+
+``acs_window_fetch.sv:110`` inverts ``slot == PRIME_SLOT + 1`` in ``load_prime``, so in a prime frame ``capture_prime`` takes ``read_data`` in every slot but slot 12, instead of in slot 12 alone. ``word_prime`` copies ``capture_prime`` at the end of slot 15, and the last capture before that is now the one in slot 14. The prime word is read in slot 11 and is on ``read_data`` from slot 12. The next read is the reference read in slot 1 of the next frame, and both ``return_bank`` and a bank's read register change only with a read, because the bank model keeps its read register through a write. Slot 14 therefore shows the same word as slot 12. The read slots come from the frame counter, which no input moves, and a core reset restarts the frame at slot 0 with ``advance_prime`` cleared. The check's prover cuts the banks out and takes their outputs as free inputs, which is why it could not show this.
+
+Engine 11 clock gate test pin (10)
+----------------------------------
+
+``acs_clock_gate.sv:8`` inverts the test enable at pin SE of engine 11's gate. With ``scan_en`` low, as in ``func`` mode, the gate then passes every clock edge. In the cycles that the original gate leaves out, ``tag_in``, ``tag``, ``window_done``, ``drain_valid`` and both shift bits are 0. An extra edge there keeps both delay chains, whose next value is their own, keeps the tags, ``window_done``, ``drain_valid`` and ``drain_data`` at 0, and moves only the reference, chain select, window-last, operand and partial-sum registers. Those are used only with a tagged sample. A pair starts each window from zero, because ``window_open`` is low for the first sample of a window, and it drains only with ``window_done``. Engine 12 ignores the untagged samples that engine 11 passes on in the same way. With ``scan_en`` high the mutant's gate follows its enable alone and leaves out the same idle edges. The mutant costs power only.
+
+Engine 15 end of chain 0 (15)
+-----------------------------
+
+The mutant holds bit 2 of the data input of ``tap[0][10]`` in engine 15 at 1. The report names it as bit 46 of ``tap_next`` at the write port of chain 0, as Yosys flattens the array. This register is position 190, the last of chain 0. It feeds ``delayed_out``, which engine 15 drives into nothing, and its own hold path, which is ``tap_next[0][10]`` while chain 0 does not shift. Lane 1 of pair 63 reads ``tap_next[0][10]``, which is ``tap[0][9]`` while chain 0 shifts, so the stuck bit could reach a product only through a tagged sample that the pair takes from chain 0 while chain 0 holds. That never happens. The serving chain shifts throughout its replay, and its tail keeps it shifting for four more frames, until pair 63 has taken the replay's last sample. A replay runs to its end whatever the lanes do, and only a core reset stops one, which also clears the tags. ``scan_en`` adds gated edges only, and these write the stuck bit into the same unread register. A probe in a copy of the RTL counted the tagged samples that any lane of any engine took from a chain that was not shifting, and found none in the ten runs.
+
+Partition results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 4, prime capture slot
+     - Survived
+     - Survives, loads the same word
+   * - 10, engine 11 clock gate test pin
+     - Survived
+     - Survives, power only
+   * - 15, engine 15 end of chain 0
+     - Survived
+     - Survives, never read with a tagged sample
+
+Mutants 11, 92 and 105 still need a better test, or the reasoning that they change no output.
