@@ -26,11 +26,22 @@ CTRL_RESET = 0xF
 INTEG_RESET = 1
 INTEG_MASK = (1 << 14) - 1
 
-# Markers this close are paired. A held marker is dropped once the other lane has
-# discarded 24 words, so markers at least STALE_WORDS apart never pair. Between the
-# two the outcome depends on lane phases and pointer latency, and the model refuses.
-ALIGN_WORDS = 16
-STALE_WORDS = 32
+# A lane that holds a marker in the search waits while the other lane discards
+# words, and the 24th discard drops the held marker (MARKER_HOLD_WORDS in the RTL).
+MARKER_HOLD_WORDS = 24
+
+# Pops take one core cycle, and times are counted in lane words.
+CORE_CYCLE_WORDS = 889 / 7273
+
+# A lane buffer holds 32 words, of which the lane side sees up to three too many
+# through its pointer synchronizer. Input that could keep more waiting is refused.
+BUFFER_SAFE_WORDS = 27
+SYNC_WORDS = 3
+
+# Lane phases for which the deskew is evaluated, as the fraction of a lane period
+# by which each lane's words come after lane 0's. Input whose outcome differs
+# between them depends on the phases, and the model refuses it.
+PHASES = ((0.05, 0.45), (0.45, 0.05), (0.05, 0.95), (0.95, 0.05), (0.5, 0.55))
 
 # Resets, disables and register writes must stay this far from every marker word.
 # Their effect on blocks is then independent of lane phases and pipeline latency.
@@ -164,8 +175,9 @@ class Restart(NamedTuple):
 
 
 class Deskew:
-    def __init__(self, outcomes):
+    def __init__(self, outcomes, phases=(0.0, 0.0)):
         self.outcomes = outcomes
+        self.phases = phases
         self.aligned = False
         self.position = 0
         self.samples = []
@@ -173,59 +185,139 @@ class Deskew:
         self.held = False
 
     def consume(self, even, odd, offset):
-        e = 0
-        o = 0
+        lanes = (even, odd)
+        self._length = (len(even), len(odd))
+        markers = [[index for index, word in enumerate(lane) if word.marker] for lane in lanes]
+        heads = [0, 0]
+        last = [offset - 1.0, offset - 1.0]
+        start = float(offset)
         while True:
             if not self.aligned:
-                while e < len(even) and not even[e].marker:
-                    e += 1
-                while o < len(odd) and not odd[o].marker:
-                    o += 1
-                if e == len(even) or o == len(odd):
-                    self.held = (e < len(even)) or (o < len(odd))
+                if not self._search(lanes, heads, last, start, offset):
                     return
-                distance = abs(e - o)
-                if distance >= STALE_WORDS:
-                    # the earlier marker lost its partner and is dropped
-                    if e < o:
-                        e += 1
-                    else:
-                        o += 1
-                    continue
-                self._check_distance(offset + e, offset + o)
-                self.aligned = True
-                self.first_after_search = True
-                self._begin(even[e], odd[o])
-                e += 1
-                o += 1
                 continue
 
-            if e == len(even) or o == len(odd):
+            if heads[0] == len(even) or heads[1] == len(odd):
                 self.held = False
                 return
-            even_word = even[e]
-            odd_word = odd[o]
-            self._check_distance(offset + e, offset + o)
-            time = offset + max(e, o)
+            self._check_backlog(heads[0], heads[1], offset)
+
+            # pairs without a marker, up to the next marker on either lane or the end of the block
+            if self.position:
+                run = min(LANE_BLOCK_WORDS - self.position, len(even) - heads[0], len(odd) - heads[1])
+                for lane in (0, 1):
+                    following = bisect.bisect_left(markers[lane], heads[lane])
+                    if following < len(markers[lane]):
+                        run = min(run, markers[lane][following] - heads[lane])
+                if run:
+                    for step in range(run):
+                        self._append(even[heads[0] + step], odd[heads[1] + step])
+                    heads[0] += run
+                    heads[1] += run
+                    last[0] = last[1] = self._pair_time(heads[0] - 1, heads[1] - 1, offset)
+                    continue
+
+            even_word = even[heads[0]]
+            odd_word = odd[heads[1]]
+            time = offset + max(heads[0], heads[1])
+            moment = self._pair_time(heads[0], heads[1], offset)
             expected = 0 if self.position else 1
             if even_word.marker == expected and odd_word.marker == expected:
-                if expected:
-                    self.outcomes.append(Completed(time, self.samples, self.first_after_search))
-                    self.first_after_search = False
-                    self._begin(even_word, odd_word)
-                else:
-                    self._append(even_word, odd_word)
-                e += 1
-                o += 1
+                self.outcomes.append(Completed(time, self.samples, self.first_after_search))
+                self.first_after_search = False
+                self._begin(even_word, odd_word)
+                heads[0] += 1
+                heads[1] += 1
+                last[0] = last[1] = moment
                 continue
 
             # words that carry a marker stay at the head for the search
             self.outcomes.append(Dropped(time, "marker error"))
             self.aligned = False
-            if not even_word.marker:
-                e += 1
-            if not odd_word.marker:
-                o += 1
+            for lane, word in ((0, even_word), (1, odd_word)):
+                if not word.marker:
+                    heads[lane] += 1
+                    last[lane] = moment
+            start = moment
+
+    def _search(self, lanes, heads, last, start, offset):
+        """Runs the search until a pair is taken (True) or the words run out (False)."""
+        count = 0
+        holder = None
+        while True:
+            present = [self._present(lane, heads, last, offset) for lane in (0, 1)]
+            if None in present:
+                self.held = any(
+                    heads[lane] < len(lanes[lane]) and lanes[lane][heads[lane]].marker for lane in (0, 1))
+                return False
+            marker = [lanes[lane][heads[lane]].marker for lane in (0, 1)]
+
+            if marker[0] and marker[1]:
+                self.aligned = True
+                self.first_after_search = True
+                self._begin(lanes[0][heads[0]], lanes[1][heads[1]])
+                moment = max(present)
+                heads[0] += 1
+                heads[1] += 1
+                last[0] = last[1] = moment
+                return True
+
+            if not marker[0] and not marker[1]:
+                lane = 0 if present[0] <= present[1] else 1
+                heads[lane] += 1
+                last[lane] = present[lane]
+                continue
+
+            held = 0 if marker[0] else 1
+            other = 1 - held
+            if holder != held:
+                holder = held
+                count = 0
+            if present[other] >= present[held] and present[other] > start:
+                count += 1
+            heads[other] += 1
+            last[other] = present[other]
+            if count < MARKER_HOLD_WORDS:
+                continue
+
+            # the held marker goes one cycle after the last discard, unless the partner is there by then
+            expiry = present[other] + CORE_CYCLE_WORDS
+            following = self._present(other, heads, last, offset)
+            if following is not None and following <= expiry and lanes[other][heads[other]].marker:
+                continue
+            self._check_hold(held, lanes, heads, expiry, offset)
+            heads[held] += 1
+            last[held] = expiry
+            if following is not None and following <= expiry:
+                heads[other] += 1
+                last[other] = expiry
+            holder = None
+            count = 0
+
+    def _arrival(self, lane, index, offset):
+        return offset + index + self.phases[lane]
+
+    def _present(self, lane, heads, last, offset):
+        if heads[lane] >= self._length[lane]:
+            return None
+        return max(self._arrival(lane, heads[lane], offset), last[lane] + CORE_CYCLE_WORDS)
+
+    def _pair_time(self, even_index, odd_index, offset):
+        return max(self._arrival(0, even_index, offset), self._arrival(1, odd_index, offset))
+
+    def _check_backlog(self, even_index, odd_index, offset):
+        if abs(even_index - odd_index) > BUFFER_SAFE_WORDS:
+            raise ModelError(
+                f"lane words {offset + even_index} and {offset + odd_index} are paired; "
+                "the leading lane's buffer may fill")
+
+    def _check_hold(self, lane, lanes, heads, expiry, offset):
+        # a full buffer loses words behind the dropped marker, which the search discards anyway
+        arrived = min(len(lanes[lane]), int(expiry - offset - self.phases[lane]) + 1)
+        if arrived - heads[lane] <= BUFFER_SAFE_WORDS:
+            return
+        if any(word.marker for word in lanes[lane][heads[lane] + 1:arrived + SYNC_WORDS]):
+            raise ModelError(f"a marker may be lost from a full buffer before lane word {offset + arrived}")
 
     def cut(self, time, reason):
         if self.held:
@@ -243,12 +335,6 @@ class Deskew:
         self.samples.append(even_word.sample)
         self.samples.append(odd_word.sample)
         self.position = (self.position + 1) % LANE_BLOCK_WORDS
-
-    @staticmethod
-    def _check_distance(even_index, odd_index):
-        if abs(even_index - odd_index) > ALIGN_WORDS:
-            raise ModelError(
-                f"lane words {even_index} and {odd_index} are paired; their markers are too far apart to predict")
 
 
 class Registers:
@@ -387,6 +473,24 @@ def _check_clear(markers, start, end, what):
                 f"{what} at word {edge} is within {EVENT_MARGIN_WORDS} words of the marker at word {markers[index]}")
 
 
+def _deskew(even, odd, phases, cuts, core_resets):
+    outcomes = []
+    deskew = Deskew(outcomes, phases)
+    position = 0
+    for start, end, reason in cuts:
+        deskew.consume(even[position:start], odd[position:start], position)
+        deskew.cut(start, reason)
+        for reset in core_resets:
+            if start <= reset.start and (end is None or reset.start <= end):
+                outcomes.append(Restart(reset.start))
+        if end is None:
+            break
+        position = end
+    else:
+        deskew.consume(even[position:], odd[position:], position)
+    return outcomes
+
+
 def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overruns=()):
     """Frames of every channel for eight lane streams.
 
@@ -429,20 +533,12 @@ def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overru
         for start, end, reason in cuts:
             _check_clear(channel_markers, start, end, reason)
 
-        outcomes = []
-        deskew = Deskew(outcomes)
-        position = 0
-        for start, end, reason in _merge(cuts):
-            deskew.consume(even[position:start], odd[position:start], position)
-            deskew.cut(start, reason)
-            for reset in core_resets:
-                if start <= reset.start and (end is None or reset.start <= end):
-                    outcomes.append(Restart(reset.start))
-            if end is None:
-                break
-            position = end
-        else:
-            deskew.consume(even[position:], odd[position:], position)
+        outcomes = None
+        for phases in PHASES:
+            candidate = _deskew(even, odd, phases, _merge(cuts), core_resets)
+            if outcomes is not None and candidate != outcomes:
+                raise ModelError(f"the blocks of channel {channel} depend on the lane clock phases")
+            outcomes = candidate
 
         back_end = Channel(
             channel, lags, registers,

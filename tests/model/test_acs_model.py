@@ -181,8 +181,54 @@ class DeskewTest(unittest.TestCase):
 
         self.assertEqual(outcomes(result), ["history", "dropped", "history"])
 
-    def test_markers_between_pair_and_stale_are_refused(self):
+    def test_offset_of_twenty_two_words_aligns(self):
+        for delays in ({"odd_delay": 22}, {"even_delay": 22}):
+            result = run_channel(*streams(self.blocks, **delays))
+            self.assertEqual(outcomes(result), ["history", "correlated", "correlated", "correlated"])
+            self.assertEqual([frame.sums for frame in result.frames], self.sums)
+
+    def test_offset_of_twenty_five_words_never_aligns(self):
+        for delays in ({"odd_delay": 25}, {"even_delay": 31}):
+            result = run_channel(*streams(self.blocks, **delays))
+            self.assertEqual(outcomes(result), [])
+            self.assertEqual((result.marker_errors, result.block_drops), (0, 0))
+
+    def test_offset_of_twenty_four_words_from_the_search_is_refused(self):
+        with self.assertRaises(model.ModelError):
+            run_channel(*streams(self.blocks, odd_delay=24))
+
+    def test_slip_of_twenty_four_words_realigns_at_the_next_marker(self):
+        even, odd = streams(self.blocks, even_delay=3)
+        position = block_start(1) + 500
+        odd[position:position] = [model.LaneWord(1, 1, 0)] * 24
+        result = run_channel(even, odd)
+
+        self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated"])
+        self.assertEqual((result.marker_errors, result.block_drops), (1, 1))
+        self.assertEqual([frame.sums for frame in result.frames], self.sums[2:])
+
+    def test_slip_of_twenty_five_words_drops_the_held_marker(self):
+        even, odd = streams(self.blocks)
+        position = block_start(1) + 500
+        odd[position:position] = [model.LaneWord(1, 1, 0)] * 25
+        result = run_channel(even, odd)
+
+        self.assertEqual(outcomes(result), ["history", "dropped"])
+        self.assertEqual(result.marker_errors, 1)
+
+    def test_slip_back_into_the_range_realigns(self):
         even, odd = streams(self.blocks, odd_delay=20)
+        position = block_start(1) + 500
+        even[position:position] = [model.LaneWord(1, 1, 0)] * 15
+        result = run_channel(even, odd)
+
+        self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated"])
+        self.assertEqual([frame.sums for frame in result.frames], self.sums[2:])
+
+    def test_slip_that_may_fill_the_leading_buffer_is_refused(self):
+        even, odd = streams(self.blocks, odd_delay=12)
+        position = block_start(1, 12) + 500
+        odd[position:position] = [model.LaneWord(1, 1, 0)] * 20
         with self.assertRaises(model.ModelError):
             run_channel(even, odd)
 
