@@ -82,7 +82,8 @@
       "+test=lane_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=skew_range"
     ],
     "instance": "dut.u_channel0",
     "timescale": "1ns/1ps"

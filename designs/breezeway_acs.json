@@ -152,7 +152,8 @@
       "+test=lane_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=skew_range"
     ],
     "timescale": "1ns/1ps"
   },

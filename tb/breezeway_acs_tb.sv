@@ -1068,6 +1068,35 @@ module breezeway_acs_tb;
     end
   endtask
 
+  // runs whose case gives the expected counters of each channel in counters.hex
+  task automatic check_counters();
+    logic [31:0] expected [4 * CHANNELS + 1];
+    logic [31:0] blocks;
+    logic [31:0] errors;
+
+    if (test_name != "skew_range") begin
+      return;
+    end
+    for (int i = 0; i <= 4 * CHANNELS; i++) begin
+      expected[i] = WORD_SENTINEL;
+    end
+    $readmemh({case_path, "counters.hex"}, expected);
+    if (expected[4 * CHANNELS - 1] === WORD_SENTINEL || expected[4 * CHANNELS] !== WORD_SENTINEL) begin
+      fail({case_path, "counters.hex does not hold exactly 16 lines"});
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      register_read(channel_address(c, OFFSET_BLOCKS), blocks);
+      register_read(channel_address(c, OFFSET_ERRORS), errors);
+      if ({16'h0, blocks[15:0]} !== expected[4 * c] || {16'h0, blocks[31:16]} !== expected[4 * c + 1]
+          || {16'h0, errors[15:0]} !== expected[4 * c + 2] || {16'h0, errors[31:16]} !== expected[4 * c + 3]) begin
+        fail($sformatf("channel %0d counts %0d correlated, %0d dropped, %0d marker errors, %0d overruns, expected %0d, %0d, %0d, %0d",
+                       c, blocks[15:0], blocks[31:16], errors[15:0], errors[31:16], expected[4 * c],
+                       expected[4 * c + 1], expected[4 * c + 2], expected[4 * c + 3]));
+      end
+    end
+  endtask
+
   // resets of the bench's own once the frames are in, long enough for accesses during them
   task automatic closing_resets();
     logic [31:0] data;
@@ -1260,6 +1289,7 @@ module breezeway_acs_tb;
 
     acquire_apb();
     audit_registers();
+    check_counters();
     test_mode_entry();
     if (regmap_run) begin
       regmap_channel_enable();

@@ -50,6 +50,14 @@ class Edit:
 
 
 @dataclass(frozen=True)
+class Slip:
+    lane: int
+    block: int
+    offset: int
+    words: int
+
+
+@dataclass(frozen=True)
 class Event:
     kind: int
     block: int
@@ -75,6 +83,8 @@ class Run:
     events: tuple = ()
     dropped: tuple = ()
     tail: int = 0
+    slips: tuple = ()
+    counters: bool = False
 
 
 def core_reset(block, offset, ns):
@@ -134,6 +144,15 @@ RUNS = (
             apb_write(1, 300, model.CTRL_ADDRESS, 0xB),
             apb_write(1, 700, model.CTRL_ADDRESS, 0xF),
             apb_write(3, 500, model.INTEG_ADDRESS, 1))),
+    Run("skew_range", seed=4111, blocks=8, delays=(0, 13, 13, 0, 0, 16, 16, 0), counters=True, slips=(
+        Slip(lane=1, block=2, offset=512, words=11),
+        Slip(lane=0, block=5, offset=512, words=18),
+        Slip(lane=2, block=2, offset=512, words=11),
+        Slip(lane=3, block=5, offset=512, words=18),
+        Slip(lane=4, block=2, offset=512, words=47),
+        Slip(lane=5, block=5, offset=512, words=34),
+        Slip(lane=7, block=2, offset=512, words=47),
+        Slip(lane=6, block=5, offset=512, words=34))),
 )
 
 
@@ -188,11 +207,22 @@ def build_lanes(run, rng):
         else:
             raise ValueError(f"unknown edit {edit.kind}")
 
+    apply_slips(run, lanes, delays, rng)
+
     length = max(len(words) for words in lanes) + TAIL_WORDS
     pad = model.LaneWord(0, 0, 0)
     for words in lanes:
         words += [pad] * (length - len(words))
     return lanes
+
+
+# a slip delays one lane by extra words from a point inside a block on, as a lane that
+# loses alignment at its source would; later slips first, so earlier ones stay in place
+def apply_slips(run, lanes, delays, rng):
+    for slip in sorted(run.slips, key=lambda slip: (slip.lane, -slip.block, -slip.offset)):
+        position = run.lead + delays[slip.lane] + model.LANE_BLOCK_WORDS * slip.block + slip.offset
+        lanes[slip.lane][position:position] = [
+            model.LaneWord(rng.randint(-8, 7), 1, 0) for _ in range(slip.words)]
 
 
 def model_events(run):
@@ -286,7 +316,18 @@ def write_run(run, lags, directory):
     params += [len(result.words_before_reset) for result in results]
     params += [len(result.words_after_reset) for result in results]
     write_lines(directory / "params.hex", [f"{value:08x}" for value in params])
+    if run.counters:
+        write_counters(directory, results)
     return lanes, results
+
+
+# the counters of each channel at the end of the run, after the last core reset
+def write_counters(directory, results):
+    values = []
+    for result in results:
+        correlated = sum(block.outcome == "correlated" for block in result.blocks)
+        values += [correlated, result.block_drops, result.marker_errors, result.ring_overruns]
+    write_lines(directory / "counters.hex", [f"{value:08x}" for value in values])
 
 
 def summary(run, lanes, results):
