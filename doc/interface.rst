@@ -143,6 +143,34 @@ Channels are independent of each other. Words that arrive while the elastic
 buffer of a lane is full are lost, which can only happen while the other lane
 of its channel holds up alignment.
 
+Larger offsets are outside the specification, and the deskew handles them as
+follows. While a channel searches, a lane whose next word is a marker holds
+it, and the other lane discards its words until its own marker comes. The held
+marker is discarded once the other lane has discarded 24 words. When both
+lanes start the search waiting for words (after a reset, an enable or a
+discarded marker), markers up to 23 words apart are therefore paired, and the
+channel works as it does within the range. Markers 25 or more words apart are
+never paired. Each is discarded in turn, the channel stays unaligned (its bit
+of ``STATUS[3:0]`` reads 0) and sends no frames, and no marker error or
+dropped block is counted, because no block is in progress. At 24 words the
+outcome depends on the lane clock phases. Offsets count modulo the block
+of 1,024 words, so a lane that is 1,010 words late pairs with the next block
+of the other lane.
+
+A lane that gains or loses words while its channel is aligned changes the
+offset, and the block in progress ends in a marker error. A marker of the
+failing pair stays at the head of its lane, and the other lane's marker is
+paired with it if it comes no later than the 24th word after that lane's word
+of the failing pair. The channel is then aligned at the new offset at once.
+Otherwise the channel searches as above from the next markers. In both cases
+the first complete block is history-only, so a channel whose offset returns
+within 23 words sends its next frame after at most three blocks.
+
+A lane buffer fills only when more than 27 words wait in it, which needs an
+aligned offset of more than 27 words. A block that loses a word in this way
+ends in a marker error, because its next marker comes early on that lane, so
+no frame holds samples of a wrong word.
+
 A marker that is missing, early or late, or present on one lane only, drops
 the block in progress, pulses ``status_marker_error`` and starts a new search
 for a marker pair. The first complete block after a search, and the first

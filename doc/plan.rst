@@ -144,10 +144,22 @@ lane has discarded 24 words while the marker is held, the held marker is
 popped and discarded too, and both lanes search on. Without this limit a marker
 that is missing on one lane only leaves the other lane holding its marker for
 a whole block, its 32-word elastic buffer overflows, and which words are lost
-then depends on the lane clock phases. With it, markers up to 16 words apart
-are always paired and markers 32 or more words apart never are. Between the two
-the outcome depends on lane phases and pointer latency, so the reference model
-refuses such input.
+then depends on the lane clock phases.
+
+The count starts when the held marker reaches the head, so it leaves out the
+words that the other lane discarded before. When both lanes enter SEARCH with
+no words waiting, the other lane's word that arrives with the held marker may
+be popped just before or just after it, depending on the lane phases, and an
+offset of ``d`` words gives a count of ``d-1`` or ``d``. Markers up to 23
+words apart are then always paired and markers 25 or more words apart never
+are. After a marker error the held marker is already at the head, and the
+count covers exactly the other lane's words after its word of the failing
+pair, so a partner up to 24 words after that word is paired whatever the
+phases. Pairing is decided at the cycle after the 24th discard, so a partner
+that is already waiting behind that word is still paired. The interface
+document gives the outcome of every offset at the ports. The reference model
+follows the count with the arrival time of each word, evaluates several lane
+phases, and refuses input whose outcome changes with them.
 
 A lane reset on either lane of the channel, or ``cfg_enable`` low, also
 returns the deskew to SEARCH. A block in progress is then dropped with a pulse
@@ -177,7 +189,10 @@ complete. The workload run reads the 8,192 cycles of ``status_busy`` from
 The skew between the two lanes of a channel may be up to 12 words in either
 order. While the deskew waits for the later marker, the buffer of the leading
 lane holds its marker word, up to 12 words behind it and one more word whose
-pointer is still in the synchronizer, which is 14 of its 32 places. Once
+pointer is still in the synchronizer, which is 14 of its 32 places. The
+lane side sees its read pointer up to three words late, so a buffer can fill
+only when more than 27 words wait in it. That needs an aligned offset of more
+than 27 words, and the reference model refuses input that could lead to it. Once
 aligned, the deskew pops a pair in the core cycle after both words are
 visible, about eight times faster than words arrive.
 

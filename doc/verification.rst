@@ -17,7 +17,10 @@ Reference model
 readout frames of each channel. It implements the deskew rule at word level,
 history-only and correlated blocks, the lag sums with history from the
 previous complete block, integrations of ``N`` blocks, dump sequence numbers,
-the overrun flag and the frame format. Ring overruns and dropped results
+the overrun flag and the frame format. The deskew search follows the arrival
+time of each lane word and is evaluated for several lane phases. Input whose
+blocks differ between them, or that could fill a lane buffer, is refused.
+Ring overruns and dropped results
 depend on timing. A scenario lists them, and the model applies them. The
 model asserts that every 64-sample partial sum fits in 14 signed bits.
 
@@ -88,6 +91,8 @@ Checks of the bench
   must then return the reset value after a core reset and the last value
   written after an APB reset.
 - The other APB accesses are checked for ``apb_pslverr`` and read data.
+- In the skew_range run, ``CH_BLOCKS`` and ``CH_ERRORS`` of each channel
+  must equal the counts in ``counters.hex`` once the frames are in.
 - A watchdog ends a run that stops making progress with ``BENCH FAIL``.
 - The last line of a passing run is ``BENCH PASS``.
 
@@ -155,6 +160,12 @@ The sign-off command allows at most twelve runs, all under 40 s together.
        ``INTEG`` write of 0, ``N`` changed in mid-integration, and ``CTRL``
        disabling a channel
      - The register map and the access results of the interface (R7)
+   * - skew_range
+     - Offsets of 13 and 16 words in both orders, slips to 24 and 31 words
+       in both orders, and a return to 3 to 6 words
+     - Offsets beyond the range align or stay unaligned as the interface
+       gives, with the expected block, drop and marker error counts, and the
+       channels realign with bit-exact frames
 
 The register map checks and the checks around APB resets are procedural in
 the bench and need no case data beyond the parameters.
