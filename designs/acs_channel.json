@@ -83,7 +83,8 @@
       "+test=apb_reset",
       "+test=backpressure",
       "+test=regmap",
-      "+test=skew_range"
+      "+test=skew_range",
+      "+test=reset_marker"
     ],
     "instance": "dut.u_channel0",
     "timescale": "1ns/1ps"

@@ -153,7 +153,8 @@
       "+test=apb_reset",
       "+test=backpressure",
       "+test=regmap",
-      "+test=skew_range"
+      "+test=skew_range",
+      "+test=reset_marker"
     ],
     "timescale": "1ns/1ps"
   },

@@ -69,6 +69,7 @@ class LaneWord(NamedTuple):
 class CoreReset:
     start: int
     end: int
+    settled: bool = False
 
 
 @dataclass(frozen=True)
@@ -200,7 +201,7 @@ class Deskew:
             if heads[0] == len(even) or heads[1] == len(odd):
                 self.held = False
                 return
-            self._check_backlog(heads[0], heads[1], offset)
+            lossy = self._check_backlog(heads[0], heads[1], offset)
 
             # pairs without a marker, up to the next marker on either lane or the end of the block
             if self.position:
@@ -216,6 +217,11 @@ class Deskew:
                     heads[1] += run
                     last[0] = last[1] = self._pair_time(heads[0] - 1, heads[1] - 1, offset)
                     continue
+
+            if lossy:
+                raise ModelError(
+                    f"a block that may have lost words reaches a marker at lane words {offset + heads[0]} "
+                    f"and {offset + heads[1]}")
 
             even_word = even[heads[0]]
             odd_word = odd[heads[1]]
@@ -306,17 +312,19 @@ class Deskew:
         return max(self._arrival(0, even_index, offset), self._arrival(1, odd_index, offset))
 
     def _check_backlog(self, even_index, odd_index, offset):
-        if abs(even_index - odd_index) > BUFFER_SAFE_WORDS:
+        """True while the leading lane may lose words, which only a cut before its next marker makes harmless."""
+        backlog = abs(even_index - odd_index)
+        if backlog > BUFFER_SAFE_WORDS + MARKER_HOLD_WORDS:
             raise ModelError(
                 f"lane words {offset + even_index} and {offset + odd_index} are paired; "
-                "the leading lane's buffer may fill")
+                "the leading lane's buffer overflows too far to bound")
+        return backlog > BUFFER_SAFE_WORDS
 
     def _check_hold(self, lane, lanes, heads, expiry, offset):
-        # a full buffer loses words behind the dropped marker, which the search discards anyway
+        # words beyond the safe depth may be lost, and the search discards them unless one is a marker
         arrived = min(len(lanes[lane]), int(expiry - offset - self.phases[lane]) + 1)
-        if arrived - heads[lane] <= BUFFER_SAFE_WORDS:
-            return
-        if any(word.marker for word in lanes[lane][heads[lane] + 1:arrived + SYNC_WORDS]):
+        first = heads[lane] + BUFFER_SAFE_WORDS + 1
+        if any(word.marker for word in lanes[lane][first:arrived + SYNC_WORDS]):
             raise ModelError(f"a marker may be lost from a full buffer before lane word {offset + arrived}")
 
     def cut(self, time, reason):
@@ -491,6 +499,18 @@ def _deskew(even, odd, phases, cuts, core_resets):
     return outcomes
 
 
+def _check_settled(even_markers, odd_markers, start, end, lane_zero):
+    """A settled core reset ends at the first word that lane 0 takes on its ninth edge after the release.
+
+    Lane 0 carries the event timing, so its words from end on are kept. Another lane's
+    edges may lead lane 0's by up to a period, so its words are certain from end + 1.
+    """
+    for markers, first in ((even_markers, end if lane_zero else end + 1), (odd_markers, end + 1)):
+        index = bisect.bisect_left(markers, start - EVENT_MARGIN_WORDS)
+        if index < len(markers) and markers[index] < first:
+            raise ModelError(f"the marker at word {markers[index]} may be lost after the core reset at word {start}")
+
+
 def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overruns=()):
     """Frames of every channel for eight lane streams.
 
@@ -531,7 +551,10 @@ def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overru
         cuts += registers.disabled_intervals(channel)
         channel_markers = sorted(markers[2 * channel] + markers[2 * channel + 1])
         for start, end, reason in cuts:
-            _check_clear(channel_markers, start, end, reason)
+            if reason == "core reset" and any(reset.settled and reset.start == start for reset in core_resets):
+                _check_settled(markers[2 * channel], markers[2 * channel + 1], start, end, channel == 0)
+            else:
+                _check_clear(channel_markers, start, end, reason)
 
         outcomes = None
         for phases in PHASES:

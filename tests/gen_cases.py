@@ -85,6 +85,7 @@ class Run:
     tail: int = 0
     slips: tuple = ()
     counters: bool = False
+    settled_reset: bool = False
 
 
 def core_reset(block, offset, ns):
@@ -144,15 +145,24 @@ RUNS = (
             apb_write(1, 300, model.CTRL_ADDRESS, 0xB),
             apb_write(1, 700, model.CTRL_ADDRESS, 0xF),
             apb_write(3, 500, model.INTEG_ADDRESS, 1))),
-    Run("skew_range", seed=4111, blocks=8, delays=(0, 13, 13, 0, 0, 16, 16, 0), counters=True, slips=(
-        Slip(lane=1, block=2, offset=512, words=11),
-        Slip(lane=0, block=5, offset=512, words=18),
-        Slip(lane=2, block=2, offset=512, words=11),
-        Slip(lane=3, block=5, offset=512, words=18),
-        Slip(lane=4, block=2, offset=512, words=47),
-        Slip(lane=5, block=5, offset=512, words=34),
-        Slip(lane=7, block=2, offset=512, words=47),
-        Slip(lane=6, block=5, offset=512, words=34))),
+    Run("skew_range", seed=4111, blocks=17, delays=(0, 13, 13, 0, 0, 16, 16, 0), counters=True,
+        edits=(Edit("mark", lane=1, block=12, offset=2),),
+        events=(lane_reset(1, 12, 512, 40),),
+        slips=(
+            Slip(lane=1, block=2, offset=512, words=7),
+            Slip(lane=0, block=5, offset=512, words=24),
+            Slip(lane=0, block=8, offset=512, words=12),
+            Slip(lane=0, block=11, offset=512, words=30),
+            Slip(lane=1, block=14, offset=512, words=44),
+            Slip(lane=2, block=2, offset=512, words=11),
+            Slip(lane=3, block=5, offset=512, words=18),
+            Slip(lane=5, block=2, offset=512, words=8),
+            Slip(lane=4, block=5, offset=512, words=55),
+            Slip(lane=5, block=8, offset=512, words=34),
+            Slip(lane=7, block=2, offset=512, words=47),
+            Slip(lane=6, block=8, offset=512, words=34))),
+    Run("reset_marker", seed=4112, blocks=4, delays=(0, 4, 200, 203, 400, 400, 600, 610), settled_reset=True,
+        events=(core_reset(1, 1012, 25),)),
 )
 
 
@@ -170,6 +180,12 @@ def event_time(run, block, offset):
 
 def duration_words(ns):
     return math.ceil(ns * 1000 / LANE_PERIOD_PS) + RELEASE_WORDS
+
+
+# lane 0 takes the event's word on the edge at which the reset starts, and the word that it
+# takes on its ninth edge after the release is the first that the interface keeps for certain
+def settled_words(ns):
+    return ns * 1000 // LANE_PERIOD_PS + 9
 
 
 def build_lanes(run, rng):
@@ -229,7 +245,9 @@ def model_events(run):
     events = []
     for event in run.events:
         start = event_time(run, event.block, event.offset)
-        if event.kind == CORE_RESET:
+        if event.kind == CORE_RESET and run.settled_reset:
+            events.append(model.CoreReset(start, start + settled_words(event.argument), settled=True))
+        elif event.kind == CORE_RESET:
             events.append(model.CoreReset(start, start + duration_words(event.argument)))
         elif event.kind == LANE_RESET:
             events.append(model.LaneReset(event.lane, start, start + duration_words(event.argument)))

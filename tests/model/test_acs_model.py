@@ -225,6 +225,17 @@ class DeskewTest(unittest.TestCase):
         self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated"])
         self.assertEqual([frame.sums for frame in result.frames], self.sums[2:])
 
+    def test_block_cut_after_a_full_buffer_is_dropped(self):
+        even, odd = streams(self.blocks, even_delay=16)
+        odd[block_start(2) + 2] = odd[block_start(2) + 2]._replace(marker=1)
+        position = block_start(1, 16) + 500
+        even[position:position] = [model.LaneWord(1, 1, 0)] * 30
+        cut = block_start(2) + 500
+        result = run_channel(even, odd, events=[model.LaneReset(1, cut, cut + 10)])
+
+        self.assertEqual(outcomes(result)[:3], ["history", "dropped", "dropped"])
+        self.assertEqual([block.reason for block in result.blocks[1:3]], ["marker error", "lane reset"])
+
     def test_slip_that_may_fill_the_leading_buffer_is_refused(self):
         even, odd = streams(self.blocks, odd_delay=12)
         position = block_start(1, 12) + 500
@@ -275,6 +286,23 @@ class EventTest(unittest.TestCase):
         start = block_start(2) - 10
         with self.assertRaises(model.ModelError):
             run_channel(*self.lanes, events=[model.LaneReset(0, start, start + 5)])
+
+    def test_settled_core_reset_keeps_a_marker_on_the_ninth_edge(self):
+        start = block_start(2) - 12
+        reset = model.CoreReset(start, start + 12, settled=True)
+        result = run_channel(*self.lanes, events=[reset])
+
+        self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated", "correlated"])
+        self.assertEqual(result.words_before_reset, [])
+        self.assertEqual(result.words_after_reset,
+                         frame_words(0, 0, 1, False, self.sums[2]) + frame_words(0, 1, 1, False, self.sums[3]))
+
+    def test_settled_core_reset_refuses_a_marker_before_the_ninth_edge(self):
+        start = block_start(2) - 11
+        with self.assertRaises(model.ModelError):
+            run_channel(*self.lanes, events=[model.CoreReset(start, start + 12, settled=True)])
+        with self.assertRaises(model.ModelError):
+            run_channel(*self.lanes, channel=1, events=[model.CoreReset(start - 1, start + 11, settled=True)])
 
 
 class IntegrationTest(unittest.TestCase):
