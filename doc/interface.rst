@@ -143,6 +143,12 @@ Channels are independent of each other. Words that arrive while the elastic
 buffer of a lane is full are lost, which can only happen while the other lane
 of its channel holds up alignment.
 
+A marker that is missing, early or late, or present on one lane only, drops
+the block in progress, pulses ``status_marker_error`` and starts a new search
+for a marker pair. The first complete block after a search, and the first
+after any dropped block, is history-only. It produces no frame data and is
+used only as lag history for the next block.
+
 Larger offsets are outside the specification, and the deskew handles them as
 follows. While a channel searches, a lane whose next word is a marker holds
 it, and the other lane discards its words until its own marker comes. The held
@@ -166,16 +172,13 @@ Otherwise the channel searches as above from the next markers. In both cases
 the first complete block is history-only, so a channel whose offset returns
 within 23 words sends its next frame after at most three blocks.
 
-A lane buffer fills only when more than 27 words wait in it, which needs an
-aligned offset of more than 27 words. A block that loses a word in this way
-ends in a marker error, because its next marker comes early on that lane, so
-no frame holds samples of a wrong word.
-
-A marker that is missing, early or late, or present on one lane only, drops
-the block in progress, pulses ``status_marker_error`` and starts a new search
-for a marker pair. The first complete block after a search, and the first
-after any dropped block, is history-only. It produces no frame data and is
-used only as lag history for the next block.
+A lane buffer fills only when more than 27 words wait in it. That happens
+while a lane that already had words waiting holds a marker, or while the
+channel is aligned at an offset of more than 27 words. The newest words are
+lost, and the words already in the buffer are kept. Words lost behind a marker
+that is then discarded change nothing, because the search discards them too.
+A block that loses a word ends in a marker error, because its next marker
+comes early on that lane, so no frame holds samples of a wrong word.
 
 
 Readout
@@ -531,6 +534,11 @@ the block is used. The table gives what each reset alone does at the ports.
 The eight lane cycles cover the reset synchronizer of the lane side and the
 synchronizer through which it sees the core side released, up to three cycles
 each, and the release of the core side in under one.
+
+The edges of a lane clock are counted from the first rising edge after the
+release. Every word that a lane takes on its ninth edge or later is kept, and
+a marker on that word starts the search for a marker pair as usual. A word
+taken on one of the first eight edges may be kept or lost.
 
 After ``core_rst_n`` the dump sequence numbers start again from 0, and the
 first correlated block of each channel starts integration 0. Each channel

@@ -191,8 +191,10 @@ order. While the deskew waits for the later marker, the buffer of the leading
 lane holds its marker word, up to 12 words behind it and one more word whose
 pointer is still in the synchronizer, which is 14 of its 32 places. The
 lane side sees its read pointer up to three words late, so a buffer can fill
-only when more than 27 words wait in it. That needs an aligned offset of more
-than 27 words, and the reference model refuses input that could lead to it. Once
+only when more than 27 words wait in it. A full buffer drops the words that
+arrive, never those it holds. The reference model allows a fill only where the
+lost words are discarded anyway or the block that holds them is dropped by a
+reset or disable before its next marker. Once
 aligned, the deskew pops a pair in the core cycle after both words are
 visible, about eight times faster than words arrive.
 

@@ -166,6 +166,11 @@ The sign-off command allows at most twelve runs, all under 40 s together.
      - Offsets beyond the range align or stay unaligned as the interface
        gives, with the expected block, drop and marker error counts, and the
        channels realign with bit-exact frames
+   * - reset_marker
+     - Core reset of 25 ns, after which the block marker of channel 0 is the
+       word that lane 0 takes on its ninth edge
+     - A marker taken on the ninth lane edge after a reset is kept, and the
+       channel aligns on it
 
 The register map checks and the checks around APB resets are procedural in
 the bench and need no case data beyond the parameters.
@@ -266,6 +271,8 @@ are known to be open in the verification itself:
   0.12 s of design time and far longer to simulate.
 - A ring overrun cannot be reached at the bench's clock ratio, so only the
   ring protocol model covers it.
-- One mutant of the even lane's elastic buffer release survives, because it
-  shows only when the lost word is a marker, and the cases keep resets 32 words
-  away from markers (``runs/mutants.rst``).
+- Only the reset_marker run places a reset against a marker, and only at
+  one core reset length and on the even lane of channel 0. A lane reset is
+  never placed against a marker.
+- The twelve runs are the sign-off command's limit, so a further case must
+  join an existing run.

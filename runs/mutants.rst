@@ -1,7 +1,7 @@
 Surviving mutants
 =================
 
-The sign-off mutant check (``signoff run signoff/breezeway_acs.toml --only mutants``) passed its bars with six survivors, catching 28 of 30 mutants drawn over all modules and 16 of 20 in control logic. Each survivor was applied by hand to a copy of the RTL, on the one instance that the report names, and the ten runs were repeated in Verilator from an all-ones start with assertions off, as the check runs them. All six passed every run, so the report was reproduced. Two of them now have tests, three change no output in mission mode from any state that a reset leads to, and one is still open.
+The sign-off mutant check (``signoff run signoff/breezeway_acs.toml --only mutants``) passed its bars with six survivors, catching 28 of 30 mutants drawn over all modules and 16 of 20 in control logic. Each survivor was applied by hand to a copy of the RTL, on the one instance that the report names, and the ten runs were repeated in Verilator from an all-ones start with assertions off, as the check runs them. All six passed every run, so the report was reproduced. Three of them now have tests, and three change no output in mission mode from any state that a reset leads to.
 
 Sequencer tail term (20, now 21)
 --------------------------------
@@ -20,22 +20,35 @@ The bench holds ``scan_en`` low, because in the laid-out netlist it selects the 
 Elastic buffer release (90)
 ---------------------------
 
-``acs_elastic_buffer.sv:136``, on the even lane of channel 0, drops ``!request`` from ``release_ready``. During a core reset longer than one round trip of the flush handshake the buffer then releases ``flush`` while the reset is still asserted, and the handshake starts over. When the reset ends, the buffer waits for the handshake to come back to flush and acknowledge, so the lane side opens later. A probe in a copy of the core_reset run measured the effect:
+``acs_elastic_buffer.sv:136``, on the even lane of channel 0, drops ``!request`` from ``release_ready``. During a core reset longer than one round trip of the flush handshake the buffer then releases ``flush`` while the reset is still asserted, and the handshake starts over. When the reset ends, the buffer waits for the handshake to come back to flush and acknowledge, so the lane side opens later. A probe in a copy of the bench counted the lane 0 edges from the release of ``core_rst_n`` to the first word written with the core side out of reset, for 30 lane phase seeds at each length:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mid-traffic core reset
+   * - Core reset
      - Original
      - Mutant
-   * - ``in_reset`` falls
-     - 23,613.7 ns
-     - 23,623.5 ns
-   * - First lane word written
-     - 23,650.0 ns
-     - 23,657.3 ns
+   * - 25 ns
+     - 5
+     - 11
+   * - 30 ns
+     - 5
+     - 10
+   * - 35 ns
+     - 6
+     - 10
+   * - 50 ns
+     - 6
+     - 8
+   * - 100 ns
+     - 5 or 6
+     - 7
 
-One more lane word is lost after the reset, which changes an output only if that word carries a marker. The cases keep every reset at least 32 words from a marker, because closer than that the outcome depends on the lane clock phases, and the model refuses such cases. This mutant is still open. A test needs a marker placed within a lane word of the release, with the lane phase fixed against it.
+A word is written on the edge after the one that takes it, so at 25 ns the mutant loses the word that lane 0 takes on its ninth edge. The interface now states that such a word is kept. The reset_marker run places a 25 ns core reset so that the block 2 marker of channel 0 is that word. The original aligns on it, and the mutant loses it, so channel 0 sends no frame after the reset::
+
+    BENCH FAIL watchdog: words received 0 257 257 257, lanes done 11111111, open events 0 (at 112927.803 ns)
+
+The original passed for lane phase seeds 1 to 5 and from an all-ones start.
 
 Dump control integration flag (98)
 ----------------------------------
@@ -86,7 +99,7 @@ Results
      - Survives, reached only through ``scan_en``
    * - 90, elastic buffer release
      - Survived
-     - Survives, open
+     - Caught by reset_marker
    * - 98, dump control integration flag
      - Survived
      - Caught by regmap
@@ -129,7 +142,7 @@ With the new case data and the test-mode check, the lock, design, bench and cove
 Open and unchecked
 ------------------
 
-Mutant 90 is open. The ``scan_en`` pulse, the random starts and the release probe were run on copies of the bench and RTL outside the repository, and none of them is part of the bench. The hand-applied mutants were matched to the report by instance and expression, not by comparing netlists with the check's own.
+The ``scan_en`` pulse, the random starts and the release probes were run on copies of the bench and RTL outside the repository, and none of them is part of the bench. Mutant 90 was caught by hand in a copy of the RTL, and the mutant check has not been run on the reset_marker run. The hand-applied mutants were matched to the report by instance and expression, not by comparing netlists with the check's own.
 
 Partition draw
 --------------
@@ -151,3 +164,78 @@ Draw   Kind     Mutant
 
 Each of them still needs a better test, or the reasoning that it changes no
 output.
+
+The three survivors of the lane path were applied by hand to ``u_channel0`` in
+a copy of the RTL, and the runs were repeated in Verilator.
+
+Odd lane reset synchronizer (11)
+--------------------------------
+
+``acs_reset_sync.sv:11`` leaves ``stage1`` of ``u_reset_sync_odd`` out of the
+reset, so after the first lane edge it stays 1, and a lane 1 reset ends one
+lane edge earlier. A probe counted the lane 1 edges from the release of a
+lane 1 reset of 2 to 100 ns to the first word written. The original wrote it
+on edge 8 and the mutant on edge 7 for every length and for 16 lane phase
+seeds each, and with a 2 ns pulse both wrote on edge 8. The mutant therefore
+keeps one more word after a lane reset, and that word is one that the
+interface allows a lane to keep or lose, because it is taken within the first
+eight edges after the release. A reset still acts at the next lane edge,
+because ``stage2`` is cleared asynchronously. No legal input tells the mutant
+apart, and no test is possible.
+
+Deskew pop on a marker error (92)
+---------------------------------
+
+``acs_deskew.sv:83`` holds ``even_marker`` at 1 in ``even_pop`` of the ALIGNED
+state, so on a marker error the even word of the failing pair is not popped
+when it lacks a marker. The search pops it one cycle later, and it is counted
+against a marker that the odd lane holds. After a marker error whose odd word
+is a marker, the even marker 24 words after the even word of the failing pair
+is then dropped instead of paired, unless it is already waiting in the buffer.
+In the skew_range run channel 0 now slips from 20 words with the odd lane
+behind to 4 words with the even lane behind, by 24 words inserted into the
+even lane, so the even marker arrives after the even backlog has been
+discarded::
+
+    BENCH FAIL channel 0 word 515 (frame word 1) is ffffff880000af71, expected 000001f60000b296
+
+Odd buffer full (105)
+---------------------
+
+``acs_elastic_buffer.sv:70`` holds ``full`` at 0 in ``push`` of the odd buffer,
+so a full buffer overwrites its oldest words instead of dropping new ones. In
+the skew_range run the odd lane of channel 0 leads by 16 words when the even
+lane slips by 30, so the odd lane holds its block 12 marker while the even
+lane discards 24 words, and about 40 words wait in its buffer. A stray marker
+two words behind the held one is kept by the original, which drops only the
+newest words, and it pairs with the even marker once the held one is dropped.
+The lane 1 reset in that block then drops the block in progress. The mutant
+overwrites the stray marker, never pairs, and the reset finds no block to
+drop::
+
+    BENCH FAIL channel 0 counts 5 correlated, 4 dropped, 4 marker errors, 0 overruns, expected 5, 5, 4, 0
+
+The original passed the skew_range run for lane phase seeds 1 to 4 and from
+an all-ones start, and each of mutants 92 and 105 failed it from the default
+start and from all ones.
+
+With the two new runs the bench has twelve runs, and the bench check
+(``--only design,bench``, at the commit that added reset_marker) passed them
+in 23.5 s of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (partition draw)
+     - Before
+     - After
+   * - 11, odd lane reset synchronizer
+     - Survived
+     - Survives, the word it keeps is free in the interface
+   * - 92, deskew pop on a marker error
+     - Survived
+     - Caught by skew_range
+   * - 105, odd buffer full
+     - Survived
+     - Caught by skew_range
+
