@@ -161,8 +161,9 @@ The sign-off command allows at most twelve runs, all under 40 s together.
        disabling a channel
      - The register map and the access results of the interface (R7)
    * - skew_range
-     - Offsets of 13 and 16 words in both orders, slips to 24 and 31 words
-       in both orders, and a return to 3 to 6 words
+     - Offsets of 13 and 16 words in both orders, slips to 20, 24 and 31
+       words, a stray marker behind a full lane buffer, and returns to 2 to
+       6 words
      - Offsets beyond the range align or stay unaligned as the interface
        gives, with the expected block, drop and marker error counts, and the
        channels realign with bit-exact frames
