@@ -153,8 +153,8 @@ Larger offsets are outside the specification, and the deskew handles them as
 follows. While a channel searches, a lane whose next word is a marker holds
 it, and the other lane discards its words until its own marker comes. The held
 marker is discarded once the other lane has discarded 24 words. When both
-lanes start the search waiting for words (after a reset, an enable or a
-discarded marker), markers up to 23 words apart are therefore paired, and the
+lanes enter the search with no words waiting (after a reset or an enable, for
+example), markers up to 23 words apart are therefore paired, and the
 channel works as it does within the range. Markers 25 or more words apart are
 never paired. Each is discarded in turn, the channel stays unaligned (its bit
 of ``STATUS[3:0]`` reads 0) and sends no frames, and no marker error or
