@@ -223,6 +223,16 @@ With the two new runs the bench has twelve runs, and the bench check
 (``--only design,bench``, at the commit that added reset_marker) passed them
 in 23.5 s of simulation.
 
+The partition's mutant check (``signoff run signoff/acs_channel.toml --only
+mutants``) was then run at ``a6b0916``. It reported 92 and 105 as caught by
+skew_range, and 4, 10, 11 and 15 as survivors::
+
+    PASS  mutants      2 of 2 items passed, 755 s
+    all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The top's mutant check has not been run on the new runs.
+
 .. list-table::
    :header-rows: 1
 
