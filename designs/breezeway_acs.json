@@ -152,7 +152,9 @@
       "+test=lane_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=skew_range",
+      "+test=reset_marker"
     ],
     "timescale": "1ns/1ps"
   },

@@ -149,6 +149,37 @@ for a marker pair. The first complete block after a search, and the first
 after any dropped block, is history-only. It produces no frame data and is
 used only as lag history for the next block.
 
+Larger offsets are outside the specification, and the deskew handles them as
+follows. While a channel searches, a lane whose next word is a marker holds
+it, and the other lane discards its words until its own marker comes. The held
+marker is discarded once the other lane has discarded 24 words. When both
+lanes enter the search with no words waiting (after a reset or an enable, for
+example), markers up to 23 words apart are therefore paired, and the
+channel works as it does within the range. Markers 25 or more words apart are
+never paired. Each is discarded in turn, the channel stays unaligned (its bit
+of ``STATUS[3:0]`` reads 0) and sends no frames, and no marker error or
+dropped block is counted, because no block is in progress. At 24 words the
+outcome depends on the lane clock phases. Offsets count modulo the block
+of 1,024 words, so a lane that is 1,010 words late pairs with the next block
+of the other lane.
+
+A lane that gains or loses words while its channel is aligned changes the
+offset, and the block in progress ends in a marker error. A marker of the
+failing pair stays at the head of its lane, and the other lane's marker is
+paired with it if it comes no later than the 24th word after that lane's word
+of the failing pair. The channel is then aligned at the new offset at once.
+Otherwise the channel searches as above from the next markers. In both cases
+the first complete block is history-only, so a channel whose offset returns
+within 23 words sends its next frame after at most three blocks.
+
+A lane buffer fills only when more than 27 words wait in it. That happens
+while a lane that already had words waiting holds a marker, or while the
+channel is aligned at an offset of more than 27 words. The newest words are
+lost, and the words already in the buffer are kept. Words lost behind a marker
+that is then discarded change nothing, because the search discards them too.
+A block that loses a word ends in a marker error, because its next marker
+comes early on that lane, so no frame holds samples of a wrong word.
+
 
 Readout
 =======
@@ -503,6 +534,11 @@ the block is used. The table gives what each reset alone does at the ports.
 The eight lane cycles cover the reset synchronizer of the lane side and the
 synchronizer through which it sees the core side released, up to three cycles
 each, and the release of the core side in under one.
+
+The edges of a lane clock are counted from the first rising edge after the
+release. Every word that a lane takes on its ninth edge or later is kept, and
+a marker on that word starts the search for a marker pair as usual. A word
+taken on one of the first eight edges may be kept or lost.
 
 After ``core_rst_n`` the dump sequence numbers start again from 0, and the
 first correlated block of each channel starts integration 0. Each channel

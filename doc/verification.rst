@@ -17,7 +17,10 @@ Reference model
 readout frames of each channel. It implements the deskew rule at word level,
 history-only and correlated blocks, the lag sums with history from the
 previous complete block, integrations of ``N`` blocks, dump sequence numbers,
-the overrun flag and the frame format. Ring overruns and dropped results
+the overrun flag and the frame format. The deskew search follows the arrival
+time of each lane word and is evaluated for several lane phases. Input whose
+blocks differ between them, or that could fill a lane buffer, is refused.
+Ring overruns and dropped results
 depend on timing. A scenario lists them, and the model applies them. The
 model asserts that every 64-sample partial sum fits in 14 signed bits.
 
@@ -88,6 +91,8 @@ Checks of the bench
   must then return the reset value after a core reset and the last value
   written after an APB reset.
 - The other APB accesses are checked for ``apb_pslverr`` and read data.
+- In the skew_range run, ``CH_BLOCKS`` and ``CH_ERRORS`` of each channel
+  must equal the counts in ``counters.hex`` once the frames are in.
 - A watchdog ends a run that stops making progress with ``BENCH FAIL``.
 - The last line of a passing run is ``BENCH PASS``.
 
@@ -155,6 +160,18 @@ The sign-off command allows at most twelve runs, all under 40 s together.
        ``INTEG`` write of 0, ``N`` changed in mid-integration, and ``CTRL``
        disabling a channel
      - The register map and the access results of the interface (R7)
+   * - skew_range
+     - Offsets of 13 and 16 words in both orders, slips to 20, 24 and 31
+       words, a stray marker behind a full lane buffer, and returns to 2 to
+       6 words
+     - Offsets beyond the range align or stay unaligned as the interface
+       gives, with the expected block, drop and marker error counts, and the
+       channels realign with bit-exact frames
+   * - reset_marker
+     - Core reset of 25 ns, after which the block marker of channel 0 is the
+       word that lane 0 takes on its ninth edge
+     - A marker taken on the ninth lane edge after a reset is kept, and the
+       channel aligns on it
 
 The register map checks and the checks around APB resets are procedural in
 the bench and need no case data beyond the parameters.
@@ -255,6 +272,8 @@ are known to be open in the verification itself:
   0.12 s of design time and far longer to simulate.
 - A ring overrun cannot be reached at the bench's clock ratio, so only the
   ring protocol model covers it.
-- One mutant of the even lane's elastic buffer release survives, because it
-  shows only when the lost word is a marker, and the cases keep resets 32 words
-  away from markers (``runs/mutants.rst``).
+- Only the reset_marker run places a reset against a marker, and only at
+  one core reset length and on the even lane of channel 0. A lane reset is
+  never placed against a marker.
+- The twelve runs are the sign-off command's limit, so a further case must
+  join an existing run.

@@ -50,6 +50,14 @@ class Edit:
 
 
 @dataclass(frozen=True)
+class Slip:
+    lane: int
+    block: int
+    offset: int
+    words: int
+
+
+@dataclass(frozen=True)
 class Event:
     kind: int
     block: int
@@ -75,6 +83,9 @@ class Run:
     events: tuple = ()
     dropped: tuple = ()
     tail: int = 0
+    slips: tuple = ()
+    counters: bool = False
+    settled_reset: bool = False
 
 
 def core_reset(block, offset, ns):
@@ -134,6 +145,24 @@ RUNS = (
             apb_write(1, 300, model.CTRL_ADDRESS, 0xB),
             apb_write(1, 700, model.CTRL_ADDRESS, 0xF),
             apb_write(3, 500, model.INTEG_ADDRESS, 1))),
+    Run("skew_range", seed=4111, blocks=17, delays=(0, 13, 13, 0, 0, 16, 16, 0), counters=True,
+        edits=(Edit("mark", lane=1, block=12, offset=2),),
+        events=(lane_reset(1, 12, 512, 40),),
+        slips=(
+            Slip(lane=1, block=2, offset=512, words=7),
+            Slip(lane=0, block=5, offset=512, words=24),
+            Slip(lane=0, block=8, offset=512, words=12),
+            Slip(lane=0, block=11, offset=512, words=30),
+            Slip(lane=1, block=14, offset=512, words=44),
+            Slip(lane=2, block=2, offset=512, words=11),
+            Slip(lane=3, block=5, offset=512, words=18),
+            Slip(lane=5, block=2, offset=512, words=8),
+            Slip(lane=4, block=5, offset=512, words=55),
+            Slip(lane=5, block=8, offset=512, words=34),
+            Slip(lane=7, block=2, offset=512, words=47),
+            Slip(lane=6, block=8, offset=512, words=34))),
+    Run("reset_marker", seed=4112, blocks=4, delays=(0, 4, 200, 203, 400, 400, 600, 610), settled_reset=True,
+        events=(core_reset(1, 1012, 25),)),
 )
 
 
@@ -151,6 +180,12 @@ def event_time(run, block, offset):
 
 def duration_words(ns):
     return math.ceil(ns * 1000 / LANE_PERIOD_PS) + RELEASE_WORDS
+
+
+# lane 0 takes the event's word on the edge at which the reset starts, and the word that it
+# takes on its ninth edge after the release is the first that the interface keeps for certain
+def settled_words(ns):
+    return ns * 1000 // LANE_PERIOD_PS + 9
 
 
 def build_lanes(run, rng):
@@ -188,6 +223,8 @@ def build_lanes(run, rng):
         else:
             raise ValueError(f"unknown edit {edit.kind}")
 
+    apply_slips(run, lanes, delays, rng)
+
     length = max(len(words) for words in lanes) + TAIL_WORDS
     pad = model.LaneWord(0, 0, 0)
     for words in lanes:
@@ -195,11 +232,22 @@ def build_lanes(run, rng):
     return lanes
 
 
+# a slip delays one lane by extra words from a point inside a block on, as a lane that
+# loses alignment at its source would; later slips first, so earlier ones stay in place
+def apply_slips(run, lanes, delays, rng):
+    for slip in sorted(run.slips, key=lambda slip: (slip.lane, -slip.block, -slip.offset)):
+        position = run.lead + delays[slip.lane] + model.LANE_BLOCK_WORDS * slip.block + slip.offset
+        lanes[slip.lane][position:position] = [
+            model.LaneWord(rng.randint(-8, 7), 1, 0) for _ in range(slip.words)]
+
+
 def model_events(run):
     events = []
     for event in run.events:
         start = event_time(run, event.block, event.offset)
-        if event.kind == CORE_RESET:
+        if event.kind == CORE_RESET and run.settled_reset:
+            events.append(model.CoreReset(start, start + settled_words(event.argument), settled=True))
+        elif event.kind == CORE_RESET:
             events.append(model.CoreReset(start, start + duration_words(event.argument)))
         elif event.kind == LANE_RESET:
             events.append(model.LaneReset(event.lane, start, start + duration_words(event.argument)))
@@ -286,7 +334,18 @@ def write_run(run, lags, directory):
     params += [len(result.words_before_reset) for result in results]
     params += [len(result.words_after_reset) for result in results]
     write_lines(directory / "params.hex", [f"{value:08x}" for value in params])
+    if run.counters:
+        write_counters(directory, results)
     return lanes, results
+
+
+# the counters of each channel at the end of the run, after the last core reset
+def write_counters(directory, results):
+    values = []
+    for result in results:
+        correlated = sum(block.outcome == "correlated" for block in result.blocks)
+        values += [correlated, result.block_drops, result.marker_errors, result.ring_overruns]
+    write_lines(directory / "counters.hex", [f"{value:08x}" for value in values])
 
 
 def summary(run, lanes, results):

@@ -181,8 +181,65 @@ class DeskewTest(unittest.TestCase):
 
         self.assertEqual(outcomes(result), ["history", "dropped", "history"])
 
-    def test_markers_between_pair_and_stale_are_refused(self):
+    def test_offset_of_twenty_two_words_aligns(self):
+        for delays in ({"odd_delay": 22}, {"even_delay": 22}):
+            result = run_channel(*streams(self.blocks, **delays))
+            self.assertEqual(outcomes(result), ["history", "correlated", "correlated", "correlated"])
+            self.assertEqual([frame.sums for frame in result.frames], self.sums)
+
+    def test_offset_of_twenty_five_words_never_aligns(self):
+        for delays in ({"odd_delay": 25}, {"even_delay": 31}):
+            result = run_channel(*streams(self.blocks, **delays))
+            self.assertEqual(outcomes(result), [])
+            self.assertEqual((result.marker_errors, result.block_drops), (0, 0))
+
+    def test_offset_of_twenty_four_words_from_the_search_is_refused(self):
+        with self.assertRaises(model.ModelError):
+            run_channel(*streams(self.blocks, odd_delay=24))
+
+    def test_slip_of_twenty_four_words_realigns_at_the_next_marker(self):
+        even, odd = streams(self.blocks, even_delay=3)
+        position = block_start(1) + 500
+        odd[position:position] = [model.LaneWord(1, 1, 0)] * 24
+        result = run_channel(even, odd)
+
+        self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated"])
+        self.assertEqual((result.marker_errors, result.block_drops), (1, 1))
+        self.assertEqual([frame.sums for frame in result.frames], self.sums[2:])
+
+    def test_slip_of_twenty_five_words_drops_the_held_marker(self):
+        even, odd = streams(self.blocks)
+        position = block_start(1) + 500
+        odd[position:position] = [model.LaneWord(1, 1, 0)] * 25
+        result = run_channel(even, odd)
+
+        self.assertEqual(outcomes(result), ["history", "dropped"])
+        self.assertEqual(result.marker_errors, 1)
+
+    def test_slip_back_into_the_range_realigns(self):
         even, odd = streams(self.blocks, odd_delay=20)
+        position = block_start(1) + 500
+        even[position:position] = [model.LaneWord(1, 1, 0)] * 15
+        result = run_channel(even, odd)
+
+        self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated"])
+        self.assertEqual([frame.sums for frame in result.frames], self.sums[2:])
+
+    def test_block_cut_after_a_full_buffer_is_dropped(self):
+        even, odd = streams(self.blocks, even_delay=16)
+        odd[block_start(2) + 2] = odd[block_start(2) + 2]._replace(marker=1)
+        position = block_start(1, 16) + 500
+        even[position:position] = [model.LaneWord(1, 1, 0)] * 30
+        cut = block_start(2) + 500
+        result = run_channel(even, odd, events=[model.LaneReset(1, cut, cut + 10)])
+
+        self.assertEqual(outcomes(result)[:3], ["history", "dropped", "dropped"])
+        self.assertEqual([block.reason for block in result.blocks[1:3]], ["marker error", "lane reset"])
+
+    def test_slip_that_may_fill_the_leading_buffer_is_refused(self):
+        even, odd = streams(self.blocks, odd_delay=12)
+        position = block_start(1, 12) + 500
+        odd[position:position] = [model.LaneWord(1, 1, 0)] * 20
         with self.assertRaises(model.ModelError):
             run_channel(even, odd)
 
@@ -229,6 +286,23 @@ class EventTest(unittest.TestCase):
         start = block_start(2) - 10
         with self.assertRaises(model.ModelError):
             run_channel(*self.lanes, events=[model.LaneReset(0, start, start + 5)])
+
+    def test_settled_core_reset_keeps_a_marker_on_the_ninth_edge(self):
+        start = block_start(2) - 12
+        reset = model.CoreReset(start, start + 12, settled=True)
+        result = run_channel(*self.lanes, events=[reset])
+
+        self.assertEqual(outcomes(result), ["history", "dropped", "history", "correlated", "correlated"])
+        self.assertEqual(result.words_before_reset, [])
+        self.assertEqual(result.words_after_reset,
+                         frame_words(0, 0, 1, False, self.sums[2]) + frame_words(0, 1, 1, False, self.sums[3]))
+
+    def test_settled_core_reset_refuses_a_marker_before_the_ninth_edge(self):
+        start = block_start(2) - 11
+        with self.assertRaises(model.ModelError):
+            run_channel(*self.lanes, events=[model.CoreReset(start, start + 12, settled=True)])
+        with self.assertRaises(model.ModelError):
+            run_channel(*self.lanes, channel=1, events=[model.CoreReset(start - 1, start + 11, settled=True)])
 
 
 class IntegrationTest(unittest.TestCase):
