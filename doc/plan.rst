@@ -622,8 +622,75 @@ partitions.
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The top takes 2%, from the bumps across the strip to the
 partition pins and the cells of the top region, and each partition takes 1%
-over its short M5 straps. Each SRAM is taken at 1.5 mW, which is 6 mW in each
-partition and 24 mW in the top region.
+over its short M5 straps. Each SRAM is taken at 1.5 mW above the power that its
+Liberty view gives.
+
+Supply current
+--------------
+
+The sign-off power of the workload run is 246.5 mW at 0.7 V, so each rail
+carries ``I = 352 mA``. The four partitions take 115.5 mW. The sixteen lag
+memories take 123 mW, of which 97 mW is the internal power of their two clock
+pins (1.345 pJ for each edge of ``rclk`` and ``wclk``, at every core cycle,
+whether the bank is accessed or not) and 24 mW the 1.5 mW added to each. The
+top's own cells take 8 mW. The load is therefore densest over the lag memories,
+at about 11 mA a rail in each bank of 8.36 µm by 33.6 µm.
+
+The bump plan (see the integration notes) gives each rail 28 bumps, so a bump
+carries ``I_b = I / 28 = 12.6 mA`` on average and more above the lag memories.
+
+Grid
+----
+
+The top's 2% is 14 mV. Bump, M9 and M8 may take 8 mV together, the via stacks
+and the top's M5 straps 2 mV, and the pins and supply bars of a lag memory take
+3.5 mV, which the grid can't change (measured with every layer above M4 taken
+as ideal). The rest is margin.
+
+M9 runs north to south and takes the current from the two bump rows, 70 µm
+apart, to the rows between them. With an average current density
+``j = I / A = 3.6 µA/µm²`` over the strip, the drop along M9 from a row to the
+middle line between rows is
+
+.. math::
+
+   \Delta V_9 = j \, \frac{\rho}{c_9} \, \frac{L^2}{2}, \qquad L = 35\,\mu m
+
+where ``ρ`` = 0.401 Ω per square for M8 and M9 and ``c_9`` is the share of the
+strip's width that one rail's M9 straps cover. The lag memories draw about three
+times the average density, so that ``c_9 = 0.46`` gives about 6 mV above them.
+M8 runs east to west and spreads the current of a bump's 16 µm pad to the M9
+straps between bumps, 17 µm on each side, which gives ``ΔV_8`` of about 1 mV above
+the lag memories at the same cover.
+
+The LEF's spacing table asks 0.5 µm between straps from 0.5 µm wide and 1.0 µm
+between straps from 1.0 µm wide, at these parallel run lengths, so wide straps
+give less metal than narrow ones: 2.0 µm straps with 1.0 µm spacing cover 33%
+a rail, while 0.48 µm straps, which need 0.04 µm, cover 46% at a 1.04 µm pitch.
+Both M8 and M9 therefore alternate VDD and VSS straps of 0.48 µm at 0.52 µm
+steps.
+
+The sign-off's analysis draws each partition's current at the middle of each of
+its 17 supply straps a rail, so at mid-height every strap takes 2.4 mA a rail
+through the few stacks near that point. The stacks from M8 down to the
+partitions' M5 straps are therefore full, with up to six cut rows on V5, V6
+and V7 under a 0.48 µm M8 strap. Their M6 and M7 pads stay under the 640 nm
+rule of M6. Elsewhere a stack from M8 to M5 has two cut rows, so that its M6
+and M7 pads are 0.11 µm tall and M6 stays open for the top's signals between
+the stacks. Such a stack is about 14 Ω (5.9 Ω, 4.1 Ω, 4.1 Ω). Over each lag
+memory a grid of its own adds M5 straps every 1.08 µm a rail, so that the
+memory's M4 supply bars reach a strap within 0.54 µm and the memory has about
+250 stacks a rail.
+
+==============================  =================  ========  ===========
+Layer                           Width and pitch    Cover     Connection
+==============================  =================  ========  ===========
+M9 (supply pins)                0.48 µm, 1.04 µm   46%       V8 arrays
+M8                              0.48 µm, 1.04 µm   46%       M5 by stacks
+M5 over a lag memory            0.12 µm, 1.08 µm   11%       M4 bars
+M5 of the top region            0.12 µm, 5.4 µm    2%        M2 rails
+Partition pins (M5)             0.12 µm, 5.4 µm    2%        full stacks
+==============================  =================  ========  ===========
 
 
 Scan
