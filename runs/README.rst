@@ -100,6 +100,16 @@ that decided something are beside this file.
      - 0 (89 edges over the reduced capacity)
      - 0
      - 97,804 die
+   * - r07
+     - ``4caf71f``
+     - breezeway_acs
+     - GDS, power and static IR
+     - +27.6 (flow's ECO stage)
+     - 0
+     - +8.8 (flow's ECO stage)
+     - 0 (56 tracks over the reduced capacity)
+     - 0 (router)
+     - 97,804 die
 
 Records
 -------
@@ -114,4 +124,6 @@ Records
 - ``r06_top_signoff.rst``: the top's sign-off.
 - ``r05_partial_sum_path.rst``: the partial-sum latency and the flat timing of both
   modes.
+- ``r07_top_grid.rst``: the top's static IR drop at the bump plan, split by
+  layer, where the top's power goes, and the new grid and bump plan.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.
