@@ -140,8 +140,7 @@ Specification* (section 5.1, item 6), and its marker bit still counts.
 
 The two lanes of a channel may be offset by up to 12 words in either order.
 Channels are independent of each other. Words that arrive while the elastic
-buffer of a lane is full are lost, which can only happen while the other lane
-of its channel holds up alignment.
+buffer of a lane is full are lost, as described below for larger offsets.
 
 A marker that is missing, early or late, or present on one lane only, drops
 the block in progress, pulses ``status_marker_error`` and starts a new search
