@@ -145,10 +145,16 @@ The final check's report gives::
 
 With the new case data and the test-mode check, the lock, design, bench and coverage checks pass. The ten runs take 19.4 s of simulation, and coverage is 744 of 744 lines and 306 of 306 branches.
 
+With the skew_range and reset_marker runs added, the top's check in the CI rehearsal at ``121b95d`` (``make ci`` on a clean clone) caught mutant 90 and left 21, 25 and 102::
+
+    PASS  mutants      2 of 2 items passed, 520 s
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
 Open and unchecked
 ------------------
 
-The ``scan_en`` pulse, the random starts and the release probes were run on copies of the bench and RTL outside the repository, and none of them is part of the bench. Mutant 90 was caught by hand in a copy of the RTL, and the mutant check has not been run on the reset_marker run. The hand-applied mutants were matched to the report by instance and expression, not by comparing netlists with the check's own.
+The ``scan_en`` pulse, the random starts and the release probes were run on copies of the bench and RTL outside the repository, and none of them is part of the bench. Mutant 90 was caught by hand in a copy of the RTL and then by the top's mutant check. The hand-applied mutants were matched to the report by instance and expression, not by comparing netlists with the check's own.
 
 Partition draw
 --------------
