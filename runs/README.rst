@@ -110,6 +110,26 @@ that decided something are beside this file.
      - 0 (56 tracks over the reduced capacity)
      - 0 (router)
      - 97,804 die
+   * - r08
+     - ``6246674``
+     - acs_channel
+     - GDS and sign-off (release)
+     - +20.3 (all modes and corners)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 11,377 die
+   * - r08
+     - ``6246674``
+     - breezeway_acs
+     - GDS and sign-off (release)
+     - +33.0 (all modes and corners)
+     - 0
+     - +8.6
+     - 0 (56 tracks over the reduced capacity)
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -126,4 +146,6 @@ Records
   modes.
 - ``r07_top_grid.rst``: the top's static IR drop at the bump plan, split by
   layer, where the top's power goes, and the new grid and bump plan.
+- ``r08_release_signoff.rst``: one ``make signoff`` from a clean checkout,
+  with SIGNOFF PASS at both levels.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

@@ -14,16 +14,16 @@ acs_channel,synth_cells,24804
 acs_channel,timed_endpoints,25347
 acs_channel,wire_length_um,129014
 breezeway_acs,bench_block_cycles,8192
-breezeway_acs,cell_area_um2,2410.39
+breezeway_acs,cell_area_um2,2499.96
 breezeway_acs,core_area_um2,95996.2
 breezeway_acs,die_area_um2,97804.1
 breezeway_acs,excepted_endpoints,362
 breezeway_acs,exceptions,38
-breezeway_acs,hold_slack_ns,0.009813
+breezeway_acs,hold_slack_ns,0.008565
 breezeway_acs,max_delays_ns,0.8
 breezeway_acs,period_ns,0.88889
-breezeway_acs,power_mw,246.471
-breezeway_acs,setup_slack_ns,0.057513
+breezeway_acs,power_mw,246.63
+breezeway_acs,setup_slack_ns,0.032978
 breezeway_acs,synth_cells,9860
 breezeway_acs,timed_endpoints,10548
-breezeway_acs,wire_length_um,304449
+breezeway_acs,wire_length_um,309219
