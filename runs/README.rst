@@ -117,7 +117,7 @@ that decided something are beside this file.
      - +20.3 (all modes and corners)
      - 0
      - +9.9
-     - 0
+     - 2 tracks, 1 gcell edge short of tracks
      - 0
      - 11,377 die
    * - r08

@@ -76,6 +76,10 @@ pins at 295.1 ps of its 300 ps share. The block-wide skew of the core clock
 rose from 54.6 ps (``r06``) to 70.3 ps, set by the top's own registers (69.9 ps),
 and stays under the 100 ps limit.
 
+Global routing left the partition 2 tracks over the reduced capacity, on one
+gcell edge short of real tracks, which detailed routing resolved with no
+markers. The top had 56 tracks over the reduced capacity and none short.
+
 The layout picture in the README was drawn after the run from a rebuild of the
 same clone with the picture script that leaves out the M8 and M9 mesh. Its cell
 placement is the same as that of the signed-off layout.
