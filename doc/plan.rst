@@ -585,6 +585,10 @@ Core area ``A_p``                               10,917 µm²
 Core ``h_p`` by ``w_p`` (die 121.50 by 93.64)   119.34 µm by 91.48 µm
 ==============================================  =====================================
 
+The outline was frozen with the RTL at these figures, 442 rows by 1,694 sites,
+and the floorplan script gives exactly this outline whatever a later synthesis
+yields. It prints the utilization that the synthesized cells give in it.
+
 
 Strip and top region
 --------------------
