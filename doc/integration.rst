@@ -3,11 +3,15 @@ Breezeway-ACS Integration Notes
 ===============================
 
 The block is delivered as one hard macro, ``breezeway_acs``, of 699.30 µm by
-139.86 µm with its origin at the lower-left corner of the die. It holds the
-four ``acs_channel`` partitions and the top region, routes its signals on M1
-to M7 and carries its supply grid on M8 and M9. Its ports, registers and
-frames are specified in ``doc/interface.rst``, and its floorplan and budgets in
-``doc/plan.rst``.
+139.86 µm, with its origin at the lower-left corner of its die. It sits in the
+chip between the ADC link PHYs to the south, which drive its lanes, and the
+spectrum processor to the north, which takes its readout. The chip's core
+clock, reset and APB come in at the east edge. Inside, four ``acs_channel``
+partitions stand from west to east in channel order and the top region holds
+the lag memories, accumulators, readout and register file. The block routes
+its signals on M1 to M7 and covers M8 and M9 with its supply grid. Its ports,
+registers and frames are specified in ``doc/interface.rst``, and its floorplan
+and budgets in ``doc/plan.rst``.
 
 
 Views
@@ -24,7 +28,8 @@ Views
    * - ``breezeway_acs.gds``
      - Layout of the block, the partitions merged in
    * - ``breezeway_acs.lef``
-     - Abstract: outline, pins, and obstructions on every layer it uses
+     - Abstract: outline, signal pins, M9 supply pins, and obstructions on
+       every layer it uses
    * - ``breezeway_acs_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - Timing views at SS 0.63 V 100 C, FF and TT, each written in a session
        with that corner alone
@@ -45,11 +50,36 @@ each clock port.
 Pins
 ====
 
-The lane pins of each channel lie on the south edge below its partition, the
-readout pins at the east end of the north edge, and the APB, clock, reset and
-scan pins on the east edge. Pins are on M5 on the south and north edges and on
-M4 on the east edge. No chip wiring may cross the block below the bump pads,
-since the supply grid covers M8 and M9.
+Signal pins are 24 nm by 84 nm on every other routing track, 96 nm apart,
+on M5 on the south and north edges and on M4 on the east edge. The west edge
+has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Position
+     - Order
+   * - South
+     - Below each partition: lanes 0 and 1 from x = 55.60 µm, lanes 2 and 3
+       from 154.62 µm, lanes 4 and 5 from 253.64 µm, lanes 6 and 7 from
+       352.72 µm, each group 1.44 µm wide
+     - West to east, for the even then the odd lane of the channel:
+       ``clk``, ``rst_n``, ``valid``, ``marker``, ``data[0]`` to ``data[3]``
+   * - North
+     - x = 690.97 µm to 697.31 µm
+     - West to east: ``readout_data[0]`` to ``[63]``, ``readout_last``,
+       ``readout_valid``, ``readout_ready``
+   * - East
+     - y = 124.14 µm to 133.93 µm, level with the north channel
+     - South to north: ``scan_in[0..7]``, ``scan_out[0..7]``, ``scan_en``,
+       ``test_mode``, ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports in name
+       order, ``core_rst_n``, ``core_clk``
+
+No chip wiring may cross the block below the bump pads, since the supply grid
+covers M8 and M9.
+
 
 Supply and bumps
 ================
@@ -77,10 +107,143 @@ bump stands on a 16 µm pad that joins the M9 straps of its rail beneath it.
    * - Bumps per rail
      - 28, one every 50 µm along each row
    * - Current per bump
-     - 12.6 mA on average at the workload's 246.5 mW and 0.7 V, more above
+     - 12.6 mA on average at the workload's 246.6 mW and 0.7 V, more above
        the lag memories in the east 300 µm
 
-Both rails thus have a bump near each end of the strip. The static drop of the
-block at this plan is given in the README's table of targets, and it is
-within the block's 2% share of the chip's 3% for each rail only with these
-bumps. The partitions' 1% share is taken at their own M5 pins.
+The specification's 3% of static drop per rail is the block's, from the
+bumps down, shared as 2% for the top and 1% for each partition. At this bump
+array the sign-off measured 1.66% on VDD and 1.65% on VSS for the top and
+0.53% in the partition, so the drop in the package and the bumps themselves
+is not part of the block's budget, and the chip must hold each bump at the
+nominal supply. The two worst points do not coincide, so their sum, 2.19%,
+is an upper bound and leaves at least 0.81% of the 3%.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Source
+     - Insertion, SS
+     - Insertion, FF
+   * - ``core_clk``
+     - chip PLL, 1.125 GHz, east edge
+     - 507.2 ps
+     - 351.0 ps
+   * - ``lane0_clk`` to ``lane7_clk``
+     - each lane's PHY, 137.5 MHz, south edge
+     - 105.8 ps at most
+     - 66.5 ps at most
+   * - ``apb_clk``
+     - chip APB, 100 MHz, east edge
+     - 117.4 ps
+     - 71.1 ps
+
+Insertion is the latest arrival at any register or memory clock pin of the
+block, from flat timing of both levels with extracted parasitics (for
+``apb_clk``, from the top's final report, since only the top has its
+registers). The core
+clock's skew over the whole block is 70.3 ps at SS. All ten clocks are
+asynchronous to each other in ``func``. In ``shift`` every clock port carries
+the tester's 100 MHz shift clock with one phase, and the chip must deliver
+that phase to all ten ports.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset port (``core_rst_n``,
+``lane0_rst_n`` to ``lane7_rst_n``, ``apb_rst_n``), asserted asynchronously
+and released synchronously inside the block. The resets may be asserted and
+released in any order and each alone. What each does to the other domains, and
+how long after its release each port accepts a transfer, is given in
+``doc/interface.rst`` (Resets). In ``test_mode`` the reset ports bypass the
+synchronizers.
+
+
+Scan
+====
+
+Scan runs in the ``shift`` mode with ``scan_en`` and ``test_mode`` at 1 and
+every clock port at 100 MHz. Both are held at 0 in ``func``. There are eight
+chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``2c+j`` runs through
+chain ``j`` of ``u_channel{c}`` and one eighth of the top's flip-flops, with
+lockup latches (``DLLx1``) where it passes from one clock tree to another.
+The ASAP7 scan flip-flop inverts, so some chains deliver the shifted pattern
+inverted.
+
+=====  ===========  =============
+Chain  Flip-flops   Shifted out
+=====  ===========  =============
+0      3,383        inverted
+1      3,307        inverted
+2      3,308        as shifted in
+3      3,307        inverted
+4      3,308        as shifted in
+5      3,307        inverted
+6      3,308        as shifted in
+7      3,303        inverted
+=====  ===========  =============
+
+The scan shift simulation of the project flushes every chain of the placed
+netlists and checks these lengths and polarities.
+
+
+Timing budgets and exceptions
+=============================
+
+The port budgets are the delays outside the block. The lane budget counts from
+the lane clock at the pin, and the others from the mean arrival of the clock at
+the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Ports
+     - Mode
+     - Budget outside the block
+   * - ``laneN_data``, ``laneN_valid``, ``laneN_marker``
+     - ``func``
+     - valid 2.8 ns after ``laneN_clk`` at the pin, held 0 ns
+   * - ``readout_data``, ``readout_valid``, ``readout_last``, ``readout_ready``
+     - ``func``
+     - 400 ps each way
+   * - ``apb_p*``
+     - ``func``
+     - 4.5 ns each way
+   * - ``scan_in``
+     - ``func``
+     - held 0 ns, no setup check
+   * - every port
+     - ``shift``
+     - 4.0 ns each way at 100 MHz
+   * - reset ports
+     - both
+     - asynchronous, at most 800 ps to their synchronizers inside
+
+The chip must meet these budgets with its own wiring and registers. The
+exceptions in the constraints concern the block's inside: the crossings
+between clock domains are bounded by ``set_max_delay`` (800 ps, 0.8 ns per
+Gray pointer bit) instead of being left unconstrained, and the reset ports are
+timed as asynchronous ends with no hold check. ``scan_in`` has no setup check
+in ``func``, because the scan flip-flops take their functional inputs there,
+and ``scan_out`` is not sampled in ``func``. None of them relaxes a path that
+the chip drives or samples.
+
+
+Status
+======
+
+Both levels are signed off by the project's release run
+(``runs/r08_release_signoff.rst``). Some figures rest on views that are
+estimates. The lag memories (``fakeregfile_128x64``) and ring banks
+(``fakeram7_128x64``) have a typical view only, which serves at every corner
+with twice the cells' derate, and their power is that view's plus the 1.5 mW
+that the specification assumes for each SRAM. Timing through the memories,
+power and IR drop are therefore estimates. What is still open is listed in the
+README.
