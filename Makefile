@@ -387,7 +387,16 @@ flat-timing-%:
 clock-figures:
 	status=0; for run in $(LEVELS) flat; do $(MAKE) --no-print-directory clock-figures-$$run || status=1; done; exit $$status
 
-gray-spread:
+# each case renames flops in copies of the partition's netlist and extraction, and the run must end in its FAIL line
+gray-spread-case-%: $(TIMING_INPUTS_flat)
+	mkdir -p $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
+	for file in final.v final.spef; do sed -f tests/cases/$*/rename.sed $(TIMING)/acs_channel/$$file > $(TIMING)/$*/acs_channel/$$file; \
+		ln -sf $(abspath $(TIMING))/breezeway_acs/$$file $(TIMING)/$*/breezeway_acs/$$file; done
+	! LEVEL=flat FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) \
+		-exit -no_init -threads $(TIMING_THREADS) scripts/gray_spread.tcl > $(TIMING)/$*/gray_spread.log 2>&1
+	grep -xF -f tests/cases/$*/fail.txt $(TIMING)/$*/gray_spread.log
+
+gray-spread: gray-spread-case-gray_bus_missing gray-spread-case-gray_bus_narrowed
 	status=0; for run in acs_channel flat; do $(MAKE) --no-print-directory gray-spread-$$run || status=1; done; exit $$status
 
 flat-timing:
