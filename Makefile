@@ -181,15 +181,27 @@ $(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef)
-	mkdir -p $(HANDOFF)
+handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
 	for level in $(LEVELS); do \
+	  cmp -s $(call results,$$level)/6_final.odb $(FLOW)/$$level/final.odb \
+	    || { echo "$(call results,$$level) holds another run than $(FLOW)/$$level/final.odb"; exit 1; }; \
 	  cp $(FLOW)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(FLOW)/$$level/$$level.lef $(FLOW)/$$level/$${level}_*.lib $(HANDOFF)/; \
+	  cp $(FLOW)/$$level/$$level.lef $(FLOW)/$$level/$${level}_{slow,fast,typical}.lib $(HANDOFF)/; \
 	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
 	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(CONSTRAINTS)/$$level.func.sdc $(CONSTRAINTS)/$$level.shift.sdc $(HANDOFF)/; \
 	done
+
+# the constraints, written standalone in a session of the final layout, where the port budgets find their
+# reference pins
+define handoff_sdc_rule
+$(HANDOFF)/$(1).$(2).sdc: $(FLOW)/$(1)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
+	mkdir -p $(HANDOFF)
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
+	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
+	  > $(FLOW)/$(1)/handoff_$(2).log 2>&1 || { tail -n 20 $(FLOW)/$(1)/handoff_$(2).log; exit 1; }
+	grep -A 4 '^wrote' $(FLOW)/$(1)/handoff_$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
 # the feed points of the top's grid at the bump plan, for its sign-off configuration, and a check that the
 # committed points are those of the layout
