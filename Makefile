@@ -177,7 +177,7 @@ $(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
 	  OPENROAD_EXE=$(shell command -v openroad) > $(FLOW)/$*/picture.log 2>&1
 
 # hand-off views for chip integration: GDS, abstract, timing views, netlist and extracted parasitics of both
-# levels, and the constraints of both modes
+# levels, and the constraints of both modes, with a manifest
 HANDOFF := build/handoff
 
 .PHONY: handoff
@@ -190,6 +190,7 @@ handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(le
 	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
 	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
 	done
+	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # the constraints, written standalone in a session of the final layout, where the port budgets find their
 # reference pins
