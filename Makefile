@@ -177,10 +177,11 @@ $(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
 	  OPENROAD_EXE=$(shell command -v openroad) > $(FLOW)/$*/picture.log 2>&1
 
 # hand-off views for chip integration: GDS, abstract, timing views, netlist and extracted parasitics of both
-# levels, and the constraints of both modes, with a manifest
+# levels, and the constraints of both modes, with a manifest, each view read back by the tool that uses it
 HANDOFF := build/handoff
+HANDOFF_CHECK := build/handoff-check
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
 	for level in $(LEVELS); do \
 	  cmp -s $(call results,$$level)/6_final.odb $(FLOW)/$$level/final.odb \
@@ -191,6 +192,7 @@ handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(le
 	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-check
 
 # the constraints, written standalone in a session of the final layout, where the port budgets find their
 # reference pins
@@ -203,6 +205,37 @@ $(HANDOFF)/$(1).$(2).sdc: $(FLOW)/$(1)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc sc
 	grep -A 4 '^wrote' $(FLOW)/$(1)/handoff_$(2).log
 endef
 $(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# folder, level, mode and log
+handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HOME) \
+	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
+handoff_layout = klayout -b -r scripts/handoff_gds.py -rd block=$(1)/breezeway_acs.gds -rd partition=$(1)/acs_channel.gds
+
+# three broken views must fail first: an SDC on a missing port, the partition's abstract without a pin, and the
+# block's GDS with the partition's cell left empty. A case folder links to the hand-off but for its broken view.
+handoff-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)/missing_port $(HANDOFF_CHECK)/pin_removed $(HANDOFF_CHECK)/hollow
+	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/missing_port/
+	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/pin_removed/
+	ln -s $(abspath $(HANDOFF))/acs_channel.gds $(HANDOFF_CHECK)/hollow/
+	cp --remove-destination tests/cases/handoff_missing_port/acs_channel.func.sdc $(HANDOFF_CHECK)/missing_port/
+	! $(call handoff_check,$(HANDOFF_CHECK)/missing_port,acs_channel,func,$(HANDOFF_CHECK)/missing_port.log)
+	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(HANDOFF_CHECK)/missing_port.log
+	rm $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
+	awk '/^  PIN cfg_enable$$/,/^  END cfg_enable$$/ { next } { print }' $(HANDOFF)/acs_channel.lef \
+	  > $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
+	! $(call handoff_check,$(HANDOFF_CHECK)/pin_removed,breezeway_acs,func,$(HANDOFF_CHECK)/pin_removed.log)
+	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(HANDOFF_CHECK)/pin_removed.log
+	$(call handoff_layout,$(HANDOFF)) -rd hollow=$(HANDOFF_CHECK)/hollow/breezeway_acs.gds
+	! $(call handoff_layout,$(HANDOFF_CHECK)/hollow) > $(HANDOFF_CHECK)/hollow.log 2>&1
+	grep '^FAIL cell acs_channel in .* differs' $(HANDOFF_CHECK)/hollow.log
+	$(call handoff_layout,$(HANDOFF))
+	status=0; for level in $(LEVELS); do for mode in func shift; do \
+	  log=$(HANDOFF_CHECK)/$$level.$$mode.log; \
+	  $(call handoff_check,$(HANDOFF),$$level,$$mode,$$log) || status=1; \
+	  grep -E '^(FAIL|handoff-check|\S+ (func|shift) \S+ (setup|hold):|\S+\.lib: )' $$log || tail -n 5 $$log; \
+	done; done; exit $$status
 
 # the feed points of the top's grid at the bump plan, for its sign-off configuration, and a check that the
 # committed points are those of the layout
