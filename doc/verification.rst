@@ -254,6 +254,13 @@ Sign-off and project scripts
    * - Vt mix script
      - SLVT at most 25% of cells at each level
      - CI on the synthesized netlists, and ``make signoff`` on the final layouts
+   * - Hand-off read-back (``make handoff-check``)
+     - Each netlist links against the kit and the partition's abstract, the
+       abstracts and timing views carry exactly the netlist's ports, every
+       object named in each mode's SDC exists, no register is unclocked, a
+       setup and a hold path are reported at the slow, fast and typical
+       corners, and the partition's cells in the top's GDS match its own GDS
+     - ``make handoff`` and ``make signoff``
 
 
 Open items
