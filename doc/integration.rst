@@ -17,7 +17,9 @@ and budgets in ``doc/plan.rst``.
 Views
 =====
 
-``make handoff`` writes the views of both levels to ``build/handoff``.
+``make handoff`` writes the views of both levels to ``build/handoff``, with
+``MANIFEST.csv``, which names each file, what it holds, its SHA-256 and the
+commit it came from, and then reads every view back (``make handoff-check``).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,7 @@ Views
    * - File
      - Contents
    * - ``breezeway_acs.gds``
-     - Layout of the block, the partitions merged in
+     - Layout of the block, with four copies of ``acs_channel`` merged in
    * - ``breezeway_acs.lef``
      - Abstract: outline, signal pins, M9 supply pins, and obstructions on
        every layer it uses
@@ -35,11 +37,22 @@ Views
        with that corner alone
    * - ``breezeway_acs.v``, ``breezeway_acs.spef``
      - Netlist and extracted parasitics of the top, with the partitions as
-       instances of ``acs_channel``
+       instances of ``acs_channel``. The kit's extraction rules have one
+       model, so one SPEF serves all three corners.
    * - ``acs_channel.*``
      - The same views of the partition
    * - ``*.func.sdc``, ``*.shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes for each level
+     - Constraints of the ``func`` and ``shift`` modes for each level. They
+       read no other file. Port budgets are numbers, and the budgets that
+       count from the clock's arrival at the port registers name a register
+       clock pin of the final layout as ``-reference_pin``.
+
+The read-back reads each abstract with the kit and links each netlist, checks
+the LEF and the three Liberty views against the netlist's ports, reads the
+SPEF and both modes' SDC, reports a setup and a hold path at each corner, and
+checks that the top's GDS holds four copies of the partition's cells. It fails
+on a missing file, a pin that one view has and another lacks, an unannotated
+net, an SDC object that does not exist, or an unclocked register.
 
 The timing views carry the latency of the block's own clock trees and no
 source latency. They are written from constraints without
