@@ -115,6 +115,7 @@ module breezeway_acs_tb;
   real         lane_phase_ns [LANE_COUNT];
   real         apb_phase_ns;
   logic        clocks_running;
+  logic [31:0] phase_seed;
   logic [31:0] random_state;
   logic [31:0] ready_random;
   int          ready_mode;
@@ -148,6 +149,8 @@ module breezeway_acs_tb;
   logic        after_last_reset;
   int          received [CHANNELS];
   int          frames_received [CHANNELS];
+  int          words_compared [CHANNELS];
+  int          frames_compared [CHANNELS];
   int          blocks_reported [CHANNELS];
   int          next_sequence [CHANNELS];
   logic        dump_gap [CHANNELS];
@@ -781,11 +784,13 @@ module breezeway_acs_tb;
       fail($sformatf("readout_last is %b on frame word %0d of channel %0d", readout_last, frame_index, channel));
     end
     received[channel]++;
+    words_compared[channel]++;
     last_word_time = $realtime;
 
     if (frame_index == FRAME_PAIRS) begin
       frame_index = 0;
       frames_received[channel]++;
+      frames_compared[channel]++;
       if (channel == 0 && !figure_requested && settings[SETTING_FIGURE] != 0) begin
         figure_requested = 1'b1;
         fork
@@ -1207,6 +1212,8 @@ module breezeway_acs_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       received[c] = 0;
       frames_received[c] = 0;
+      words_compared[c] = 0;
+      frames_compared[c] = 0;
       blocks_reported[c] = 0;
       next_sequence[c] = 0;
       dump_gap[c] = 1'b0;
@@ -1229,6 +1236,7 @@ module breezeway_acs_tb;
     if ($value$plusargs("seed=%d", random_state)) begin
       $display("note: seed %0d from the command line", random_state);
     end
+    phase_seed = random_state;
     random_state = random_state ^ 32'h9E37_79B9;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       random_state = next_random(random_state);
@@ -1299,6 +1307,10 @@ module breezeway_acs_tb;
     closing_resets();
     release_apb();
 
+    // the words of a frame cut by a core reset count, the frame does not
+    $display("BENCH COMPARED seed %0d words %0d %0d %0d %0d frames %0d %0d %0d %0d", phase_seed,
+             words_compared[0], words_compared[1], words_compared[2], words_compared[3],
+             frames_compared[0], frames_compared[1], frames_compared[2], frames_compared[3]);
     if (!failed) begin
       $display("BENCH PASS");
     end
