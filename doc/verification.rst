@@ -94,7 +94,9 @@ Checks of the bench
 - In the skew_range run, ``CH_BLOCKS`` and ``CH_ERRORS`` of each channel
   must equal the counts in ``counters.hex`` once the frames are in.
 - A watchdog ends a run that stops making progress with ``BENCH FAIL``.
-- The last line of a passing run is ``BENCH PASS``.
+- The last line of a passing run is ``BENCH PASS``. The line before it
+  (``BENCH COMPARED``) gives the seed of the run and the words and complete
+  frames compared on each channel.
 
 The RTL carries assertions that all runs evaluate: a Gray pointer changes
 by at most one bit per step, a ring bank does not get a read and a write in one
@@ -277,3 +279,7 @@ are known to be open in the verification itself:
   never placed against a marker.
 - The twelve runs are the sign-off command's limit, so a further case must
   join an existing run.
+- No run has a lane offset of 8 words in either order, or of 11 words with
+  the odd lane later, and every run draws one set of lane-clock phases with a
+  common lane period. ``runs/r10_bit_exact.rst`` lists the offsets and phases
+  of each run.
