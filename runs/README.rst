@@ -130,6 +130,26 @@ that decided something are beside this file.
      - 0 (56 tracks over the reduced capacity)
      - 0
      - 97,804 die
+   * - r09
+     - ``3cef415``
+     - flat
+     - final layouts of r08, Gray buses
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r10
+     - ``cf006cd``
+     - both levels
+     - bench and gate-level runs of r08's netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -148,4 +168,8 @@ Records
   layer, where the top's power goes, and the new grid and bump plan.
 - ``r08_release_signoff.rst``: one ``make signoff`` from a clean checkout,
   with SIGNOFF PASS at both levels.
+- ``r09_gray_buses.rst``: the arrival spread and bit delay of all 16 Gray
+  pointer buses at SS and FF.
+- ``r10_bit_exact.rst``: the lane phases, lane offsets, and words and frames
+  compared by each bench run on the RTL and the netlists of both levels.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

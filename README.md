@@ -29,25 +29,26 @@ is empty and removed. The RTL is frozen at 512 lags (`doc/plan.rst`). The
 figures below come from that run; the later commits change only documents,
 the mutant record and the picture script.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Core clock, setup and hold, `func` and `shift`, SS and FF with 5% OCV | 888.89 ps | partition: setup +20.3 ps, hold +9.9 ps; top: setup +33.0 ps, hold +8.6 ps; flat: setup +15.1 ps, hold +8.8 ps | met |
-| Lane clocks, APB clock | 7.2727 ns, 10 ns | flat worst setup +3,319 ps (lanes), +4,704 ps (APB) | met |
-| Core insertion | 595 ps | 507.2 ps SS, 351.0 ps FF (flat) | met |
-| Core skew in a partition, block-wide | 80 ps, 100 ps | 42.1 ps; 70.3 ps SS, 69.8 ps FF (flat) | met |
-| Lane insertion, skew | 350 ps, 80 ps | 105.8 ps, 6.0 ps (flat, SS) | met |
-| Gray bus arrival spread, bit delay | 300 ps, 800 ps | 22.9 ps and 147.6 ps at SS, 10.5 ps and 67.5 ps at FF | met |
-| Partial-sum latency | 7 cycles | 6 cycles (netlists) | met |
-| Partition utilization | 52% | 52.6% after global placement in the frozen outline | met |
-| Outlines (die area) | 11,377 µm², 97,805 µm² | 11,376.8 µm², 97,804.1 µm² | met |
-| Top channels and gaps | 12 um | north 11.88, south 6.48, gaps 5.39 to 5.44 um | met |
-| SLVT share per level | 25% | partition 4.2%, top 0.0% (final layouts) | met |
-| Routing layers | M5; M7 with M8, M9 for power | partition M2 to M5, top signals up to M7 | met |
-| Static IR drop per rail | 1% partition, 2% top | 0.53%; top 1.66% VDD and 1.65% VSS at the bump array | met |
-| DRC, LVS, router | clean | 0 markers beyond the stock blocks' rules, LVS and routing clean at both levels | met |
-| Block cycles (bench figure) | 8,192 | 8,192 | met |
-| Cells | 52,000 per partition, 28,000 top | 24,804 per partition, 9,860 top (synthesis); 109,040 in all levels | met |
-| Bench | all runs | 12 of 12, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 (top), 26 of 30 and 20 of 20 (partition) | met |
+| Target | Limit | Measured | Status | Run |
+|---|---|---|---|---|
+| Core clock, setup and hold, `func` and `shift`, SS and FF with 5% OCV | 888.89 ps | partition: setup +20.3 ps, hold +9.9 ps; top: setup +33.0 ps, hold +8.6 ps; flat: setup +15.1 ps, hold +8.8 ps | met | r08 |
+| Lane clocks, APB clock | 7.2727 ns, 10 ns | flat worst setup +3,319 ps (lanes), +4,704 ps (APB) | met | r08 |
+| Core insertion | 595 ps | 507.2 ps SS, 351.0 ps FF (flat) | met | r08 |
+| Core skew in a partition, block-wide | 80 ps, 100 ps | 42.1 ps; 70.3 ps SS, 69.8 ps FF (flat) | met | r08 |
+| Lane insertion, skew | 350 ps, 80 ps | 105.8 ps, 6.0 ps (flat, SS) | met | r08 |
+| Gray bus arrival spread, bit delay | 300 ps, 800 ps | all 16 buses; SS: 22.9 ps (odd lanes' `read_gray`), 147.6 ps (even lanes' `read_gray`); FF: 10.5 ps and 67.5 ps on the same buses | met | r09 |
+| Partial-sum latency | 7 cycles | 6 cycles (netlists) | met | r08 |
+| Partition utilization | 52% | 52.6% after global placement in the frozen outline | met | r08 |
+| Outlines (die area) | 11,377 µm², 97,805 µm² | 11,376.8 µm², 97,804.1 µm² | met | r08 |
+| Top channels and gaps | 12 um | north 11.88, south 6.48, gaps 5.39 to 5.44 um | met | r08 |
+| SLVT share per level | 25% | partition 4.2%, top 0.0% (final layouts) | met | r08 |
+| Routing layers | M5; M7 with M8, M9 for power | partition M2 to M5, top signals up to M7 | met | r08 |
+| Static IR drop per rail | 1% partition, 2% top | 0.53%; top 1.66% VDD and 1.65% VSS at the bump array | met | r08, r07 |
+| DRC, LVS, router | clean | 0 markers beyond the stock blocks' rules, LVS and routing clean at both levels | met | r08 |
+| Block cycles (bench figure) | 8,192 | 8,192 | met | r08 |
+| Cells | 52,000 per partition, 28,000 top | 24,804 per partition, 9,860 top (synthesis); 109,040 in all levels | met | r08 |
+| Bench | all runs | 12 of 12, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 (top), 26 of 30 and 20 of 20 (partition) | met | r08 |
+| Spectra bit-exact to the model, random lane-clock phases, 0 to 12 words of skew | every readout word | 28,663 words in 111 frames per pass on the RTL and on the synthesized and final netlists of both levels, 12 phase seeds; offsets 0 to 12 run except 8 (both orders) and 11 with the odd lane later | met for the offsets run | r10 |
 
 Open items and known weaknesses:
 
@@ -65,6 +66,9 @@ Open items and known weaknesses:
   its supply straps, so the top's drop at the partitions is pessimistic; with
   the current spread along the straps, the sign-off's own script on the
   floorplan read about 0.4 points less.
+- Lane offsets of 8 words (either order) and of 11 words with the odd lane
+  later are inside the specified range but no bench run has them
+  (`runs/r10_bit_exact.rst`).
 - Current density in the grids is not checked.
 
 ## Building and testing
@@ -81,7 +85,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `make model` | The two protocol models in Murphi |
 | `make layout` | Both levels to GDS |
 | `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the hand-off, then `signoff run` on each level and the project's own target scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make handoff` | The views for chip integration in `build/handoff/`: GDS, LEF, Liberty of three corners, netlist and SPEF of both levels, and the SDC of both modes |
+| `make handoff` | The views for chip integration in `build/handoff/` with `MANIFEST.csv` (contents, SHA-256, commit): GDS (the top with its partitions merged in), LEF, Liberty at slow, fast and typical, netlist and the single SPEF of both levels, and standalone SDC of both modes, each read back by `make handoff-check` (`doc/integration.rst`) |
 
 `build/` holds every generated file and is never committed.
 
