@@ -172,4 +172,5 @@ Records
   pointer buses at SS and FF.
 - ``r10_bit_exact.rst``: the lane phases, lane offsets, and words and frames
   compared by each bench run on the RTL and the netlists of both levels.
+- ``r11_release.rst``: release 1.0, with the release bars at both levels.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

@@ -71,6 +71,28 @@ Open items and known weaknesses:
   (`runs/r10_bit_exact.rst`).
 - Current density in the grids is not checked.
 
+## Release 1.0
+
+Release 1.0 is commit `161aa82`. Its sign-off is the run of
+`make signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--release` on a fresh clone of
+`5cb866b` with an empty `build/`, which applies the release bars, in which
+nothing may be open (`runs/r11_release.rst`):
+
+    SIGNOFF PASS acs_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS breezeway_acs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The commits from `5cb866b` to the release change no RTL, constraint, flow
+script or sign-off configuration. They add the hand-off's manifest and
+read-back, the Gray-bus checks, a summary line at the end of each bench run,
+and records and documents. Every own target script passed in that run.
+On its layouts, checked out at the release commit, `make handoff` (with its
+read-back) and the changed Gray-bus script passed again.
+
+Closed: sign-off of both levels in every mode and corner, the targets of the
+table above, the hand-off views and the integration notes. Open: the items
+listed under the table, among them the two lane offsets in range that no
+bench run covers.
+
 ## Building and testing
 
 The required tools are the installed `signoff` command, which is the project's
