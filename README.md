@@ -26,8 +26,8 @@ project passed, in 86 minutes on eight threads (`runs/r08_release_signoff.rst`,
 and `runs/signoff.csv` from that run). The top's static IR drop is taken with
 feed points at the bump array of `doc/integration.rst`, and `signoff/pending`
 is empty and removed. The RTL is frozen at 512 lags (`doc/plan.rst`). The
-figures below come from that run; the later commits change only documents,
-the mutant record and the picture script.
+figures below come from the run that each row names, and release 1.0 below
+repeated the sign-off under the release bars.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
