@@ -93,6 +93,7 @@ class Frame:
     blocks: int
     overrun: bool
     sums: list
+    lane_offsets: tuple = ()
 
     def words(self):
         header = (FRAME_SYNC << 48) | (self.sequence << 32) | (self.channel << 30)
@@ -160,10 +161,12 @@ def correlate(previous, current, lags):
     return [int(value) for value in window_sums(previous, current, lags).sum(axis=1)]
 
 
+# lane_offset is the odd lane's word index minus the even lane's in the block's marker pair
 class Completed(NamedTuple):
     time: int
     samples: list
     first_after_search: bool
+    lane_offset: int
 
 
 class Dropped(NamedTuple):
@@ -182,6 +185,7 @@ class Deskew:
         self.aligned = False
         self.position = 0
         self.samples = []
+        self.lane_offset = 0
         self.first_after_search = True
         self.held = False
 
@@ -229,9 +233,9 @@ class Deskew:
             moment = self._pair_time(heads[0], heads[1], offset)
             expected = 0 if self.position else 1
             if even_word.marker == expected and odd_word.marker == expected:
-                self.outcomes.append(Completed(time, self.samples, self.first_after_search))
+                self.outcomes.append(Completed(time, self.samples, self.first_after_search, self.lane_offset))
                 self.first_after_search = False
-                self._begin(even_word, odd_word)
+                self._begin(even_word, odd_word, heads)
                 heads[0] += 1
                 heads[1] += 1
                 last[0] = last[1] = moment
@@ -261,7 +265,7 @@ class Deskew:
             if marker[0] and marker[1]:
                 self.aligned = True
                 self.first_after_search = True
-                self._begin(lanes[0][heads[0]], lanes[1][heads[1]])
+                self._begin(lanes[0][heads[0]], lanes[1][heads[1]], heads)
                 moment = max(present)
                 heads[0] += 1
                 heads[1] += 1
@@ -334,8 +338,9 @@ class Deskew:
             self.outcomes.append(Dropped(time, reason))
         self.aligned = False
 
-    def _begin(self, even_word, odd_word):
+    def _begin(self, even_word, odd_word, heads):
         self.samples = []
+        self.lane_offset = heads[1] - heads[0]
         self.position = 0
         self._append(even_word, odd_word)
 
@@ -435,8 +440,10 @@ class Channel:
         self.previous = block.samples
 
         if self.open is None:
-            self.open = {"length": self.registers.integration_at(block.time), "count": 0, "sums": [0] * self.lags}
+            self.open = {"length": self.registers.integration_at(block.time), "count": 0, "sums": [0] * self.lags,
+                         "offsets": []}
         self.open["count"] += 1
+        self.open["offsets"].append(block.lane_offset)
         self.open["sums"] = [total + value for total, value in zip(self.open["sums"], sums)]
         if self.open["count"] == self.open["length"]:
             self._dump(block.time)
@@ -448,7 +455,8 @@ class Channel:
         record = IntegrationRecord(len(self.result.epochs) - 1, index, self.sequence, self.open["length"], time, kept)
         self.result.integrations.append(record)
         if kept:
-            frame = Frame(self.result.channel, self.sequence, self.open["length"], self.overrun_pending, self.open["sums"])
+            frame = Frame(self.result.channel, self.sequence, self.open["length"], self.overrun_pending, self.open["sums"],
+                          tuple(self.open["offsets"]))
             self.result.epochs[-1].append(frame)
             self.overrun_pending = False
         else:

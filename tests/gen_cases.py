@@ -112,34 +112,37 @@ def apb_write(block, offset, address, data):
     return Event(APB_WRITE, block, offset, argument=data, address=address)
 
 
+# Lane delays in words. The odd lane's delay minus the even lane's is the channel's lane offset, and the
+# schedule holds every offset from -12 to +12 for at least one whole frame, 0 and 12 in both orders with
+# both orders of the two lanes' clock phases (OFFSET_RANGE below, checked by check_offsets).
 RUNS = (
-    Run("workload", seed=4101, blocks=4, figure=True),
+    Run("workload", seed=4101, blocks=4, figure=True, delays=(12, 0, 0, 12, 10, 2, 3, 11)),
     Run("skew", seed=4102, blocks=2, delays=(0, 0, 0, 12, 12, 12, 12, 0), tail=128, edits=(
         Edit("mark", lane=6, block=2, offset=64),
         Edit("mark", lane=7, block=2, offset=88))),
-    Run("invalid", seed=4103, blocks=2, invalid=0.25),
-    Run("markers", seed=4104, blocks=4, edits=(
+    Run("invalid", seed=4103, blocks=2, invalid=0.25, delays=(1, 12, 11, 0, 2, 9, 12, 5)),
+    Run("markers", seed=4104, blocks=4, delays=(4, 3, 6, 8, 9, 6, 0, 3), edits=(
         Edit("repeat", lane=0, block=0, offset=600),
         Edit("drop", lane=3, block=0, offset=600),
         Edit("move", lane=5, block=1, offset=1),
         Edit("clear", lane=7, block=1))),
-    Run("pause", seed=4105, blocks=4, events=(
+    Run("pause", seed=4105, blocks=4, delays=(10, 0, 2, 12, 11, 2, 0, 9), events=(
         pause(1, 512, 4445),
         pause(2, 512, 166))),
-    Run("core_reset", seed=4106, blocks=6, ready_random=True, events=(
+    Run("core_reset", seed=4106, blocks=6, ready_random=True, delays=(7, 1, 5, 11, 8, 3, 2, 7), events=(
         core_reset(3, 64, 100),)),
-    Run("lane_reset", seed=4107, blocks=5, events=(
+    Run("lane_reset", seed=4107, blocks=5, delays=(4, 0, 8, 12, 6, 3, 1, 4), events=(
         lane_reset(0, 1, 300, 2),
         lane_reset(3, 2, 400, 40),
         lane_reset(4, 1, 700, 100),
         lane_reset(7, 2, 150, 2))),
-    Run("apb_reset", seed=4108, blocks=2, events=(
+    Run("apb_reset", seed=4108, blocks=2, delays=(3, 1, 10, 12, 1, 0, 5, 6), events=(
         apb_write(0, 200, model.CTRL_ADDRESS, 0xF),
         apb_reset(1, 400, 100))),
-    Run("backpressure", seed=4109, blocks=5, ready_random=True,
+    Run("backpressure", seed=4109, blocks=5, ready_random=True, delays=(6, 6, 2, 2, 0, 11, 12, 1),
         events=(ready_low(2, 500, 4, 150),),
         dropped=((0, 1), (1, 1), (2, 1), (3, 1))),
-    Run("regmap", seed=4110, blocks=4, lead=400, integration=2,
+    Run("regmap", seed=4110, blocks=4, lead=400, integration=2, delays=(12, 0, 0, 12, 0, 12, 9, 2),
         edits=(Edit("repeat", lane=7, block=0, offset=600),),
         events=(
             apb_write(1, 300, model.CTRL_ADDRESS, 0xB),
@@ -189,7 +192,9 @@ def settled_words(ns):
 
 
 def build_lanes(run, rng):
-    delays = run.delays or tuple(rng.randint(0, MAX_SKEW_WORDS) for _ in range(model.LANES))
+    delays = run.delays
+    if len(delays) != model.LANES:
+        raise SystemExit(f"{run.name}: {len(delays)} lane delays given, {model.LANES} expected")
 
     def word(marker=0):
         return model.LaneWord(rng.randint(-8, 7), int(rng.random() >= run.invalid), marker)
@@ -348,6 +353,52 @@ def write_counters(directory, results):
     write_lines(directory / "counters.hex", [f"{value:08x}" for value in values])
 
 
+# the testbench draws each lane clock's phase from the run's seed with this xorshift generator
+def lane_phases_ps(seed):
+    state = seed ^ 0x9E3779B9
+    phases = []
+    for _ in range(model.LANES):
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        phases.append(state % LANE_PERIOD_PS)
+    return phases
+
+
+# frames compared in full (after the last core reset) whose blocks all have one lane offset
+def offset_rows(run, results):
+    phases = lane_phases_ps(run.seed)
+    rows = []
+    for result in results:
+        even_phase = phases[2 * result.channel]
+        odd_phase = phases[2 * result.channel + 1]
+        first_word = len(result.words_before_reset)
+        for index, frame in enumerate(result.epochs[-1]):
+            words = len(frame.words())
+            if len(set(frame.lane_offsets)) == 1:
+                rows.append((run.name, result.channel, index, first_word, first_word + words - 1,
+                             frame.lane_offsets[0], even_phase, odd_phase))
+            first_word += words
+    return rows
+
+
+def check_offsets(rows):
+    missing = []
+    for offset in range(-MAX_SKEW_WORDS, MAX_SKEW_WORDS + 1):
+        orders = {odd_phase > even_phase for _, _, _, _, _, lane_offset, even_phase, odd_phase in rows
+                  if lane_offset == offset}
+        both_orders = offset in (-MAX_SKEW_WORDS, 0, MAX_SKEW_WORDS)
+        if not orders or both_orders and len(orders) < 2:
+            missing.append(offset)
+    if missing:
+        raise SystemExit(f"lane offsets {missing} are not held for a whole frame in the phase orders required")
+
+
+def write_offsets(path, rows):
+    header = "run,channel,frame,first_word,last_word,lane_offset,even_phase_ps,odd_phase_ps"
+    write_lines(path, [header] + [",".join(str(value) for value in row) for row in rows])
+
+
 def summary(run, lanes, results):
     outcomes = []
     for result in results:
@@ -369,11 +420,16 @@ def main():
 
     lags = package_lags()
     started = time.monotonic()
+    rows = []
     for run in RUNS:
         if arguments.runs and run.name not in arguments.runs:
             continue
         lanes, results = write_run(run, lags, arguments.out / run.name)
+        rows += offset_rows(run, results)
         print(summary(run, lanes, results))
+    if not arguments.runs:
+        check_offsets(rows)
+        write_offsets(arguments.out / "offsets.csv", rows)
     print(f"LAGS {lags}, {time.monotonic() - started:.1f} s")
 
 

@@ -129,6 +129,16 @@ class DeskewTest(unittest.TestCase):
         self.assertEqual((result.marker_errors, result.block_drops), (1, 1))
         self.assertEqual([frame.sums for frame in result.frames], self.sums[1:])
 
+    def test_frames_carry_the_lane_offset(self):
+        even, odd = streams(self.blocks, even_delay=3)
+        position = block_start(0, 3) + 600
+        even.insert(position, even[position])
+        result = run_channel(even, odd)
+        self.assertEqual([frame.lane_offsets for frame in result.frames], [(-4,), (-4,)])
+
+        result = run_channel(*streams(self.blocks, odd_delay=12))
+        self.assertEqual([frame.lane_offsets for frame in result.frames], [(12,)] * 3)
+
     def test_early_marker_stays_for_the_search(self):
         even, odd = streams(self.blocks, odd_delay=9)
         del odd[block_start(0, 9) + 600]
