@@ -42,7 +42,12 @@ of the RTL. Each run is selected with ``+test=NAME`` and reads its data from
 ``tests/cases/NAME/`` with ``$readmemh``. The core period comes from
 ``+period_ns``, which the sign-off command appends, or else from the parameters
 of the run. The eight lane clocks run at 7.2727 ns with random phases and the
-APB clock at 10 ns. Verilator builds and runs the bench as the sign-off command
+APB clock at 10 ns. The phases are drawn from the run's seed, while the lane
+delays, and so the lane offset of each channel, are fixed in the run table of
+``tests/gen_cases.py``. Across the runs every offset from -12 to +12 words is
+held for at least one frame that is compared in full, and offsets 0 and 12 in
+both orders with both orders of the two lanes' clock phases
+(``tests/cases/offsets.csv``). Verilator builds and runs the bench as the sign-off command
 does.
 
 =========================  ===================================================================
@@ -116,8 +121,8 @@ The sign-off command allows at most twelve runs, all under 40 s together.
      - Stimulus
      - What it shows
    * - workload
-     - All four channels at full rate, random data, random skews of 0 to 12
-       words, ``N = 1``
+     - All four channels at full rate, random data, lane offsets of -12,
+       +12, -8 and +8 words, ``N = 1``
      - Bit-exact frames under random lane-clock phases, and
        ``FIGURE block_cycles`` read from ``CH_BUSY`` of channel 0 after the
        first correlated block (8,192 expected, the sign-off goal is at most
@@ -286,7 +291,7 @@ are known to be open in the verification itself:
   never placed against a marker.
 - The twelve runs are the sign-off command's limit, so a further case must
   join an existing run.
-- No run has a lane offset of 8 words in either order, or of 11 words with
-  the odd lane later, and every run draws one set of lane-clock phases with a
-  common lane period. ``runs/r10_bit_exact.rst`` lists the offsets and phases
-  of each run.
+- Every run draws one set of lane-clock phases with a common lane period,
+  so no run has a frequency offset between lanes or a phase that drifts
+  between the two lanes of a channel. Most offsets are held on one channel
+  of one run, in one phase order.
