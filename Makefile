@@ -300,7 +300,7 @@ ci:
 
 # both levels to the GDS, then one whole sign-off at a time, the partition first
 # the project's own target scripts run whatever the verdicts, and any failure fails the target
-OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths
+OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths current-density
 
 SIGNOFF_FLAGS ?=
 
@@ -451,3 +451,35 @@ flat-timing:
 channel-widths:
 	python3 scripts/channel_widths.py $(or $(wildcard $(FLOW)/breezeway_acs/final.def),$(FLOW)/breezeway_acs/placed.def) \
 		$(FLOW)/acs_channel/acs_channel.lef
+
+# current in the supply grids from the sign-off's IR analysis: straps, via arrays and bumps. Three broken inputs
+# must fail first: current tables cut short, a bump plan that lost a bump, and a table in which the segments
+# leaving the lower row's sources carry nothing.
+.PHONY: current-density
+CURRENT := build/current_density
+IR_breezeway_acs := build/signoff/breezeway_acs/ir
+IR_acs_channel := build/signoff/acs_channel/ir
+current_density = python3 scripts/current_density.py --def $(FLOW)/breezeway_acs/final.def
+
+current-density:
+	rm -rf $(CURRENT)
+	mkdir -p $(CURRENT)/truncated $(CURRENT)/lost_current
+	ln -s $(abspath $(IR_breezeway_acs))/VDD.tcl $(abspath $(IR_breezeway_acs))/VDD.log \
+	  $(abspath $(IR_breezeway_acs))/VSS.tcl $(abspath $(IR_breezeway_acs))/VSS.log $(CURRENT)/truncated/
+	cp tests/cases/current_density_truncated/*.current.csv $(CURRENT)/truncated/
+	! $(current_density) --ir $(CURRENT)/truncated --nets VDD > $(CURRENT)/truncated_vdd.log
+	grep '^FAIL .*/VDD.current.csv: line 7 has no line end' $(CURRENT)/truncated_vdd.log
+	! $(current_density) --ir $(CURRENT)/truncated --nets VSS > $(CURRENT)/truncated_vss.log
+	grep '^FAIL VSS: 6 segments and vias in the table, the analysis logged' $(CURRENT)/truncated_vss.log
+	sed -f tests/cases/current_density_bump_dropped/drop.sed signoff/breezeway_acs.bumps.toml > $(CURRENT)/bump_dropped.toml
+	! $(current_density) --ir $(IR_breezeway_acs) --bumps $(CURRENT)/bump_dropped.toml --nets VDD > $(CURRENT)/bump_dropped.log
+	grep '^FAIL VDD: the analysis fed a box at (4.400, 29.690) that holds 0 points' $(CURRENT)/bump_dropped.log
+	ln -s $(abspath $(IR_breezeway_acs))/VDD.tcl $(abspath $(IR_breezeway_acs))/VDD.log $(CURRENT)/lost_current/
+	sed -f tests/cases/current_density_lost_current/zero.sed $(IR_breezeway_acs)/VDD.current.csv > $(CURRENT)/lost_current/VDD.current.csv
+	! $(current_density) --ir $(CURRENT)/lost_current --bumps signoff/breezeway_acs.bumps.toml --nets VDD > $(CURRENT)/lost_current.log
+	grep '^FAIL VDD bumps carry .* mA, the rail draws' $(CURRENT)/lost_current.log
+	status=0; \
+	$(current_density) --ir $(IR_breezeway_acs) --bumps signoff/breezeway_acs.bumps.toml > $(CURRENT)/breezeway_acs.txt || status=1; \
+	python3 scripts/current_density.py --ir $(IR_acs_channel) --def $(FLOW)/acs_channel/final.def --straps M5 \
+	  > $(CURRENT)/acs_channel.txt || status=1; \
+	grep -hv ' bump (' $(CURRENT)/breezeway_acs.txt $(CURRENT)/acs_channel.txt; exit $$status
