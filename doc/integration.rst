@@ -132,6 +132,174 @@ nominal supply. The two worst points do not coincide, so their sum, 2.19%,
 is an upper bound and leaves at least 0.81% of the 3%.
 
 
+Current density
+===============
+
+The block's supply current is given here for the chip's electromigration
+check, which is not made in this project. The kit's technology LEF gives each
+metal layer its direction, pitch, minimum width, spacing table and minimum
+cuts, M8 its maximum width, and the default vias, but no resistance, thickness
+or current limit (it has no ``DCCURRENTDENSITY`` or ``ACCURRENTDENSITY``), and
+the kit has no other electromigration rules. The sign-off judges the static
+drop only and leaves current density to the project. The chip must compare the
+figures below with the limits of its own process.
+
+The figures come from the static IR analysis of the top in the release 1.0
+sign-off run (``runs/r11_release.rst``, layout of ``5cb866b``). That analysis
+solves each rail at the workload's power of 246.63 mW from the top's power
+report (``power_mw``, of which 238.55 mW are macros: 28.87 mW for each
+partition from its own run and about 7.7 mW for each lag memory) at 0.7 V, so
+each rail carries 352.33 mA. Each rail is fed at its 1,290 points of
+``signoff/breezeway_acs.bumps.toml``, three along every M9 strap of the rail
+below each bump pad, which are held at the ideal supply. The analysis writes
+the current through each of its resistors, a segment of a wire between two
+nodes or a via, as a magnitude. ``make current-density`` reads those tables
+with ``scripts/current_density.py`` and writes
+``build/current_density/breezeway_acs.txt`` and ``acs_channel.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Figure
+     - Definition
+   * - Strap
+     - A connected run of segments on one layer. On M5, M8 and M9 each run is
+       exactly one supply wire of the final DEF, whose width is taken from
+       the DEF. A strap is rated by its worst segment, and the current per µm
+       divides that by the width.
+   * - Via array
+     - The cuts between two adjacent layers that join the same two pieces of
+       metal, which is the array at one crossing. The analysis models an
+       array as one to three resistors, whose currents are added. The current
+       per cut assumes an even share over the cuts of the via that the DEF
+       places there.
+   * - Via stack
+     - The V5, V6 and V7 arrays from an M5 strap or partition pin up to an M8
+       strap. Nothing is tapped on the M6 and M7 pads of a stack, so all three
+       arrays carry the same current, which is the stack's.
+   * - Bump current
+     - The sum of the currents in the segments and vias that leave the nodes
+       inside the boxes that the analysis feeds under the bump's pad. The fed nodes are at the
+       rail's extreme voltage, so every such current flows away from them.
+
+The script fails when a table is missing, cut short or holds a row that does
+not parse, when its row count differs from the analysis log's, when the bump
+plan and the analysis's fed boxes differ, or when the bump currents of a rail
+differ from its 352.33 mA by more than 0.2%. On this layout they add up to
+352.329 mA on VDD and 352.328 mA on VSS. Three broken inputs in
+``tests/cases/current_density_*`` must fail first: current tables cut short,
+a bump plan with one bump dropped, and a VDD table in which the segments at
+the southmost fed point of every lower-row bump carry nothing (281.0 mA then
+reach the bumps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Worst figure
+     - VDD
+     - VSS
+   * - M9 strap, 0.48 µm
+     - 1.611 mA, 3.36 mA/µm
+     - 1.482 mA, 3.09 mA/µm
+   * - M8 strap, 0.48 µm
+     - 1.245 mA, 2.59 mA/µm
+     - 1.173 mA, 2.44 mA/µm
+   * - Top's M5 strap, 0.12 µm
+     - 0.153 mA, 1.27 mA/µm
+     - 0.110 mA, 0.92 mA/µm
+   * - Partition's M5 pin, 0.12 µm
+     - 1.228 mA, 10.2 mA/µm
+     - 1.199 mA, 10.0 mA/µm
+   * - M8 to M9 array, 16 cuts
+     - 0.951 mA, 0.059 mA a cut
+     - 1.006 mA, 0.063 mA a cut
+   * - Stack on the top's M5, 2 cuts a level
+     - 0.204 mA, 0.102 mA a cut
+     - 0.184 mA, 0.092 mA a cut
+   * - Stack on a partition pin, 6 cuts a level
+     - 0.956 mA, 0.159 mA a cut
+     - 0.973 mA, 0.162 mA a cut
+   * - M4 to M5 array, 2 cuts
+     - 0.165 mA
+     - 0.142 mA
+   * - M2 to M3 and M3 to M4 arrays, 3 and 2 cuts
+     - 0.086 mA
+     - 0.076 mA
+   * - Bump, worst
+     - 31.19 mA
+     - 31.54 mA
+   * - Bump, mean
+     - 12.58 mA
+     - 12.58 mA
+   * - Bump, least
+     - 4.89 mA
+     - 4.92 mA
+   * - All 28 bumps
+     - 352.33 mA
+     - 352.33 mA
+
+The worst M8 and M9 segments and M8 to M9 arrays lie beside the fed points of
+bumps in the lower row, above the lag memories, where the straps take a
+bump's current within a few µm. On VDD all three are at the bump of
+x = 562.15 µm. On VSS the M9 segment and the array are at 637.15 µm and the M8
+segment at 487.15 µm.
+
+In this analysis each partition is drawn at the middle of each of its M5
+pins, which its abstract presents to the top, so its 41.24 mA come down the
+stacks onto the pins and run along every pin to its middle. This is
+pessimistic for the drop and concentrates the current. The worst pin segment
+and the worst stack onto a pin are both next to the middle of a pin, at
+y = 67.2 µm, whereas the partition draws its current along the whole length of
+its pins. The partition's own analysis feeds its net over the whole of its
+pins, so its M5 carries no current along its length there. Its worst arrays
+are those from the ring banks' M4 bars to the M5 straps, 0.134 mA on VDD and
+0.129 mA on VSS.
+
+The bump currents follow the lag memories, which the lower row covers (x, the
+bump's column, in µm):
+
+==  ======  =======  ========  ========
+k   x       VDD row  VDD, mA   VSS, mA
+==  ======  =======  ========  ========
+0   12.15   lower    8.9       7.9
+1   37.15   upper    11.5      13.6
+2   62.15   lower    11.7      10.2
+3   87.15   upper    10.0      11.3
+4   112.15  lower    11.4      9.8
+5   137.15  upper    9.9       11.4
+6   162.15  lower    11.4      9.9
+7   187.15  upper    9.6       11.0
+8   212.15  lower    11.1      9.8
+9   237.15  upper    9.9       11.4
+10  262.15  lower    11.4      9.9
+11  287.15  upper    9.8       11.0
+12  312.15  lower    11.4      9.8
+13  337.15  upper    9.8       11.7
+14  362.15  lower    13.2      9.5
+15  387.15  upper    7.9       19.1
+16  412.15  lower    18.8      6.4
+17  437.15  upper    4.9       16.2
+18  462.15  lower    30.6      5.9
+19  487.15  upper    5.6       27.1
+20  512.15  lower    17.4      5.8
+21  537.15  upper    7.7       31.5
+22  562.15  lower    27.6      6.9
+23  587.15  upper    5.6       16.7
+24  612.15  lower    31.2      5.8
+25  637.15  upper    5.8       27.8
+26  662.15  lower    22.8      4.9
+27  687.15  upper    5.6       19.9
+==  ======  =======  ========  ========
+
+The VSS bump of each column stands in the other row. These are static
+figures at the workload's average power at the typical corner. Peak and RMS
+currents, a higher activity and the slow corner's temperature are not
+covered, and V1 between the M1 and M2 rails is not reported, since its cuts
+join two parallel rails along their whole length rather than at crossings.
+
+
 Clocks
 ======
 
