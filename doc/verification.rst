@@ -263,6 +263,11 @@ Sign-off and project scripts
        setup and a hold path are reported at the slow, fast and typical
        corners, and the partition's cells in the top's GDS match its own GDS
      - ``make handoff`` and ``make signoff``
+   * - Supply current figures (``make current-density``)
+     - The worst strap, via array and stack current and each bump's current
+       from the top's IR analysis, with the bumps carrying the rail's whole
+       current. No limit is applied, because the kit gives none.
+     - ``make signoff``
 
 
 Open items
