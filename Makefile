@@ -199,16 +199,18 @@ handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(le
 define handoff_sdc_rule
 $(HANDOFF)/$(1).$(2).sdc: $(FLOW)/$(1)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF)
+	rm -f $(FLOW)/$(1)/handoff_$(2).txt
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
 	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
-	  > $(FLOW)/$(1)/handoff_$(2).log 2>&1 || { tail -n 20 $(FLOW)/$(1)/handoff_$(2).log; exit 1; }
-	grep -A 4 '^wrote' $(FLOW)/$(1)/handoff_$(2).log
+	  HANDOFF_SDC_REPORT=$(abspath $(FLOW)/$(1)/handoff_$(2).txt) > $(FLOW)/$(1)/handoff_$(2).log 2>&1 \
+	  || { cat $(FLOW)/$(1)/handoff_$(2).txt 2>/dev/null || tail -n 20 $(FLOW)/$(1)/handoff_$(2).log; exit 1; }
+	cat $(FLOW)/$(1)/handoff_$(2).txt
 endef
 $(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
-# folder, level, mode and log
-handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HOME) \
-	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
+# folder, level, mode, and the stem of the log and the report
+handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HOME) HANDOFF_REPORT=$(4).txt \
+	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4).log 2>&1
 handoff_layout = klayout -b -r scripts/handoff_gds.py -rd block=$(1)/breezeway_acs.gds -rd partition=$(1)/acs_channel.gds
 
 # three broken views must fail first: an SDC on a missing port, the partition's abstract without a pin, and the
@@ -220,21 +222,21 @@ handoff-check:
 	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/pin_removed/
 	ln -s $(abspath $(HANDOFF))/acs_channel.gds $(HANDOFF_CHECK)/hollow/
 	cp --remove-destination tests/cases/handoff_missing_port/acs_channel.func.sdc $(HANDOFF_CHECK)/missing_port/
-	! $(call handoff_check,$(HANDOFF_CHECK)/missing_port,acs_channel,func,$(HANDOFF_CHECK)/missing_port.log)
-	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(HANDOFF_CHECK)/missing_port.log
+	! $(call handoff_check,$(HANDOFF_CHECK)/missing_port,acs_channel,func,$(HANDOFF_CHECK)/missing_port)
+	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(HANDOFF_CHECK)/missing_port.txt
 	rm $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
 	awk '/^  PIN cfg_enable$$/,/^  END cfg_enable$$/ { next } { print }' $(HANDOFF)/acs_channel.lef \
 	  > $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
-	! $(call handoff_check,$(HANDOFF_CHECK)/pin_removed,breezeway_acs,func,$(HANDOFF_CHECK)/pin_removed.log)
-	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(HANDOFF_CHECK)/pin_removed.log
+	! $(call handoff_check,$(HANDOFF_CHECK)/pin_removed,breezeway_acs,func,$(HANDOFF_CHECK)/pin_removed)
+	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(HANDOFF_CHECK)/pin_removed.txt
 	$(call handoff_layout,$(HANDOFF)) -rd hollow=$(HANDOFF_CHECK)/hollow/breezeway_acs.gds
 	! $(call handoff_layout,$(HANDOFF_CHECK)/hollow) > $(HANDOFF_CHECK)/hollow.log 2>&1
 	grep '^FAIL cell acs_channel in .* differs' $(HANDOFF_CHECK)/hollow.log
 	$(call handoff_layout,$(HANDOFF))
 	status=0; for level in $(LEVELS); do for mode in func shift; do \
-	  log=$(HANDOFF_CHECK)/$$level.$$mode.log; \
-	  $(call handoff_check,$(HANDOFF),$$level,$$mode,$$log) || status=1; \
-	  grep -E '^(FAIL|handoff-check|\S+ (func|shift) \S+ (setup|hold):|\S+\.lib: )' $$log || tail -n 5 $$log; \
+	  run=$(HANDOFF_CHECK)/$$level.$$mode; \
+	  $(call handoff_check,$(HANDOFF),$$level,$$mode,$$run) || status=1; \
+	  cat $$run.txt 2>/dev/null || grep -h '^FAIL' $$run.log || tail -n 5 $$run.log; \
 	done; done; exit $$status
 
 # the feed points of the top's grid at the bump plan, for its sign-off configuration, and a check that the

@@ -3,12 +3,8 @@ source [file dirname [info script]]/load_timing.tcl
 set handoff $::env(HANDOFF)
 set level $::env(LEVEL)
 set mode $::env(MODE)
-
-proc fail {text} {
-  puts "FAIL $text"
-  flush stdout
-  exit 1
-}
+set report_file $::env(HANDOFF_REPORT)
+file delete $report_file
 
 proc view {name} {
   set path $::handoff/$name
@@ -133,7 +129,7 @@ while {[$libraries has_next]} {
     set extra [lmap name $names {if {$name in $ports} continue; set name}]
     fail "[file tail [$library filename]] differs from the netlist's ports: missing {$missing}, extra {$extra}"
   }
-  puts "[file tail [$library filename]]: [llength $names] pins, as the netlist"
+  report "[file tail [$library filename]]: [llength $names] pins, as the netlist"
   incr checked
 }
 $libraries finish
@@ -180,7 +176,8 @@ foreach corner {slow fast typical} {
     if {$worst eq ""} {
       fail "$level $mode $corner: no $check path\n$text"
     }
-    puts "$level $mode $corner $check: worst slack [lindex $worst 0] ps at [lindex $worst 1]"
+    report "$level $mode $corner $check: worst slack [lindex $worst 0] ps at [lindex $worst 1]"
   }
 }
-puts "handoff-check $level $mode: views read back"
+report "handoff-check $level $mode: views read back"
+write_report

@@ -3,9 +3,26 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 set source_file $::env(HANDOFF_SDC_SOURCE)
 set output_file $::env(HANDOFF_SDC_OUTPUT)
+set report_file $::env(HANDOFF_SDC_REPORT)
+file delete $report_file
+set report_lines {}
+
+proc report {text} {
+  lappend ::report_lines $text
+  puts $text
+}
+
+# the router does not flush its output at exit, so the verdict also goes to a report file, closed before exit
+proc write_report {} {
+  set file [open $::report_file w]
+  puts $file [join $::report_lines \n]
+  close $file
+  flush stdout
+}
 
 proc fail {text} {
-  puts "FAIL $text"
+  report "FAIL $text"
+  write_report
   exit 1
 }
 
@@ -55,7 +72,8 @@ set output [open $output_file w]
 puts $output "# written by scripts/handoff_sdc.tcl from constraints/[file tail $source_file] and the final layout of $::env(DESIGN_NAME)"
 puts $output [join $copy \n]
 close $output
-puts "wrote $output_file: [dict size $references] references resolved"
+report "wrote $output_file: [dict size $references] references resolved"
 dict for {name words} $references {
-  puts "  $name -> $words"
+  report "  $name -> $words"
 }
+write_report

@@ -11,9 +11,23 @@ set timing_dir [setting TIMING_DIR build/timing]
 set constraints_dir [setting CONSTRAINTS constraints]
 set level [setting LEVEL ""]
 set report_lines {}
+set report_file ""
+
+# the router does not flush its output at exit, so a run's verdict and failing rows also go to its report file,
+# which is written and closed before the run ends
+proc write_report {} {
+  if {$::report_file ne ""} {
+    set file [open $::report_file w]
+    puts $file [join $::report_lines \n]
+    close $file
+  }
+  flush stdout
+}
 
 proc fail {text} {
+  lappend ::report_lines "FAIL $text"
   puts "FAIL $text"
+  write_report
   exit 1
 }
 
@@ -33,7 +47,8 @@ proc input_file {path} {
 proc start_report {name} {
   set ::report_name $name
   file mkdir $::timing_dir/$::level
-  file delete $::timing_dir/$::level/$name.txt
+  set ::report_file $::timing_dir/$::level/$name.txt
+  file delete $::report_file
 }
 
 proc report {text} {
@@ -47,9 +62,7 @@ proc finish_report {misses {what "figures over their limits"}} {
   } else {
     report "$::report_name of $::level: no $what"
   }
-  set file [open $::timing_dir/$::level/$::report_name.txt w]
-  puts $file [join $::report_lines \n]
-  close $file
+  write_report
   if {$misses > 0} {
     exit 1
   }
