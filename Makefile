@@ -22,6 +22,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PLACE_ROUTE_EXE)
 
 results = $(FLOW)/$(1)/results/asap7/$(1)/base
+reports = $(FLOW)/$(1)/reports/asap7/$(1)/base
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define stamp
@@ -131,11 +132,12 @@ $(FLOW)/%/eco.inputs: $(FLOW)/%/routed.odb FORCE
 	$(call stamp,$(FLOW)/$*/routed.odb $(CONSTRAINTS)/$*.func.sdc $(CONSTRAINTS)/$*.shift.sdc $(call LAYOUT_SCRIPTS,$*))
 
 $(FLOW)/%/eco.odb: $(FLOW)/%/eco.inputs
+	rm -f $(call reports,$*)/eco_*_repair.txt $(call reports,$*)/eco_*_final.txt
 	$(call eco_session,$*,func,repair,$(FLOW)/$*/routed.odb,$(FLOW)/$*/eco_func.odb)
 	$(call eco_session,$*,shift,repair,$(FLOW)/$*/eco_func.odb,$(FLOW)/$*/eco_shift.odb)
-	$(call eco_session,$*,func,final,$(FLOW)/$*/eco_shift.odb,)
-	$(call eco_session,$*,shift,final,$(FLOW)/$*/eco_shift.odb,)
-	cat $(FLOW)/$*/reports/asap7/$*/base/eco_*_repair.txt $(FLOW)/$*/reports/asap7/$*/base/eco_*_final.txt
+	$(call eco_session,$*,func,final,$(FLOW)/$*/eco_shift.odb,) || { cat $(call reports,$*)/eco_func_final.txt; exit 1; }
+	$(call eco_session,$*,shift,final,$(FLOW)/$*/eco_shift.odb,) || { cat $(call reports,$*)/eco_shift_final.txt; exit 1; }
+	cat $(call reports,$*)/eco_*_repair.txt $(call reports,$*)/eco_*_final.txt
 	cp $(FLOW)/$*/eco_shift.odb $(call results,$*)/5_route.odb
 	cp $(FLOW)/$*/eco_shift.odb $@
 
@@ -263,7 +265,10 @@ $(FLOW)/breezeway_acs/final.gds: $(FLOW)/acs_channel/final.gds
 
 define check_rule
 check-$(1): $(FLOW)/$(1)/placed.odb
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check
+	rm -f $(call reports,$(1))/check.txt
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check > $(FLOW)/$(1)/check.log 2>&1 \
+	  || { cat $(call reports,$(1))/check.txt 2>/dev/null || tail -n 20 $(FLOW)/$(1)/check.log; exit 1; }
+	cat $(call reports,$(1))/check.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 

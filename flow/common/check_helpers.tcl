@@ -1,25 +1,41 @@
 set ::faults {}
 set ::figures {}
+set ::report_lines {}
+
+proc report {text} {
+  lappend ::report_lines $text
+  puts $text
+}
 
 proc fault {text} {
   lappend ::faults $text
-  puts "FAIL $text"
+  report "FAIL $text"
 }
 
 proc figure {name value} {
   lappend ::figures $name $value
-  puts [format "%-28s %s" $name $value]
+  report [format "%-28s %s" $name $value]
 }
 
 proc microns {dbu_value} {
   expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
+# the router does not flush its output at exit, so the figures, faults and verdict also go to the check's report,
+# which is closed before the check ends
 proc finish_checks {name} {
   if {[llength $::faults] > 0} {
-    error "$name: [llength $::faults] faults"
+    report "FAIL $name: [llength $::faults] faults"
+  } else {
+    report "$name: all checks pass"
   }
-  puts "$name: all checks pass"
+  set file [open $::env(REPORTS_DIR)/check.txt w]
+  puts $file [join $::report_lines \n]
+  close $file
+  flush stdout
+  if {[llength $::faults] > 0} {
+    exit 1
+  }
 }
 
 # standard cells (scan flip-flops included, taps and fill left out) and macros over the core area

@@ -117,8 +117,20 @@ foreach {scene checks} $after {
     puts $report $line
   }
 }
+
+# the router does not flush its output at exit, so the final verdict goes into the report before it is closed
+set verdict ""
+if {!$::env(ECO_REPAIR)} {
+  if {[missed $after]} {
+    set verdict "FAIL eco: $mode mode misses setup or hold on the final database"
+  } else {
+    set verdict "eco: $mode mode meets setup and hold at every corner on the final database"
+  }
+  puts $report $verdict
+  puts $verdict
+}
 close $report
-if {!$::env(ECO_REPAIR) && [missed $after]} {
-  puts "eco: $mode mode misses setup or hold on the final database"
+flush stdout
+if {[string match FAIL* $verdict]} {
   exit 1
 }
