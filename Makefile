@@ -452,7 +452,22 @@ gray-spread-case-%: $(TIMING_INPUTS_flat)
 gray-spread: gray-spread-case-gray_bus_missing gray-spread-case-gray_bus_narrowed
 	status=0; for run in acs_channel flat; do $(MAKE) --no-print-directory gray-spread-$$run || status=1; done; exit $$status
 
-flat-timing:
+# each case runs the func mode on edited copies of the constraints, and the run must fail with a line of its log
+# for each pattern in the case's fail.txt
+flat-timing-case-%: $(TIMING_INPUTS_flat)
+	rm -rf $(TIMING)/$*
+	mkdir -p $(TIMING)/$*/constraints $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
+	for file in $(CONSTRAINTS)/*.sdc; do sed -f tests/cases/$*/constraints.sed $$file > $(TIMING)/$*/constraints/$$(basename $$file); done
+	! diff -r $(CONSTRAINTS) $(TIMING)/$*/constraints
+	for level in $(LEVELS); do for file in final.v final.spef; do \
+		ln -s $(abspath $(TIMING))/$$level/$$file $(TIMING)/$*/$$level/$$file; done; done
+	! LEVEL=flat MODE=func FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(TIMING)/$*/constraints \
+		$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/flat_timing.tcl > $(TIMING)/$*/flat_timing.log 2>&1
+	cat $(TIMING)/$*/flat/flat_timing_func.txt
+	while read -r pattern; do grep -E "$$pattern" $(TIMING)/$*/flat_timing.log > /dev/null \
+		|| { echo "no line of $(TIMING)/$*/flat_timing.log matches $$pattern"; exit 1; }; done < tests/cases/$*/fail.txt
+
+flat-timing: flat-timing-case-flat_timing_fast_core
 	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
 
 channel-widths:

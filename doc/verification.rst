@@ -264,6 +264,15 @@ Sign-off and project scripts
        corners, and the partition's cells in the top's GDS match its own GDS
      - ``make handoff`` and ``make signoff``
 
+The router does not flush its output at exit, so a log alone can lack the
+FAIL line of a run that failed. The scripts that run in the router (clock
+figures, Gray buses, flat timing, the hand-off read-back and SDC, the floorplan
+checks and the final timing of the ECO) therefore write their verdict and
+failing rows to a report file, closed before they exit, and make prints that
+report on success and on failure. The ``flat_timing_fast_core`` case of
+``make flat-timing`` must fail and must leave its FAIL lines in the log
+(``tests/cases/README.rst``).
+
 
 Open items
 ==========
