@@ -173,4 +173,6 @@ Records
 - ``r10_bit_exact.rst``: the lane phases, lane offsets, and words and frames
   compared by each bench run on the RTL and the netlists of both levels.
 - ``r11_release.rst``: release 1.0, with the release bars at both levels.
+- ``r12_verdict_reports.rst``: verdicts kept in report files, on the release
+  1.0 layouts and on bad inputs.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.
