@@ -22,6 +22,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PLACE_ROUTE_EXE)
 
 results = $(FLOW)/$(1)/results/asap7/$(1)/base
+reports = $(FLOW)/$(1)/reports/asap7/$(1)/base
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define stamp
@@ -131,11 +132,12 @@ $(FLOW)/%/eco.inputs: $(FLOW)/%/routed.odb FORCE
 	$(call stamp,$(FLOW)/$*/routed.odb $(CONSTRAINTS)/$*.func.sdc $(CONSTRAINTS)/$*.shift.sdc $(call LAYOUT_SCRIPTS,$*))
 
 $(FLOW)/%/eco.odb: $(FLOW)/%/eco.inputs
+	rm -f $(call reports,$*)/eco_*_repair.txt $(call reports,$*)/eco_*_final.txt
 	$(call eco_session,$*,func,repair,$(FLOW)/$*/routed.odb,$(FLOW)/$*/eco_func.odb)
 	$(call eco_session,$*,shift,repair,$(FLOW)/$*/eco_func.odb,$(FLOW)/$*/eco_shift.odb)
-	$(call eco_session,$*,func,final,$(FLOW)/$*/eco_shift.odb,)
-	$(call eco_session,$*,shift,final,$(FLOW)/$*/eco_shift.odb,)
-	cat $(FLOW)/$*/reports/asap7/$*/base/eco_*_repair.txt $(FLOW)/$*/reports/asap7/$*/base/eco_*_final.txt
+	$(call eco_session,$*,func,final,$(FLOW)/$*/eco_shift.odb,) || { cat $(call reports,$*)/eco_func_final.txt; exit 1; }
+	$(call eco_session,$*,shift,final,$(FLOW)/$*/eco_shift.odb,) || { cat $(call reports,$*)/eco_shift_final.txt; exit 1; }
+	cat $(call reports,$*)/eco_*_repair.txt $(call reports,$*)/eco_*_final.txt
 	cp $(FLOW)/$*/eco_shift.odb $(call results,$*)/5_route.odb
 	cp $(FLOW)/$*/eco_shift.odb $@
 
@@ -199,16 +201,18 @@ handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(le
 define handoff_sdc_rule
 $(HANDOFF)/$(1).$(2).sdc: $(FLOW)/$(1)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF)
+	rm -f $(FLOW)/$(1)/handoff_$(2).txt
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
 	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
-	  > $(FLOW)/$(1)/handoff_$(2).log 2>&1 || { tail -n 20 $(FLOW)/$(1)/handoff_$(2).log; exit 1; }
-	grep -A 4 '^wrote' $(FLOW)/$(1)/handoff_$(2).log
+	  HANDOFF_SDC_REPORT=$(abspath $(FLOW)/$(1)/handoff_$(2).txt) > $(FLOW)/$(1)/handoff_$(2).log 2>&1 \
+	  || { cat $(FLOW)/$(1)/handoff_$(2).txt 2>/dev/null || tail -n 20 $(FLOW)/$(1)/handoff_$(2).log; exit 1; }
+	cat $(FLOW)/$(1)/handoff_$(2).txt
 endef
 $(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
-# folder, level, mode and log
-handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HOME) \
-	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
+# folder, level, mode, and the stem of the log and the report
+handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HOME) HANDOFF_REPORT=$(4).txt \
+	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4).log 2>&1
 handoff_layout = klayout -b -r scripts/handoff_gds.py -rd block=$(1)/breezeway_acs.gds -rd partition=$(1)/acs_channel.gds
 
 # three broken views must fail first: an SDC on a missing port, the partition's abstract without a pin, and the
@@ -220,21 +224,21 @@ handoff-check:
 	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/pin_removed/
 	ln -s $(abspath $(HANDOFF))/acs_channel.gds $(HANDOFF_CHECK)/hollow/
 	cp --remove-destination tests/cases/handoff_missing_port/acs_channel.func.sdc $(HANDOFF_CHECK)/missing_port/
-	! $(call handoff_check,$(HANDOFF_CHECK)/missing_port,acs_channel,func,$(HANDOFF_CHECK)/missing_port.log)
-	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(HANDOFF_CHECK)/missing_port.log
+	! $(call handoff_check,$(HANDOFF_CHECK)/missing_port,acs_channel,func,$(HANDOFF_CHECK)/missing_port)
+	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(HANDOFF_CHECK)/missing_port.txt
 	rm $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
 	awk '/^  PIN cfg_enable$$/,/^  END cfg_enable$$/ { next } { print }' $(HANDOFF)/acs_channel.lef \
 	  > $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
-	! $(call handoff_check,$(HANDOFF_CHECK)/pin_removed,breezeway_acs,func,$(HANDOFF_CHECK)/pin_removed.log)
-	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(HANDOFF_CHECK)/pin_removed.log
+	! $(call handoff_check,$(HANDOFF_CHECK)/pin_removed,breezeway_acs,func,$(HANDOFF_CHECK)/pin_removed)
+	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(HANDOFF_CHECK)/pin_removed.txt
 	$(call handoff_layout,$(HANDOFF)) -rd hollow=$(HANDOFF_CHECK)/hollow/breezeway_acs.gds
 	! $(call handoff_layout,$(HANDOFF_CHECK)/hollow) > $(HANDOFF_CHECK)/hollow.log 2>&1
 	grep '^FAIL cell acs_channel in .* differs' $(HANDOFF_CHECK)/hollow.log
 	$(call handoff_layout,$(HANDOFF))
 	status=0; for level in $(LEVELS); do for mode in func shift; do \
-	  log=$(HANDOFF_CHECK)/$$level.$$mode.log; \
-	  $(call handoff_check,$(HANDOFF),$$level,$$mode,$$log) || status=1; \
-	  grep -E '^(FAIL|handoff-check|\S+ (func|shift) \S+ (setup|hold):|\S+\.lib: )' $$log || tail -n 5 $$log; \
+	  run=$(HANDOFF_CHECK)/$$level.$$mode; \
+	  $(call handoff_check,$(HANDOFF),$$level,$$mode,$$run) || status=1; \
+	  cat $$run.txt 2>/dev/null || grep -h '^FAIL' $$run.log || tail -n 5 $$run.log; \
 	done; done; exit $$status
 
 # the feed points of the top's grid at the bump plan, for its sign-off configuration, and a check that the
@@ -261,7 +265,10 @@ $(FLOW)/breezeway_acs/final.gds: $(FLOW)/acs_channel/final.gds
 
 define check_rule
 check-$(1): $(FLOW)/$(1)/placed.odb
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check
+	rm -f $(call reports,$(1))/check.txt
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/check.tcl RUN_LOG_NAME_STEM=check > $(FLOW)/$(1)/check.log 2>&1 \
+	  || { cat $(call reports,$(1))/check.txt 2>/dev/null || tail -n 20 $(FLOW)/$(1)/check.log; exit 1; }
+	cat $(call reports,$(1))/check.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
@@ -445,7 +452,22 @@ gray-spread-case-%: $(TIMING_INPUTS_flat)
 gray-spread: gray-spread-case-gray_bus_missing gray-spread-case-gray_bus_narrowed
 	status=0; for run in acs_channel flat; do $(MAKE) --no-print-directory gray-spread-$$run || status=1; done; exit $$status
 
-flat-timing:
+# each case runs the func mode on edited copies of the constraints, and the run must fail with a line of its log
+# for each pattern in the case's fail.txt
+flat-timing-case-%: $(TIMING_INPUTS_flat)
+	rm -rf $(TIMING)/$*
+	mkdir -p $(TIMING)/$*/constraints $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
+	for file in $(CONSTRAINTS)/*.sdc; do sed -f tests/cases/$*/constraints.sed $$file > $(TIMING)/$*/constraints/$$(basename $$file); done
+	! diff -r $(CONSTRAINTS) $(TIMING)/$*/constraints
+	for level in $(LEVELS); do for file in final.v final.spef; do \
+		ln -s $(abspath $(TIMING))/$$level/$$file $(TIMING)/$*/$$level/$$file; done; done
+	! LEVEL=flat MODE=func FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(TIMING)/$*/constraints \
+		$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/flat_timing.tcl > $(TIMING)/$*/flat_timing.log 2>&1
+	cat $(TIMING)/$*/flat/flat_timing_func.txt
+	while read -r pattern; do grep -E "$$pattern" $(TIMING)/$*/flat_timing.log > /dev/null \
+		|| { echo "no line of $(TIMING)/$*/flat_timing.log matches $$pattern"; exit 1; }; done < tests/cases/$*/fail.txt
+
+flat-timing: flat-timing-case-flat_timing_fast_core
 	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
 
 channel-widths:
