@@ -300,7 +300,7 @@ ci:
 
 # both levels to the GDS, then one whole sign-off at a time, the partition first
 # the project's own target scripts run whatever the verdicts, and any failure fails the target
-OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths
+OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths exception-proofs
 
 SIGNOFF_FLAGS ?=
 
@@ -451,3 +451,26 @@ flat-timing:
 channel-widths:
 	python3 scripts/channel_widths.py $(or $(wildcard $(FLOW)/breezeway_acs/final.def),$(FLOW)/breezeway_acs/placed.def) \
 		$(FLOW)/acs_channel/acs_channel.lef
+
+# the proof of each timing exception inside one clock, and the clocks of each crossing, on the final netlists.
+# Each case must fail first with exactly the FAIL lines that it keeps.
+
+.PHONY: exception-proofs
+
+check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc
+exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v tests/cases/$(1)/$(2).func.sdc \
+	> $(TIMING)/exceptions/$(1).log
+exception_case_lines = grep '^FAIL' $(TIMING)/exceptions/$(1).log | diff - tests/cases/$(1)/fail.txt
+
+exception-proofs: $(TIMING_INPUTS_flat)
+	mkdir -p $(TIMING)/exceptions $(TIMING)/acs_channel $(TIMING)/breezeway_acs
+	$(call exception_case,exception_scan_leaks,breezeway_acs)
+	$(call exception_case_lines,exception_scan_leaks)
+	$(call exception_case,exception_unproved,acs_channel)
+	$(call exception_case_lines,exception_unproved)
+	status=0; \
+	$(call check_exceptions,acs_channel,$(TIMING)/acs_channel/final.v) > $(TIMING)/acs_channel/exception_proofs.txt || status=1; \
+	$(call check_exceptions,breezeway_acs,$(TIMING)/breezeway_acs/final.v) --partition $(TIMING)/acs_channel/final.v \
+		> $(TIMING)/breezeway_acs/exception_proofs.txt || status=1; \
+	cat $(TIMING)/acs_channel/exception_proofs.txt $(TIMING)/breezeway_acs/exception_proofs.txt; \
+	exit $$status
