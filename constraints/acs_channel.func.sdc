@@ -53,6 +53,7 @@ set_output_delay {*}$core_reference -min -30 [get_ports {status_*}]
 # path, and the hold check stays.
 set_input_delay {*}$core_reference -max 355 [get_ports {scan_in*}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in*}]
+# make exception-proofs shows that every load of scan_in is a scan input or a lockup latch
 set_false_path -setup -from [get_ports {scan_in*}]
 
 # lane interfaces
@@ -71,6 +72,7 @@ set_input_delay -clock odd_clk -min -100 [get_ports {odd_data* odd_valid odd_mar
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock even_clk 0 [get_ports even_rst_n]
 set_input_delay -clock odd_clk 0 [get_ports odd_rst_n]
+# make exception-proofs shows that each reset port reaches only its own synchronizer and its bypass
 set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
 
@@ -78,6 +80,7 @@ set_false_path -hold -from [get_ports {core_rst_n even_rst_n odd_rst_n}]
 # scan_out follows the last flip-flop of a chain, which keeps its functional data in this mode, and nothing
 # outside samples it before shift, which times its setup. the zero output delay only names a domain.
 set_output_delay -clock core_clk 0 [get_ports {scan_out*}]
+# make exception-proofs shows that each scan_out is driven by the last flip-flop of a chain
 set_false_path -setup -to [get_ports {scan_out*}]
 
 # scan lockup latches
@@ -86,6 +89,7 @@ set_false_path -setup -to [get_ports {scan_out*}]
 # path carries no data, but it joins two asynchronous clocks, so it keeps the crossings' bound and no hold check.
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups] > 0} {
+  # make exception-proofs shows that each lockup latch takes a chain and drives only scan inputs
   set_max_delay -ignore_clock_latency 800 -from $scan_lockups
   set_false_path -hold -from $scan_lockups
 }

@@ -43,6 +43,7 @@ set_input_delay {*}$core_reference -min 0 [get_ports readout_ready]
 # path, and the hold check stays.
 set_input_delay {*}$core_reference -max 355 [get_ports {scan_in*}]
 set_input_delay {*}$core_reference -min 0 [get_ports {scan_in*}]
+# make exception-proofs shows that every load of scan_in is a partition's scan_in or a scan input
 set_false_path -setup -from [get_ports {scan_in*}]
 
 # apb_clk interface
@@ -69,10 +70,12 @@ set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 for {set lane 0} {$lane < 8} {incr lane} {
   set_input_delay -clock lane${lane}_clk 0 [get_ports lane${lane}_rst_n]
 }
+# make exception-proofs shows that each reset port reaches only its synchronizer, bypass and partition pins
 set_max_delay -ignore_clock_latency 800 -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # the partitions synchronize their own resets, so their reset pins are asynchronous ends of the same kind.
+# make exception-proofs shows that each partition reset pin is driven by the reset port of its clock
 set_max_delay -ignore_clock_latency 800 -to [get_pins {u_channel*/core_rst_n u_channel*/even_rst_n u_channel*/odd_rst_n}]
 set_false_path -hold -to [get_pins {u_channel*/core_rst_n u_channel*/even_rst_n u_channel*/odd_rst_n}]
 
@@ -115,10 +118,12 @@ set_false_path -hold -from [get_cells {*u_register_file.core_reset_flag*}] -to [
 # scan_out follows the last flip-flop of a chain, which keeps its functional data in this mode, and nothing
 # outside samples it before shift, which times its setup. the zero output delay only names a domain.
 set_output_delay -clock core_clk 0 [get_ports {scan_out*}]
+# make exception-proofs shows that each scan_out is driven by the last flip-flop of a chain
 set_false_path -setup -to [get_ports {scan_out*}]
 
 # a partition's scan_out joins the top's part of its chain, and its scan_in hangs on the top's scan_in, so
 # these pins carry no data in this mode either
+# make exception-proofs shows that each partition scan_out drives only scan inputs and lockup latches
 set_false_path -setup -through [get_pins {u_channel*/scan_out*}]
 
 # scan lockup latches
@@ -127,6 +132,7 @@ set_false_path -setup -through [get_pins {u_channel*/scan_out*}]
 # path carries no data, but it joins two asynchronous clocks, so it keeps the crossings' bound and no hold check.
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups] > 0} {
+  # make exception-proofs shows that each lockup latch takes a chain and drives only scan inputs
   set_max_delay -ignore_clock_latency 800 -from $scan_lockups
   set_false_path -hold -from $scan_lockups
 }
