@@ -249,6 +249,132 @@ and ``scan_out`` is not sampled in ``func``. None of them relaxes a path that
 the chip drives or samples.
 
 
+Exceptions
+----------
+
+Each exception of both levels is listed below with the clocks at the two ends
+of its paths. An exception whose paths start and end on one clock cannot be
+judged by the timer, so it has a proof on the final netlist of its level.
+``make exception-proofs`` (``scripts/check_exceptions.py``) gives these proofs.
+It also checks the clocks of every crossing, and it fails on an exception in
+either mode's SDC that it does not know. The scan proofs hold only while
+``scan_en`` is at 0, and the reset proofs only while ``test_mode`` is at 0, so
+the check requires both case analyses in ``func``. A scan input below is the SI
+pin of a scan flip-flop whose SE follows ``scan_en`` through buffers. Each
+bound is 800 ps with ``-ignore_clock_latency`` and comes with
+``set_false_path -hold``.
+
+.. list-table:: Exceptions of ``acs_channel``
+   :header-rows: 1
+   :widths: 26 9 22 43
+
+   * - Exception
+     - Mode
+     - Clocks
+     - Proof or reason
+   * - No setup check from ``scan_in``
+     - ``func``
+     - ``core_clk`` to ``core_clk``
+     - Every load of ``scan_in`` is a scan input or the D pin of a lockup
+       latch.
+   * - Reset ports bounded
+     - ``func``
+     - each port's own clock
+     - Each reset port reaches only the clear pins of its own two-stage
+       synchronizer, whose flip-flops run on the port's clock with the first
+       D tied high, and the test input of the synchronizer's bypass.
+   * - No setup check to ``scan_out``
+     - ``func``
+     - ``core_clk`` to ``core_clk``
+     - Each ``scan_out`` is driven by the last flip-flop of a chain through
+       buffers. The chip must not sample ``scan_out`` in ``func``, which no
+       netlist can show.
+   * - Lockup latches (``scan_lockup_*``) bounded
+     - ``func``
+     - ``core_clk`` to a lane clock and back
+     - Not within one clock. Each latch also takes its D from a chain and
+       drives only scan inputs.
+   * - Synchronizer first stages of the write pointer, flush acknowledge and
+       lane reset bounded
+     - both
+     - lane clocks to ``core_clk``
+     - Not within one clock. Every first stage runs on ``core_clk``.
+   * - Elastic buffer storage to ``core_clk`` bounded
+     - both
+     - lane clocks to ``core_clk``
+     - Not within one clock. Every storage flip-flop runs on its lane clock.
+   * - Synchronizer first stages of the read pointer and flush request
+       bounded
+     - both
+     - ``core_clk`` to lane clocks
+     - Not within one clock. Every first stage runs on its lane clock.
+
+.. list-table:: Exceptions of ``breezeway_acs``
+   :header-rows: 1
+   :widths: 26 9 22 43
+
+   * - Exception
+     - Mode
+     - Clocks
+     - Proof or reason
+   * - No setup check from ``scan_in``
+     - ``func``
+     - ``core_clk`` to ``core_clk``
+     - Every load of ``scan_in`` is a partition's ``scan_in`` pin or a scan
+       input.
+   * - ``core_rst_n`` and ``apb_rst_n`` bounded
+     - ``func``
+     - each port's own clock
+     - As in the partition. ``core_rst_n`` also reaches the partitions'
+       ``core_rst_n`` pins.
+   * - Partition reset pins bounded
+     - ``func``
+     - each pin's own clock
+     - Each ``core_rst_n``, ``even_rst_n`` and ``odd_rst_n`` pin is driven
+       through buffers by the reset port whose clock drives the partition's
+       matching clock pin. The partition's own proof covers the inside.
+   * - Synchronizer first stages in the register file bounded
+     - both
+     - ``apb_clk`` to ``core_clk``
+     - Not within one clock. Every first stage runs on ``core_clk``.
+   * - Request words and the APB end's reset flag to ``core_clk`` bounded
+     - both
+     - ``apb_clk`` to ``core_clk``
+     - Not within one clock. Every cell named runs on ``apb_clk``.
+   * - Synchronizer first stages in the APB bridge bounded
+     - both
+     - ``core_clk`` to ``apb_clk``
+     - Not within one clock. Every first stage runs on ``apb_clk``.
+   * - Response words and the core end's reset flag to ``apb_clk`` bounded
+     - both
+     - ``core_clk`` to ``apb_clk``
+     - Not within one clock. Every cell named runs on ``core_clk``.
+   * - No setup check to ``scan_out``
+     - ``func``
+     - ``core_clk`` to ``core_clk``, and ``apb_clk`` to ``core_clk`` for
+       ``scan_out[0]``
+     - As in the partition. Chain 0 ends on a flip-flop of the APB bridge.
+   * - No setup check through the partitions' ``scan_out`` pins
+     - ``func``
+     - ``core_clk`` to ``core_clk``
+     - Every load of each pin is the D pin of a lockup latch, a scan input or
+       a ``scan_out`` port.
+   * - Lockup latches (``scan_lockup_*``) bounded
+     - ``func``
+     - ``core_clk`` to ``core_clk``, and ``core_clk`` to ``apb_clk`` for
+       ``scan_lockup_0_1``
+     - Each latch takes its D from a partition's ``scan_out`` or a scan
+       flip-flop and drives only scan inputs.
+
+In ``shift`` every clock port carries the tester's clock in one phase, so the
+crossings of that mode join clocks that are distinct in the SDC but share
+their source. Their reason there is that ``scan_en`` selects every scan input,
+and the check shows that every capture on the far clock is the D pin of a
+scan flip-flop. The ``set_case_analysis`` commands select the mode and are not
+listed. The clocks at each end above are those of the release layouts
+(``runs/r12_exception_proofs.rst``).
+
+
 Status
 ======
 

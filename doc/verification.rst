@@ -253,6 +253,12 @@ Sign-off and project scripts
    * - Flat timing across the hierarchy
      - Paths between the partitions and the top
      - ``make signoff``
+   * - Exception proofs (``make exception-proofs``)
+     - Each false path or bound inside one clock has its proof on the final
+       netlists (scan ports, lockup latches, reset ports), each crossing's
+       ends are on the clocks it names, and no exception is left unlisted.
+       The exceptions and their proofs are listed in ``doc/integration.rst``
+     - ``make signoff``
    * - Vt mix script
      - SLVT at most 25% of cells at each level
      - CI on the synthesized netlists, and ``make signoff`` on the final layouts

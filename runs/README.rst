@@ -150,6 +150,16 @@ that decided something are beside this file.
      - n/a
      - n/a
      - n/a
+   * - r12
+     - ``a0cacfb``
+     - both levels
+     - exception proofs on r11's final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -173,4 +183,6 @@ Records
 - ``r10_bit_exact.rst``: the lane phases, lane offsets, and words and frames
   compared by each bench run on the RTL and the netlists of both levels.
 - ``r11_release.rst``: release 1.0, with the release bars at both levels.
+- ``r12_exception_proofs.rst``: the proofs of the exceptions inside one
+  clock and the clocks of each crossing, on the release layouts.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

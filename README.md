@@ -120,7 +120,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `model/` | The bit-exact reference model and the protocol models |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level |
-| `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths) and the bump plan |
+| `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths, exception proofs) and the bump plan |
 | `signoff/` | Sign-off configurations, the locked limits and the bump feed points |
 | `designs/` | Design descriptions of both levels for the sign-off |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
