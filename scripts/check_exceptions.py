@@ -302,7 +302,7 @@ class Proofs:
             if name == "port":
                 ok = any(fnmatch.fnmatchcase(pin, pattern) for pattern in allowed_ports)
             elif self.partition(name):
-                ok = pin.startswith("scan_in[")
+                ok = bus(pin) == "scan_in"
             elif self.lockup(name):
                 ok = pin == "D"
             else:
@@ -349,7 +349,7 @@ class Proofs:
                 clock = design.clock_root(name)
             elif self.lockup(name) and pin == "Q":
                 clock = design.clock_root(name)
-            elif self.partition(name) and pin.startswith("scan_out["):
+            elif self.partition(name) and bus(pin) == "scan_out":
                 clock = design.clock_root(name, "core_clk")
             else:
                 self.fail(f"{bit} comes from {name}/{pin}, which is not the end of a chain")
@@ -393,11 +393,11 @@ class Proofs:
                 continue
             source, pin, _ = design.source(design.pin_net(name, "D"))
             if source == "port":
-                ok = pin.startswith("scan_in[")
+                ok = bus(pin) == "scan_in"
             elif source is None:
                 ok = False
             elif self.partition(source):
-                ok = pin.startswith("scan_out[")
+                ok = bus(pin) == "scan_out"
             elif self.lockup(source):
                 ok = pin == "Q"
             else:
@@ -412,7 +412,7 @@ class Proofs:
             clocks = self.clocks_of(loads)
             inside += clocks == {own}
             self.notes.append(f"{name} {own} to {describe(clocks)}")
-        return count(latches, "latch").replace("latchs", "latches"), scope(inside, len(latches))
+        return count(latches, "latch", "latches"), scope(inside, len(latches))
 
     def reset_synchronizer(self, name, clock, checked):
         design = self.design
@@ -578,9 +578,13 @@ def scope(inside, total):
     return f"{inside} of {total} within one clock"
 
 
-def count(items, noun):
+def count(items, noun, plural=None):
     items = list(items)
-    return f"{len(items)} {noun}" + ("" if len(items) == 1 else "s")
+    return f"{len(items)} {noun if len(items) == 1 else plural or noun + 's'}"
+
+
+def bus(pin):
+    return pin.split("[")[0]
 
 
 def describe(names):
@@ -651,7 +655,7 @@ def main():
                     result = getattr(proofs, f"prove_{proof}")()
             except NetlistError as error:
                 proofs.failures.append(str(error))
-                result = ("not proved", False)
+                result = ("not proved", "not proved")
             done[key] = result + (list(proofs.failures), list(proofs.notes))
 
         summary, inside, failures, notes = done[key]
