@@ -38,6 +38,18 @@ script on each level::
          lockup latches, 8 of 9 within one clock: 9 latches
     exception proofs of breezeway_acs: pass
 
+The constraints of ``a0cacfb`` carry one comment line above each exception
+inside one clock, naming what the check shows for it, and no other change.
+The sign-off's exceptions check was run alone on them and the same layouts
+(``signoff run signoff/NAME.toml --only exceptions -j 3``). It passed at both
+levels with the figures of the release run, 23 exceptions on 194 endpoints in
+the partition and 38 on 362 at the top, and its note now names the two lines
+that ``make exception-proofs`` covers::
+
+    PASS  exceptions   3 of 3 items passed, 498 s
+            note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false
+            paths inside one clock, at constraints/breezeway_acs.func.sdc:127, constraints/breezeway_acs.func.sdc:137
+
 Results
 -------
 
@@ -136,5 +148,4 @@ Not checked
   ``u_reset_sync_*``, ``u_bypass.u_select``). A renamed cell makes a proof
   fail, and a latch that is not named ``scan_lockup_*`` is not looked at.
 - The run used the netlists of the release layouts, not a new
-  ``make signoff``. The sign-off's exceptions check, which reads the
-  comments, was not rerun on the constraints with the added comment lines.
+  ``make signoff``, and no other sign-off check was rerun.
