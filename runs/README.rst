@@ -150,6 +150,16 @@ that decided something are beside this file.
      - n/a
      - n/a
      - n/a
+   * - r12
+     - ``a0cacfb``
+     - both levels
+     - exception proofs on r11's final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -175,4 +185,6 @@ Records
 - ``r11_release.rst``: release 1.0, with the release bars at both levels.
 - ``r12_verdict_reports.rst``: verdicts kept in report files, on the release
   1.0 layouts and on bad inputs.
+- ``r13_exception_proofs.rst``: the proofs of the exceptions inside one
+  clock and the clocks of each crossing, on the release layouts.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.
