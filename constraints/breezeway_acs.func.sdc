@@ -129,7 +129,8 @@ set_false_path -setup -through [get_pins {u_channel*/scan_out*}]
 # scan lockup latches
 # a chain passes to another clock tree through a lockup latch, which the stitching after the first global
 # placement adds, so the latches exist only from then on. in this mode scan_en is 0 and the latch to scan input
-# path carries no data, but it joins two asynchronous clocks, so it keeps the crossings' bound and no hold check.
+# path carries no data. one latch joins core_clk to apb_clk and the others join the top's core_clk tree to a
+# partition's, so every latch keeps the crossings' bound and has no hold check.
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups] > 0} {
   # make exception-proofs shows that each lockup latch takes a chain and drives only scan inputs

@@ -150,7 +150,7 @@ that decided something are beside this file.
      - n/a
      - n/a
      - n/a
-   * - r12
+   * - r13
      - ``a0cacfb``
      - both levels
      - exception proofs on r11's final netlists

@@ -136,10 +136,12 @@ Not checked
 - The last flip-flop of a chain keeps its functional data in ``func``, so the
   setup false path to ``scan_out`` also rests on the chip not sampling
   ``scan_out`` in that mode, which no netlist can show.
-- The SDC's reason for the lockup latches says that they join two
+- The top SDC's reason for the lockup latches said that they join two
   asynchronous clocks. At the top 8 of the 9 latches join ``core_clk`` to
-  ``core_clk``, so their exception rests on the proof that their loads are
-  scan inputs, and not on the clocks. The comment was left as it was.
+  ``core_clk`` (a partition's ``scan_out`` to the top's part of the chain), so
+  their exception rests on the proof that their loads are scan inputs, and
+  not on the clocks. The comment was then corrected to say so, with no change
+  to a command.
 - The scan proofs rest on the scan flip-flop taking SI only while SE is 1,
   and the reset proof on the AO22 bypass passing its test input only while
   ``test_mode`` is 1. The script takes both from the cells' pin names and
