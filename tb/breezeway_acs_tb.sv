@@ -114,7 +114,9 @@ module breezeway_acs_tb;
   real         apb_period_ns;
   real         lane_phase_ns [LANE_COUNT];
   real         apb_phase_ns;
-  logic        clocks_running;
+  // set in its declaration, because the clock processes read it at time zero, and the gate-level runs start
+  // every variable without one from a random value
+  logic        clocks_running = 1'b0;
   logic [31:0] phase_seed;
   logic [31:0] random_state;
   logic [31:0] ready_random;
