@@ -160,6 +160,10 @@ module breezeway_acs_tb;
   int          frame_channel;
   logic        monitor_on;
   int          reset_edges;
+  logic        ready_forced;
+  logic        offered_valid;
+  logic [63:0] offered_data;
+  logic        offered_last;
   logic        holding;
   logic [63:0] held_data;
   logic        held_last;
@@ -558,15 +562,25 @@ module breezeway_acs_tb;
 
   // resets
 
+  // readout_ready stays high through a core reset, so that the word on the port at the assertion is taken if the
+  // readout still offers it
   task automatic core_reset_pulse(input real duration_ns);
     core_assert_time = $realtime;
     core_release_time = $realtime + duration_ns;
+    offered_valid = readout_valid;
+    offered_data = readout_data;
+    offered_last = readout_last;
     core_rst_n = 1'b0;
     core_resets_begun++;
+    ready_forced = 1'b1;
+    if (ready_holds == 0) begin
+      readout_ready = 1'b1;
+    end
     ctrl_value = CTRL_RESET;
     integ_value = INTEG_RESET;
     #(duration_ns);
     core_rst_n = 1'b1;
+    ready_forced = 1'b0;
     core_resets_ended++;
   endtask
 
@@ -719,10 +733,14 @@ module breezeway_acs_tb;
   always @(posedge core_clk) begin
     #(READY_INPUT_DELAY_NS);
     ready_random = next_random(ready_random);
-    readout_ready = ready_holds == 0 && (ready_mode == 0 || ready_random[1:0] != 2'b00);
+    readout_ready = ready_holds == 0 && (ready_mode == 0 || ready_forced || ready_random[1:0] != 2'b00);
   end
 
-  always @(negedge core_rst_n) begin
+  task automatic cut_readout();
+    if (frame_index != 0) begin
+      $display("BENCH CUT core reset %0d: channel %0d frame cut after %0d words", core_resets_begun, frame_channel,
+               frame_index);
+    end
     frame_index = 0;
     holding = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -736,7 +754,7 @@ module breezeway_acs_tb;
         dump_gap[c] = 1'b0;
       end
     end
-  end
+  endtask
 
   task automatic check_header(input logic [63:0] header);
     int channel;
@@ -804,30 +822,48 @@ module breezeway_acs_tb;
     end
   endtask
 
+  task automatic watch_port();
+    if (readout_valid !== 1'b0 && readout_valid !== 1'b1) begin
+      fail($sformatf("readout_valid is %b", readout_valid));
+    end
+    if (holding && (readout_valid !== 1'b1 || readout_data !== held_data || readout_last !== held_last)) begin
+      fail($sformatf("readout word %h changed to %h (valid %b) while readout_ready was low", held_data,
+                     readout_data, readout_valid));
+    end
+    if (readout_valid && readout_ready) begin
+      accept_word();
+    end
+    holding = readout_valid && !readout_ready;
+    held_data = readout_data;
+    held_last = readout_last;
+  endtask
+
+  // the synchronized reset clears the output register at the first edge after the assertion, so a word offered
+  // before it may still move at that edge and none moves later
   always @(posedge core_clk) begin
     if (!monitor_on) begin
       reset_edges = 0;
     end else if (!core_rst_n) begin
       reset_edges++;
-      // the reset synchronizer and the output register take two edges to act
-      if (reset_edges > 2 && readout_valid !== 1'b0) begin
-        fail($sformatf("readout_valid is %b during core reset", readout_valid));
+      if (reset_edges == 1) begin
+        if (core_resets_begun > 0) begin
+          if (readout_valid !== offered_valid
+              || (offered_valid && (readout_data !== offered_data || readout_last !== offered_last))) begin
+            fail($sformatf("the readout offered %h (valid %b) at the core reset and %h (valid %b) at the next edge",
+                           offered_data, offered_valid, readout_data, readout_valid));
+          end
+          watch_port();
+        end
+        cut_readout();
+      end else if (readout_valid !== 1'b0) begin
+        fail($sformatf("readout_valid is %b at core_clk edge %0d of a core reset", readout_valid, reset_edges));
       end
     end else begin
+      if (reset_edges != 0 && readout_valid !== 1'b0) begin
+        fail($sformatf("readout_valid is %b at the first core_clk edge after a core reset", readout_valid));
+      end
       reset_edges = 0;
-      if (readout_valid !== 1'b0 && readout_valid !== 1'b1) begin
-        fail($sformatf("readout_valid is %b", readout_valid));
-      end
-      if (holding && (readout_valid !== 1'b1 || readout_data !== held_data || readout_last !== held_last)) begin
-        fail($sformatf("readout word %h changed to %h (valid %b) while readout_ready was low", held_data,
-                       readout_data, readout_valid));
-      end
-      if (readout_valid && readout_ready) begin
-        accept_word();
-      end
-      holding = readout_valid && !readout_ready;
-      held_data = readout_data;
-      held_last = readout_last;
+      watch_port();
     end
   end
 
@@ -1204,6 +1240,10 @@ module breezeway_acs_tb;
     frame_channel = 0;
     monitor_on = 1'b0;
     reset_edges = 0;
+    ready_forced = 1'b0;
+    offered_valid = 1'b0;
+    offered_data = 64'h0;
+    offered_last = 1'b0;
     holding = 1'b0;
     held_data = 64'h0;
     held_last = 1'b0;
