@@ -513,9 +513,9 @@ the block is used. The table gives what each reset alone does at the ports.
      - Words of all lanes are lost while it is asserted and for up to eight
        lane cycles after its release. The channels then search for a marker
        pair.
-     - ``readout_valid`` is 0 from the first ``core_clk`` edge after the
-       assertion until a new frame is ready. A frame that was being sent is
-       cut and not resumed, and queued results are lost.
+     - The word offered at the assertion can still be taken at the next
+       ``core_clk`` edge, and no word moves after that edge. A frame that was
+       being sent is cut and not resumed, and queued results are lost.
      - Registers and counters return to their reset values. Accesses complete
        with ``apb_pslverr`` as given below.
    * - ``laneN_rst_n``
@@ -547,6 +547,46 @@ release by three to four block times (22 to 30 µs). After ``laneN_rst_n`` the
 channel realigns in the same way, and the history-only block that follows
 refills the idle delay chain with its last 191 samples before the next
 correlated block.
+
+
+Readout around a core reset
+---------------------------
+
+The readout sees ``core_rst_n`` through the reset synchronizer of the core
+domain, whose flip-flops clear as soon as the port falls. The readout's
+registers take that reset synchronously, at the first rising edge of
+``core_clk`` after the fall. The table counts edges from that one, which is
+edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``core_clk`` edge
+     - Readout port
+   * - 1
+     - ``readout_valid``, ``readout_data`` and ``readout_last`` still show
+       what they showed when ``core_rst_n`` fell. If ``readout_valid`` and
+       ``readout_ready`` are both 1, the word is transferred as at any other
+       edge.
+   * - 2 up to the release
+     - ``readout_valid`` and ``readout_last`` are 0 whatever
+       ``readout_ready`` is, and no word is transferred. ``readout_data``
+       may change and carries no word.
+   * - After the release
+     - ``readout_valid`` stays 0 until the header of the first frame after
+       the reset.
+
+A frame in flight therefore ends with the last word transferred at or before
+edge 1. Unless that word is the 257th of its frame, the frame ends without
+``readout_last``, and the receiver must discard it. The words received of it
+are its header and its lag-pair words in order, exactly as the whole frame
+would have carried them. Results queued behind it are lost and never sent.
+
+The next word after the reset is the header of a new frame, with dump
+sequence number 0 and the overrun bit 0. No frame can start before a channel
+has ended its first integration after the reset, so at ``N = 1`` this takes
+the three to four block times given above.
 
 
 APB accesses around a reset

@@ -81,10 +81,17 @@ Checks of the bench
   channel named in the header of its frame. Before the last core reset the
   received words must be a prefix of the ``P`` words, because a reset can cut
   a frame. After it they must equal the ``F`` words.
+- At a core reset the cut must fall exactly where the interface puts it. The
+  bench holds ``readout_ready`` high from the assertion to the release, so the
+  word that the readout offers when ``core_rst_n`` falls is taken at the next
+  ``core_clk`` edge. That word must be the one offered at the assertion, and
+  ``readout_valid`` must be 0 at every later edge of the reset and at the
+  first edge after the release. Each cut frame is printed as
+  ``BENCH CUT core reset R: channel C frame cut after W words``.
 - ``readout_last`` must be 1 on the 257th word of each frame and 0 elsewhere,
   and each header must carry the sync pattern.
-- During a core reset ``readout_valid`` must stay low, and APB accesses must
-  end with ``apb_pslverr`` and read data 0.
+- During a core reset APB accesses must end with ``apb_pslverr`` and read
+  data 0.
 - After each reset, an APB read of ``CTRL`` is started in the first
   ``apb_clk`` cycle after the release. It is repeated while it ends with
   ``apb_pslverr`` and data 0, which the interface allows for eight cycles, and
