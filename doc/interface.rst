@@ -556,7 +556,9 @@ The readout sees ``core_rst_n`` through the reset synchronizer of the core
 domain, whose flip-flops clear as soon as the port falls. The readout's
 registers take that reset synchronously, at the first rising edge of
 ``core_clk`` after the fall. The table counts edges from that one, which is
-edge 1.
+edge 1. Because the port is asynchronous, a fall shortly before an edge may
+reach the readout's registers at that edge or at the next one, and edge 1 is
+then the one at which they take the reset.
 
 .. list-table::
    :header-rows: 1
