@@ -546,8 +546,8 @@ listed. The clocks at each end above are those of the release layouts
 Status
 ======
 
-Both levels are signed off by the project's release run
-(``runs/r08_release_signoff.rst``). Some figures rest on views that are
+Both levels are signed off. The README names the release, the run that signed
+it off and its record in ``runs/``. Some figures rest on views that are
 estimates. The lag memories (``fakeregfile_128x64``) and ring banks
 (``fakeram7_128x64``) have a typical view only, which serves at every corner
 with twice the cells' derate, and their power is that view's plus the 1.5 mW
