@@ -160,6 +160,36 @@ that decided something are beside this file.
      - n/a
      - n/a
      - n/a
+   * - r14
+     - ``3aa5d0f``
+     - both levels
+     - bench and gate-level runs of every lane offset, in r15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r15
+     - ``3aa5d0f``
+     - acs_channel
+     - GDS and sign-off (release 1.0.1)
+     - +20.3 (all modes and corners)
+     - 0
+     - +9.9
+     - 2 tracks, 1 gcell edge short of tracks
+     - 0
+     - 11,377 die
+   * - r15
+     - ``3aa5d0f``
+     - breezeway_acs
+     - GDS and sign-off (release 1.0.1)
+     - +33.0 (all modes and corners)
+     - 0
+     - +8.6
+     - 0 (56 tracks over the reduced capacity)
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -181,10 +211,16 @@ Records
 - ``r09_gray_buses.rst``: the arrival spread and bit delay of all 16 Gray
   pointer buses at SS and FF.
 - ``r10_bit_exact.rst``: the lane phases, lane offsets, and words and frames
-  compared by each bench run on the RTL and the netlists of both levels.
+  compared by each bench run on the RTL and the netlists of both levels
+  (offsets and the core-reset cut superseded by ``r14``).
 - ``r11_release.rst``: release 1.0, with the release bars at both levels.
 - ``r12_verdict_reports.rst``: verdicts kept in report files, on the release
   1.0 layouts and on bad inputs.
 - ``r13_exception_proofs.rst``: the proofs of the exceptions inside one
   clock and the clocks of each crossing, on the release layouts.
+- ``r14_bit_exact.rst``: every lane offset from -12 to +12 words held for
+  whole frames, and bit-exact on the RTL and the netlists of both levels, and
+  the cause of the core-reset cut that differed between them.
+- ``r15_release.rst``: release 1.0.1, signed off at its own commit under the
+  release bars.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

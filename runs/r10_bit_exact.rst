@@ -1,6 +1,10 @@
 Bit-exact frames under lane-clock phases and skew
 =================================================
 
+The lane offsets of this record, and its core-reset cut, are superseded by
+``r14_bit_exact.rst``, after the run table fixed every lane delay and the
+testbench's clock start was corrected.
+
 The testbench compares every readout word with the frames that the reference
 model gives for the same lane words, bit for bit, and checks ``readout_last``
 and the header of every frame. This record gives, for each of the twelve bench

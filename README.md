@@ -19,15 +19,17 @@ pins) is in `doc/integration.rst`, and the design review is kept in
 
 ## Status
 
-Both levels are signed off. One `make signoff` on a fresh clone of commit
-`6246674` with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF
-PASS for `acs_channel` and for `breezeway_acs`, and every target script of the
-project passed, in 86 minutes on eight threads (`runs/r08_release_signoff.rst`,
-and `runs/signoff.csv` from that run). The top's static IR drop is taken with
-feed points at the bump array of `doc/integration.rst`, and `signoff/pending`
-is empty and removed. The RTL is frozen at 512 lags (`doc/plan.rst`). The
-figures below come from the run that each row names, and release 1.0 below
-repeated the sign-off under the release bars.
+Both levels are signed off, and release 1.0.1 below is commit `3aa5d0f`. One
+`make signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--release` on a fresh clone of that
+commit with an empty `build/` rebuilt both levels to GDS, wrote and read back
+the hand-off views, and gave SIGNOFF PASS for `acs_channel` and for
+`breezeway_acs` under the release bars, and every target script of the project
+passed, in 115 minutes (`runs/r15_release.rst`). `runs/signoff.csv` comes from
+the release run's layouts. The top's static IR drop is taken with feed points
+at the bump array of `doc/integration.rst`, and `signoff/pending` is empty and
+removed. The RTL is frozen at 512 lags (`doc/plan.rst`). The figures below come
+from the run that each row names. Figures from `r08` were measured again in
+`r15` and are the same.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -43,12 +45,12 @@ repeated the sign-off under the release bars.
 | Top channels and gaps | 12 um | north 11.88, south 6.48, gaps 5.39 to 5.44 um | met | r08 |
 | SLVT share per level | 25% | partition 4.2%, top 0.0% (final layouts) | met | r08 |
 | Routing layers | M5; M7 with M8, M9 for power | partition M2 to M5, top signals up to M7 | met | r08 |
-| Static IR drop per rail | 1% partition, 2% top | 0.53%; top 1.66% VDD and 1.65% VSS at the bump array | met | r08, r07 |
+| Static IR drop per rail | 1% partition, 2% top | 0.53%; top 1.66% VDD and 1.66% VSS at the bump array | met | r15, r07 |
 | DRC, LVS, router | clean | 0 markers beyond the stock blocks' rules, LVS and routing clean at both levels | met | r08 |
 | Block cycles (bench figure) | 8,192 | 8,192 | met | r08 |
 | Cells | 52,000 per partition, 28,000 top | 24,804 per partition, 9,860 top (synthesis); 109,040 in all levels | met | r08 |
-| Bench | all runs | 12 of 12, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 (top), 26 of 30 and 20 of 20 (partition) | met | r08 |
-| Spectra bit-exact to the model, random lane-clock phases, 0 to 12 words of skew | every readout word | 28,663 words in 111 frames per pass on the RTL and on the synthesized and final netlists of both levels, 12 phase seeds; offsets 0 to 12 run except 8 (both orders) and 11 with the odd lane later | met for the offsets run | r10 |
+| Bench | all runs | 12 of 12, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20 (top), 26 of 30 and 20 of 20 (partition) | met | r15 |
+| Spectra bit-exact to the model, random lane-clock phases, 0 to 12 words of skew | every readout word | every lane offset from -12 to +12 words held for whole frames, 0 and 12 in both lane-phase orders; 28,664 words in 111 frames per pass on the RTL and on the synthesized and final netlists of both levels, 12 phase seeds | met | r14, r15 |
 
 Open items and known weaknesses:
 
@@ -66,32 +68,50 @@ Open items and known weaknesses:
   its supply straps, so the top's drop at the partitions is pessimistic; with
   the current spread along the straps, the sign-off's own script on the
   floorplan read about 0.4 points less.
-- Lane offsets of 8 words (either order) and of 11 words with the odd lane
-  later are inside the specified range but no bench run has them
-  (`runs/r10_bit_exact.rst`).
-- Current density in the grids is not checked.
+- Current density is not judged, because the kit's technology LEF gives no
+  current limit (no `DCCURRENTDENSITY`) and the sign-off does not check it.
+  `make current-density` gives the chip team the worst current per strap on
+  M5, M8 and M9, per via array and stack, and per bump, from the sign-off's
+  IR analysis (`doc/integration.rst`, Current density).
+- Twelve of the 25 lane offsets are held on one channel of one run, in one
+  order of the lanes' clock phases, and no run has a frequency offset between
+  lanes. The cut of a frame at a core reset is exercised at one point only
+  (`runs/r14_bit_exact.rst`).
+- The place-and-route tool was said to lose output at exit. The scripts now
+  keep their verdicts in report files, but the loss itself was not seen again
+  (`runs/r12_verdict_reports.rst`).
+- The setup false path to `scan_out` also rests on the chip not sampling
+  `scan_out` in `func`, which no netlist can show, and the exception proofs
+  read cell behaviour from pin names (`runs/r13_exception_proofs.rst`).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `161aa82`. Its sign-off is the run of
-`make signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--release` on a fresh clone of
-`5cb866b` with an empty `build/`, which applies the release bars, in which
-nothing may be open (`runs/r11_release.rst`):
+Release 1.0.1 is commit `3aa5d0f`, and its sign-off ran on that commit itself:
+`make signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--release` on a fresh clone with an
+empty `build/`, from 20:57 to 22:52 (115 minutes, exit status 0,
+`runs/r15_release.rst`):
 
     SIGNOFF PASS acs_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS breezeway_acs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits from `5cb866b` to the release change no RTL, constraint, flow
-script or sign-off configuration. They add the hand-off's manifest and
-read-back, the Gray-bus checks, a summary line at the end of each bench run,
-and records and documents. Every own target script passed in that run.
-On its layouts, checked out at the release commit, `make handoff` (with its
-read-back) and the changed Gray-bus script passed again.
+In the same run `make handoff` wrote the views with `MANIFEST.csv` at commit
+`3aa5d0f` and read every view back, and every own target script passed:
+latency, Vt mix, the four-state reset simulation, scan shift through all
+chains, clock figures, Gray buses, flat timing of both modes, channel widths,
+the exception proofs and the current figures. The commits after the release
+change only this README and `runs/`.
 
 Closed: sign-off of both levels in every mode and corner, the targets of the
-table above, the hand-off views and the integration notes. Open: the items
-listed under the table, among them the two lane offsets in range that no
-bench run covers.
+table above, spectra bit-exact at every lane offset in range, the cause of
+the core-reset cut that differed between RTL and netlists (a testbench clock
+start, `runs/r14_bit_exact.rst`) with the cut now specified in
+`doc/interface.rst` and checked to the edge, verdicts kept in report files,
+proofs of the exceptions inside one clock, the current figures for chip
+integration, the hand-off views and the integration notes. Open: the items
+listed under the table.
+
+Release 1.0 (`161aa82`, signed off at `5cb866b`, `runs/r11_release.rst`) is
+replaced by this release.
 
 ## Building and testing
 
@@ -107,6 +127,8 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `make model` | The two protocol models in Murphi |
 | `make layout` | Both levels to GDS |
 | `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the hand-off, then `signoff run` on each level and the project's own target scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make exception-proofs` | The proof of each timing exception inside one clock on the final netlists, after two broken cases fail |
+| `make current-density` | Current per strap, via and bump from the sign-off's IR analysis of the top, after three broken inputs fail |
 | `make handoff` | The views for chip integration in `build/handoff/` with `MANIFEST.csv` (contents, SHA-256, commit): GDS (the top with its partitions merged in), LEF, Liberty at slow, fast and typical, netlist and the single SPEF of both levels, and standalone SDC of both modes, each read back by `make handoff-check` (`doc/integration.rst`) |
 
 `build/` holds every generated file and is never committed.
