@@ -114,7 +114,17 @@ at each level with::
 The sign-off takes ``--record`` only in a run of its own. The release run
 above was started again on a new clone without it. ``runs/signoff.csv`` was
 then renewed by ``signoff run`` with ``--record`` at each level on the release
-run's layouts, in the same clone.
+run's layouts, in the same clone, from 22:53 to 23:53::
+
+    SIGNOFF PASS acs_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS breezeway_acs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Only the two power figures changed in the file (28.8696 to 28.8955 mW and
+246.63 to 246.724 mW).
+
+The CI script ``.ci/run`` was also run on a clean clone of ``3aa5d0f``
+with an empty home folder and no other environment than ``PATH``, beside the
+release run, and passed in 13.5 minutes.
 
 Not checked
 -----------

@@ -8,7 +8,7 @@ acs_channel,exceptions,23
 acs_channel,hold_slack_ns,0.009853
 acs_channel,max_delays_ns,0.8
 acs_channel,period_ns,0.88889
-acs_channel,power_mw,28.8696
+acs_channel,power_mw,28.8955
 acs_channel,setup_slack_ns,0.020316
 acs_channel,synth_cells,24804
 acs_channel,timed_endpoints,25347
@@ -22,7 +22,7 @@ breezeway_acs,exceptions,38
 breezeway_acs,hold_slack_ns,0.008565
 breezeway_acs,max_delays_ns,0.8
 breezeway_acs,period_ns,0.88889
-breezeway_acs,power_mw,246.63
+breezeway_acs,power_mw,246.724
 breezeway_acs,setup_slack_ns,0.032978
 breezeway_acs,synth_cells,9860
 breezeway_acs,timed_endpoints,10548
