@@ -529,3 +529,56 @@ exception-proofs: $(TIMING_INPUTS_flat)
 		> $(TIMING)/breezeway_acs/exception_proofs.txt || status=1; \
 	cat $(TIMING)/acs_channel/exception_proofs.txt $(TIMING)/breezeway_acs/exception_proofs.txt; \
 	exit $$status
+
+# release 1.1: the lag memories' clocks gated by their own enables, as an ECO on the released routed top. Each
+# session reads the database that the one before it saved, in the ECO's own work folder.
+
+ECO1 := $(FLOW)/breezeway_acs_eco1
+ECO1_RESULTS := $(ECO1)/results/asap7/breezeway_acs/base
+ECO1_REPORTS := $(ECO1)/reports/asap7/breezeway_acs/base
+orfs_eco1 = $(call orfs,breezeway_acs) WORK_HOME=$(CURDIR)/$(ECO1)
+eco1_session = $(orfs_eco1) run RUN_SCRIPT=$(CURDIR)/flow/breezeway_acs_eco1/$(1).tcl RUN_LOG_NAME_STEM=eco1_$(1) \
+	ECO_SDC=$(abspath $(CONSTRAINTS)/breezeway_acs.func.sdc) ECO_INPUT=$(abspath $(2)) ECO_OUTPUT=$(abspath $(3))
+
+.PHONY: eco1-layout
+eco1-layout: $(ECO1)/final.gds
+
+$(ECO1)/layout.inputs: $(FLOW)/breezeway_acs/final.odb FORCE
+	$(call stamp,$(FLOW)/breezeway_acs/final.odb $(CONSTRAINTS)/breezeway_acs.func.sdc \
+	  $(CONSTRAINTS)/breezeway_acs.shift.sdc $(call LAYOUT_SCRIPTS,breezeway_acs) $(sort $(wildcard flow/breezeway_acs_eco1/*.tcl)))
+
+# the gates in each clock buffer's place, routed
+$(ECO1)/gates.odb: $(ECO1)/layout.inputs
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
+	$(call eco1_session,gates,$(FLOW)/breezeway_acs/final.odb,$@) > $(ECO1)/gates.log 2>&1 \
+	  || { tail -n 30 $(ECO1)/gates.log; exit 1; }
+	cat $(ECO1_REPORTS)/gates.txt
+
+# setup and hold repair where a mode misses, func first, as for the release, then antennas and fill
+eco1_repair = $(call eco_session,breezeway_acs,$(1),$(2),$(3),$(4)) WORK_HOME=$(CURDIR)/$(ECO1) RUN_LOG_NAME_STEM=eco1_$(1)_$(2)
+
+$(ECO1)/repaired.odb: $(ECO1)/gates.odb
+	rm -f $(ECO1_REPORTS)/eco_*_repair.txt
+	$(call eco1_repair,func,repair,$<,$(ECO1)/func.odb) > $(ECO1)/func_repair.log 2>&1 || { tail -n 30 $(ECO1)/func_repair.log; exit 1; }
+	$(call eco1_repair,shift,repair,$(ECO1)/func.odb,$@) > $(ECO1)/shift_repair.log 2>&1 || { tail -n 30 $(ECO1)/shift_repair.log; exit 1; }
+	cat $(ECO1_REPORTS)/eco_func_repair.txt $(ECO1_REPORTS)/eco_shift_repair.txt
+
+$(ECO1)/routed.odb: $(ECO1)/repaired.odb
+	$(call eco1_session,antenna,$<,$@) > $(ECO1)/antenna.log 2>&1 || { cat $(ECO1_REPORTS)/eco1_antenna.txt || tail -n 30 $(ECO1)/antenna.log; exit 1; }
+	cat $(ECO1_REPORTS)/eco1_antenna.txt
+
+# both modes timed on the result without repair, then the final report and the GDS with the partitions merged
+$(ECO1)/final.gds: $(ECO1)/routed.odb $(FLOW)/acs_channel/final.gds
+	rm -f $(ECO1_REPORTS)/eco_*_final.txt
+	$(call eco1_repair,func,final,$<,) > $(ECO1)/func_final.log 2>&1 || { cat $(ECO1_REPORTS)/eco_func_final.txt; exit 1; }
+	$(call eco1_repair,shift,final,$<,) > $(ECO1)/shift_final.log 2>&1 || { cat $(ECO1_REPORTS)/eco_shift_final.txt; exit 1; }
+	cat $(ECO1_REPORTS)/eco_func_final.txt $(ECO1_REPORTS)/eco_shift_final.txt
+	cp $< $(ECO1_RESULTS)/5_route.odb
+	cp $(call results,breezeway_acs)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(orfs_eco1) do-finish > $(ECO1)/finish.log 2>&1 || { tail -n 30 $(ECO1)/finish.log; exit 1; }
+	$(orfs_eco1) do-gds > $(ECO1)/gds.log 2>&1 || { tail -n 30 $(ECO1)/gds.log; exit 1; }
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1)/final.odb
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1)/final.def
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+$(ECO1)/final.def: $(ECO1)/final.gds ;
