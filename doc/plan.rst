@@ -710,3 +710,295 @@ chain passes from one clock tree to another only through a lockup latch
 (``DLLx1``).
 The reset synchronizer flip-flops are not scanned. Until stitching,
 ``scan_out`` is tied low in the RTL.
+
+
+Release 1.1: lag-memory clock gating
+====================================
+
+Release 1.1 gates the two clock pins (``rclk``, ``wclk``) of each of the
+sixteen lag memories with the memory's read and write enables. In release
+1.0.1 both pins of every ``fakeregfile_128x64`` take every edge of
+``core_clk``, and their internal power is 96.9 mW of the top's 246.7 mW on the
+workload run. The change is a functional ECO on the routed top of release
+1.0.1. The partitions are not touched and keep their release views and
+sign-off. The macro acts only on an edge at which its enable is asserted. A
+gated pin therefore loses only edges on which nothing happens, and the
+function, the readout and the testbench stay as released.
+
+
+Memory clock gates
+------------------
+
+The RTL change is a patch in ``eco/`` on the following modules.
+
+=========================  ===========================================================
+Module                     Change
+=========================  ===========================================================
+``acs_memory_clock_gate``  New wrapper of one ``ICGx8DC_ASAP7_75t_L``, with the ports
+                           ``clk``, ``enable``, ``test_enable`` and ``gated_clk`` of
+                           ``acs_clock_gate``
+``acs_regfile_2p``         New input ``test_enable``. ``u_read_gate`` drives ``rclk``,
+                           enabled by ``read_enable``, and ``u_write_gate`` drives
+                           ``wclk``, enabled by ``write_enable``
+``acs_accumulator``        New input ``scan_en``, wired to ``test_enable`` of its four
+                           banks
+``breezeway_acs``          ``scan_en`` port wired to each accumulator
+=========================  ===========================================================
+
+The enable of each gate is the net that drives ``ren_in`` or ``wen_in``. The
+gate and the macro sample it at the same rising edge, and the macro sees an
+edge exactly in the cycles in which it acts. The engines' ``acs_clock_gate``
+keeps its ``ICGx1_ASAP7_75t_R``. A memory gate drives one macro clock pin of
+25 fF, which ``ICGx1`` would give 357 ps of transition at SS, above the
+227 ps maximum transition of the macro's view. The wrapper names the final
+size because ``ICG*`` cells are don't-use for the flow's repair.
+
+The delays below are read from the Liberty tables, rising output, with the
+macro pin at the 25 fF of its view (estimates, because the view is typical
+only and abstract). SS is ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``,
+``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` and
+``asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz`` (0.63 V, 100 C), and FF the
+``FF`` files of the same names (0.77 V, 0 C). The input transition is 80 ps at
+SS and 40 ps at FF unless a row gives another.
+
+=======================  =============================  ==================  ==================
+Cell                     Load                           SS delay, slew      FF delay, slew
+=======================  =============================  ==================  ==================
+``BUFx16f_ASAP7_75t_L``  both macro pins, 50 fF         51.0 ps, 49.6 ps    26.1 ps, 27.3 ps
+``BUFx16f_ASAP7_75t_L``  two gate clock pins, 11.5 fF   36.4 ps, 19.5 ps    19.0 ps, 11.3 ps
+                         (SS) and 13.6 fF (FF)
+``ICGx8DC_ASAP7_75t_L``  one macro pin, 25 fF, input    33.2 ps, 40.3 ps    17.9 ps, 19.2 ps
+                         20 ps
+``ICGx8DC_ASAP7_75t_L``  one macro pin, 25 fF           39.7 ps, 41.9 ps    19.2 ps, 19.4 ps
+``ICGx1_ASAP7_75t_R``    one macro pin, 25 fF           189.4 ps, 356.9 ps  78.5 ps, 149.5 ps
+=======================  =============================  ==================  ==================
+
+The clock pin of ``ICGx8DC`` is 5.75 fF at SS and 6.80 fF at FF, against
+2.26 fF and 2.71 fF for the input of ``BUFx16f``.
+
+
+Place in the clock tree
+-----------------------
+
+In release 1.0.1 the macro clock pins are detached while the tree is built.
+Each macro then hangs on a ``BUFx16f_ASAP7_75t_L`` of its own
+(``clock_macro_0`` to ``clock_macro_15``), which
+``flow/common/clock_leaves.tcl`` places beside the register leaf buffer
+nearest to the macro and feeds from the net one level above that leaf. The
+buffer drives both clock pins.
+
+In release 1.1 the buffer stays and drives the two gates of its macro, which
+are placed beside the macro's clock pins (``rclk`` and ``wclk`` lie 0.14 µm
+apart on the same edge). The feed nets, the inputs of the sixteen buffers and
+all register clocks keep their release timing, and no existing cell
+is removed or moved. The buffer's load drops from both macro pins to the two
+gate clock pins, and each 25 fF pin hangs on a short stub from its gate.
+
+=============================================  ===========  ===========
+Change of the macro pin's arrival (estimate)   SS           FF
+=============================================  ===========  ===========
+``BUFx16f``, 50 fF to the two gate pins        -14.6 ps     -7.1 ps
+``ICGx8DC`` into 25 fF, input 20 ps            +33.2 ps     +17.9 ps
+Change from the cells alone                    +18.6 ps     +10.8 ps
+=============================================  ===========  ===========
+
+The wire from each buffer to its macro now carries about a quarter of its
+former load, which takes back most of the 8 to 40 ps that this wire adds at
+SS on the release layout (timed on the layout of ``runs/r15_release.rst``
+with its extraction).
+On that layout the earliest sink of the top's tree is a macro pin at both
+corners (``wclk`` of slice 1, bank 3, at 437.3 ps at SS and 281.2 ps at FF,
+late arrival), and the latest at FF is one too (``rclk`` of slice 3, bank 3,
+at 351.0 ps). A macro pin that arrives later narrows the top's skew rather
+than widening it. The top has 87.8 ps of insertion headroom and 29.7 ps
+of block-wide skew headroom (507.2 ps and 70.3 ps at SS). The release's worst
+hold slack at FF on the timed macro inputs (80 a macro, with the write mask
+tied high) is +16.3 ps (``wdata_in`` of slice 0, bank 2), which covers the
++10.8 ps without hold buffers.
+
+The gates are not placed in the buffers' place on the feed nets. Each pair of
+gates would load its feed net with 9.2 fF more at SS (10.9 fF at FF) than the
+buffer it replaced, and the sixteen buffers share three feed nets. With the
+load taken as lumped and an input transition of 40 ps, the driver tables give
+the following, and the leaf buffers on these nets, with their registers, would
+follow the same delay.
+
+==========================================  ========================  =======  ===========  ====================  ====================
+Feed net (release layout)                   Driver                    Macros   Load at SS,  SS delay              FF delay
+                                                                               and added
+==========================================  ========================  =======  ===========  ====================  ====================
+``clknet_3_0_0_clock_top_region_output``    ``BUFx12f_ASAP7_75t_L``   1        43.1 fF +    42.8 ps to 47.0 ps    24.3 ps to 26.7 ps
+                                                                               9.2 fF
+``clknet_3_1_0_clock_top_region_output``    ``BUFx5_ASAP7_75t_R``     5        23.3 fF +    70.0 ps to 129.9 ps   38.9 ps to 68.3 ps
+                                                                               46.2 fF
+``clknet_3_2_0_clock_top_region_output``    ``BUFx12f_ASAP7_75t_L``   10       62.1 fF +    51.3 ps to 92.5 ps    29.5 ps to 53.1 ps
+                                                                               92.4 fF
+==========================================  ========================  =======  ===========  ====================  ====================
+
+Whole branches of the tree would be up to 60 ps later at SS and 30 ps at FF,
+beyond the 29.7 ps of skew headroom, and the feed net of five macros would
+reach 207 ps of transition.
+
+
+Enable timing
+-------------
+
+The enables are timed at the gates' clock pins, one gate delay ahead of the
+macro pins, and against the gate's setup, which is larger than the macro's.
+With the macro pin at its release arrival, an enable path loses the following
+at SS (gate clock input 20 ps, enable 40 ps).
+
+=========================================  ==============  ===============
+Term                                       Rising enable   Falling enable
+=========================================  ==============  ===============
+``ICGx8DC`` setup of ``ENA``               84.8 ps         66.5 ps
+Macro setup of ``ren_in`` and ``wen_in``   50.0 ps         50.0 ps
+(estimate, typical-only view)
+``ICGx8DC`` delay into 25 fF (estimate)    33.2 ps         33.2 ps
+Loss against the release (estimate)        68.0 ps         49.7 ps
+=========================================  ==============  ===============
+
+A later macro pin lowers the loss by the same amount. At FF the gate's hold of
+``ENA`` is -18.4 ps (rising) and -23.9 ps (falling) against the macro's
++50 ps, and the gate's clock pin is 17.9 ps earlier. The enables gain hold
+margin. The release's worst setup path at SS (+33.0 ps) ends at a partial-sum
+pipeline register, not at an enable. Every enable path of the ECO layout must
+still meet setup at SS. A short one is repaired in the ECO by sizing cells of
+its cone, and a cell that must move for it is listed under the ``[frozen]``
+exceptions with its reason. An enable that repair can't close is a reason for
+a further change in the patch, recorded in ``runs/``.
+
+
+Scan
+----
+
+``scan_en`` is the test enable of the 32 memory gates, from the top port through
+``acs_accumulator`` to each ``acs_regfile_2p``. In ``shift`` it is 1, and both
+ports of each lag memory take each edge, as in release 1.0.1. In
+``func`` it is 0 and the enables act. A capture cycle therefore clocks a macro
+when its functional enable is asserted. ``test_mode`` does not reach
+the memory gates.
+
+
+Power
+-----
+
+The Liberty view of ``fakeregfile_128x64`` charges 1.345 pJ on each rising
+and each falling edge of ``rclk`` and ``wclk`` (``internal_power`` of both
+pins, the same at both slew indices). A clocked cycle costs 2.69 pJ a pin.
+Ungated, the 32 pins take 32 × 2.69 pJ × 1.125 GHz = 96.84 mW, and 96.93 mW
+on the workload run, whose clock runs at 0.888 ns. After the ECO a pin costs
+2.69 pJ only in a cycle in which its enable is asserted. Every power figure
+that follows rests on the view's energy and is an estimate.
+
+At full rate a channel's correlator finishes one lag pair in each of 8,192
+cycles of each block of 8,378 cycles. Pair ``p`` of a block goes to bank
+``p/128`` of the active buffer, and each bank of the active buffer takes 4,096
+beats a block. Every beat is written. A beat is read first, unless it is the
+first beat of its pair in the first block of an integration
+(``first_block & beat_first`` in ``acs_accumulator``), which applies to 128
+beats of each bank. The readout reads each of the 256 pairs of a finished
+buffer once, 128 from each bank, one read per issued word (``acs_readout``),
+once every ``N`` blocks (``acs_dump_control``). Back-pressure delays these
+reads and does not repeat them.
+
+=========================  ===========================  ======================
+Port, steady state         Enabled cycles per block     Share of 8,378 cycles
+=========================  ===========================  ======================
+Active buffer, read        4,096 - 128/N                47.4% at N = 1, up to
+                                                        48.9%
+Active buffer, write       4,096                        48.9%
+Finished buffer, read      128/N                        1.5% at N = 1
+Finished buffer, write     0                            0
+Eight ports of a channel   16,384                       24.4% on average
+=========================  ===========================  ======================
+
+The reads that a first block leaves out equal the readout's reads, and the
+average is 24.4% at any ``N``. The workload run of the release sign-off lasts
+45,515 ns (51,253 cycles of 0.888 ns). Each channel sees one history-only block
+and three correlated blocks at ``N`` = 1, with blocks 1 and 3 in buffer 0 and
+block 2 in buffer 1.
+
+=========================  ==================================  ========
+Port, workload run         Enabled cycles                      Share
+=========================  ==================================  ========
+Banks 0 and 1, each port   8,192 (two blocks)                  16.0%
+Banks 2 and 3, each port   4,096 (one block)                   8.0%
+Eight ports of a channel   49,152 of 410,024                   12.0%
+=========================  ==================================  ========
+
+The release sign-off's activity of the workload run shows the same shares:
+``ren_in`` and ``wen_in`` are high 16.0% of the time on banks 0 and 1 and 8.0%
+on banks 2 and 3.
+
+The gates' power is taken from ``asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib``
+(0.7 V, 25 C, the corner of the sign-off's power) by the timer's power
+analysis, with the clock running and the output into 25 fF. A gate
+takes 0.91 µW while its enable is low, and 4.92 µW of internal power and
+13.78 µW of switching power when it is enabled in all cycles. The sixteen
+macro buffers, driving two gate clock pins (12.3 fF at TT) and their release
+wire instead of both macro pins, drop from 0.63 mW to about 0.28 mW.
+
+==============================================  ==================  ==================
+Top power, workload run (estimate)              Release 1.0.1       Release 1.1
+==============================================  ==================  ==================
+Clock pins of the 16 lag memories               96.9 mW             11.6 mW
+Macro clock buffers (16 ``BUFx16f``)            0.6 mW              0.3 mW
+Memory clock gates (32 ``ICGx8DC``)             none                0.1 mW
+Partitions (4 times 28.9 mW)                    115.6 mW            115.6 mW
+SRAM allowance (16 times 1.5 mW)                24.0 mW             24.0 mW
+Other cells of the top, lag-memory leakage      9.6 mW              9.6 mW
+Top                                             246.7 mW            161.2 mW
+==============================================  ==================  ==================
+
+The release figures come from the sign-off of the release layout
+(``runs/signoff.csv`` and that run's power of each instance). Release 1.1 takes
+161.2 mW on the workload run, 23.8 mW under the goal of 185 mW. In steady
+state at full rate the gating saves 73.2 mW of the clock pins' 96.8 mW, and the
+gates take 0.17 mW. Even with the steady-state share of 24.4% the workload run
+would take 173.3 mW, under the goal.
+
+
+ECO rule
+--------
+
+Release 1.0.1's RTL, constraints and layout scripts stay as they are, and
+``make layout`` rebuilds its databases bit for bit. The RTL change is the patch
+in ``eco/``, which make applies to a copy under
+``build/flow/breezeway_acs_eco1/rtl/``. The copy is synthesized with the
+release's settings into ``build/flow/breezeway_acs_eco1/synth.v``.
+
+The ECO is a scripted stage on the released routed top
+(``build/flow/breezeway_acs/final.odb``). It adds the 32 gates, connects
+each one's clock to its macro's buffer output, its enable to the net on
+``ren_in`` or ``wen_in`` and its test enable to ``scan_en``, and places them
+legally beside the macro pins with all existing cells fixed. It then times
+the enables, repairs any short one, routes the changed nets incrementally, and
+adds fill. It writes ``final.odb``, ``final.def`` and ``final.gds`` in
+``build/flow/breezeway_acs_eco1/``, with the final report outputs under
+``results/asap7/breezeway_acs/base/``.
+
+The ECO is signed off with ``signoff/breezeway_acs_eco1.toml``, on the
+design ``designs/breezeway_acs_eco1.json`` (the patched copy). It
+includes the top's locked limits (``signoff/breezeway_acs.limits.toml``) and
+the same bump feed points, and adds a goal of ``power_mw`` at most 185. Its
+``[frozen]`` table starts from the released routed top and keeps the ports,
+pins, pin order, outline and placement of every existing cell. No cell is
+removed, and the exceptions list only cells that the enable repair must move,
+each with its reason. Sign-off covers both modes and both corners as for the
+release, and the project's scripts (clock figures with the gated macro
+pins, latency, flat timing, Gray buses, scan shift, reset simulation,
+exception proofs and current figures) run on the ECO layout, whose views are
+the hand-off of release 1.1.
+
+=============================================  ======================  ==============================
+Figure                                         Release 1.0.1           Release 1.1
+=============================================  ======================  ==============================
+Top power, workload run                        246.7 mW                at most 185 mW (161.2 mW
+                                                                       estimated)
+Core insertion, block-wide skew                507.2 ps, 70.3 ps       at most 595 ps and 100 ps,
+                                                                       with the gated macro pins
+Macro clock-pin transition (estimate)          ``BUFx16f`` into 50 fF  ``ICGx8DC`` into 25 fF, below
+                                                                       the view's 227 ps
+Every other limit and goal                     met                     met, unchanged
+=============================================  ======================  ==============================
