@@ -184,3 +184,95 @@ slots, the 14-bit partial sums and 32-bit lag sums, the lag memory map, the
 two-cycle read-modify-write window against the 64-cycle recurrence, the
 register file stage at the slow corner, the port budgets and the IR-drop
 split.
+
+
+Release 1.1: lag-memory clock gating
+====================================
+
+The plan of release 1.1, which gates the clock pins of the lag memories by
+their enables as an ECO on the released top, was reviewed against the
+requirements and the released design. The review was given the requirements,
+the plan and the released checkout, and worked faults in operation, at mode
+changes and against the budgets. It found no functional difference between
+the gated and the ungated design. A gated edge falls exactly where the macro
+acts in release 1.0.1, in normal traffic, across a buffer swap, at reset and
+in the first cycle after it, in scan shift and capture, and from random or
+all-ones start states. Rows E1 to E5 are the faults that it found. Here a
+fault is serious when the ECO could not sign off with it, and minor when it
+changes a figure or a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The plan used the engines' ``acs_clock_gate``, whose cell is
+       ``ICGx1``. Driving one macro clock pin of 25 fF, it gives about
+       190 ps of delay and over 350 ps of transition at SS, and every gated
+       pin breaks the clock slew limit. ``ICG*`` cells are don't-use, and
+       the ECO's repair can't upsize them.
+     - serious
+     - The lag memories get a gate wrapper of their own,
+       ``acs_memory_clock_gate``, with ``ICGx8DC_ASAP7_75t_L`` (33 to
+       40 ps of delay and 40 to 42 ps of transition into 25 fF at SS). The
+       engines' ``acs_clock_gate`` is unchanged.
+     - Sign-off electrical and clocks checks on the ECO layout, and the
+       clock figures at the 32 gated pins at both corners.
+   * - E2
+     - Each macro is clocked by one ``BUFx16f`` (``clock_macro_N``) that
+       drives both pins. An ``ICGx1`` behind it adds about 190 ps at SS,
+       against 87.8 ps of insertion headroom and 29.7 ps of skew headroom.
+       A gate tapped higher in the tree misses at one corner by 30 to
+       50 ps, because its delay scales from FF to SS unlike the buffers',
+       and leaves the buffer dead or removed, which the ``[frozen]``
+       placement key fails.
+     - serious
+     - With the gate of E1 the buffer stays and drives the two gates,
+       which stand beside the macro pins. From the cell tables the pins
+       arrive 18.6 ps later at SS and 10.8 ps at FF, less the wire delay
+       that the lighter buffer net gains, and the feed nets and all
+       register clocks keep their timing. Gates in the buffers' place were
+       rejected, because their clock pins (5.75 fF against the buffer's
+       2.26 fF at SS) would add up to 92 fF to a feed net shared by ten
+       buffers and slow whole branches by up to 60 ps. No cell is removed.
+     - The ECO's run record (arrival of each macro pin before and after at
+       SS and FF, hold at FF), sign-off frozen check.
+   * - E3
+     - The enables are timed at the gate's clock pin, one gate delay
+       earlier than the macro pin, and the gate's setup is larger. Each
+       enable path loses about 60 ps, against the top's worst setup slack
+       of +33 ps. A cell that repair upsizes may then be moved by the
+       legalizer.
+     - minor
+     - The plan derives the loss (68.0 ps for a rising enable at SS). The
+       enable cones are timed on the released database before the ECO, and
+       a short one is repaired in the ECO. A resized cell stays in place or
+       is listed under the ``[frozen]`` exceptions with its reason. An
+       enable that repair can't close is a reason for a further change in
+       the patch.
+     - The ECO's run record (slack of each enable path before and after),
+       sign-off slack and frozen checks.
+   * - E4
+     - The plan gave 1.345 pJ a cycle for each clock pin, which gives
+       48 mW, not 97 mW. The macro's view charges 1.345 pJ on each edge.
+     - minor
+     - Corrected to 2.69 pJ a cycle for each pin. The 97 mW and the saving
+       stand.
+     - The ECO's run record (power of each part before and after).
+   * - E5
+     - The plan counted 142 inputs on each macro. There are 144, of which
+       the 64 write-mask bits are tied high, and 80 are timed.
+     - minor
+     - Corrected.
+     - None needed.
+
+The review recomputed the clock-pin power (96.8 mW) and the share of enabled
+port cycles in steady state (24.5%, a saving of 73 mW), and found the goal of
+185 mW met. Its estimate for the workload run, about 15% and 164 mW, is
+replaced in the plan by the share counted from the run's beats, 12.0% and
+161.2 mW.
