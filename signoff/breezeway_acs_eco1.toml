@@ -1,4 +1,3 @@
-# release 1.1: the lag memories' clock pins gated by their own enables, as an ECO on the released routed top
 include = ["signoff/breezeway_acs.limits.toml", "signoff/breezeway_acs.bumps.toml"]
 design = "designs/breezeway_acs_eco1.json"
 
@@ -111,12 +110,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched after the first global placement"
 
-# the released routed top as make rebuilds it; the ECO keeps every other cell where it stands
+# the released routed top as make rebuilds it; the ECO adds the 32 gates and holds every other cell in place
 [frozen]
 start = "build/flow/breezeway_acs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["clock_macro_*"]
-reason = "each lag memory's clock buffer (clock_macro_0 to clock_macro_15) is replaced in its place by the two clock gates of its read and write ports, fed from the same net, so that the macro pins' arrival stays that of the release"
 
 [[goal]]
 figure = "power_mw"
