@@ -18,8 +18,14 @@ for lib in $LIB_FILES; do
   lib_args+=(--lib "$lib")
 done
 
+# a level's black boxes in synthesis stay boxes in the reference
+box_args=()
+for module in ${SYNTH_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$module")
+done
+
 # scan outputs are compared in no mode: off the reference, and a wire in the copy of the netlist
-gatesyn ref --top "$DESIGN_NAME" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$DESIGN_NAME" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
   --threads "$NUM_CORES" --findings in/ref.findings -o in/ref.v $VERILOG_FILES
 python3 - "$netlist" in/net.v <<'PY'
 import re, sys

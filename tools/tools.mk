@@ -14,12 +14,36 @@ $(call orfs,$(1)) run-yosys YOSYS_EXE=$(GATESYN) RUN_YOSYS_ARGS=$(abspath $(TOOL
 grep -h 'FLOW-04[0-2]' $(FLOW)/$(1)/synth.log
 endef
 
+# the same settings on other sources in a flow folder of their own: level, folder and file list
+define synthesize_sources
+$(call orfs_sources,$(1),$(2),$(3)) run-yosys YOSYS_EXE=$(GATESYN) RUN_YOSYS_ARGS=$(abspath $(TOOLS_DIR)/synth.tcl) \
+	> $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
+grep -h 'FLOW-04[0-2]' $(2)/synth.log
+endef
+
 # level, netlist and work folder, run in the flow's environment as synthesis is
 define prove_equivalent
 $(call orfs,$(1)) run-yosys YOSYS_EXE=$(abspath $(TOOLS_DIR)/equivalence.sh) \
 	RUN_YOSYS_ARGS="$(abspath $(2)) $(abspath $(3)) $(CLOCK_PORTS_$(1))" \
 	> $(3).log 2>&1 || { tail -n 30 $(3).log; exit 1; }
 tail -n 1 $(3)/eqcheck.log
+endef
+
+# level, flow folder and file list of other sources, then the netlist and the work folder
+define prove_equivalent_sources
+$(call orfs_sources,$(1),$(2),$(3)) run-yosys YOSYS_EXE=$(abspath $(TOOLS_DIR)/equivalence.sh) \
+	RUN_YOSYS_ARGS="$(abspath $(4)) $(abspath $(5)) $(CLOCK_PORTS_$(1))" \
+	> $(5).log 2>&1 || { tail -n 30 $(5).log; exit 1; }
+tail -n 1 $(5)/eqcheck.log
+endef
+
+# the same for a netlist that must differ: only a counterexample passes, since a run without an answer exits 2
+define prove_different_sources
+status=0; \
+$(call orfs_sources,$(1),$(2),$(3)) run-yosys YOSYS_EXE=$(abspath $(TOOLS_DIR)/equivalence.sh) \
+	RUN_YOSYS_ARGS="$(abspath $(4)) $(abspath $(5)) $(CLOCK_PORTS_$(1))" > $(5).log 2>&1 || status=$$?; \
+test $$status -ne 0 || { echo "$(4) was proved equal"; exit 1; }; \
+grep '\[eqcheck\] Verdict: NOT-EQUIVALENT (exit 1)' $(5)/eqcheck.log || { tail -n 30 $(5).log; exit 1; }
 endef
 
 .PHONY: tool-versions
@@ -42,6 +66,15 @@ reset-x:
 	$(POPPY) sim -f $(RESET_X_DIR)/files.f $(addprefix -v ,$(KIT_CELL_MODELS)) --top reset_x_tb --timescale 1ns/1ps \
 		--threads 4 --seed 1 > $(RESET_X_DIR)/sim.log 2>&1 || { tail -n 30 $(RESET_X_DIR)/sim.log; exit 1; }
 	grep '^RESET-X PASS' $(RESET_X_DIR)/sim.log
+
+# the same for a target of other sources: its folder, then cell models beyond the kit's
+define simulate_reset_x
+mkdir -p $(1)
+printf '%s\n' $(abspath $^) > $(1)/files.f
+$(POPPY) sim -f $(1)/files.f $(addprefix -v ,$(KIT_CELL_MODELS) $(2)) --top reset_x_tb --timescale 1ns/1ps \
+	--threads 4 --seed 1 > $(1)/sim.log 2>&1 || { tail -n 30 $(1)/sim.log; exit 1; }
+grep '^RESET-X PASS' $(1)/sim.log
+endef
 
 # scan shift simulation of a level, with its file list, chain lengths and log in one folder
 
