@@ -529,3 +529,75 @@ exception-proofs: $(TIMING_INPUTS_flat)
 		> $(TIMING)/breezeway_acs/exception_proofs.txt || status=1; \
 	cat $(TIMING)/acs_channel/exception_proofs.txt $(TIMING)/breezeway_acs/exception_proofs.txt; \
 	exit $$status
+
+# release 1.1: the lag-memory clock gating, applied as a patch to a copy of rtl/ and synthesized with the top's
+# settings in a flow folder of its own, so that the release's sources and databases stay as they are
+
+.PHONY: eco1-rtl eco1-synth eco1-equivalence reset-x-eco1 latency-eco1
+
+ECO1 := $(FLOW)/breezeway_acs_eco1
+ECO1_PATCH := eco/lag_memory_clock_gating.patch
+ECO1_SOURCES := $(sort $(shell find rtl -type f) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO1_PATCH)))
+ECO1_COPY := $(addprefix $(ECO1)/,$(ECO1_SOURCES))
+RTL_breezeway_acs_eco1 := $(addprefix $(ECO1)/,rtl/acs_pkg.sv \
+	$(foreach folder,common channel top,$(filter rtl/$(folder)/%.sv,$(ECO1_SOURCES))))
+
+# the flow's make with a level's settings on other sources: level, work folder and file list
+orfs_sources = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(2)) \
+	VERILOG_FILES="$(abspath $(3))" \
+	SDC_FILE=$(abspath $(CONSTRAINTS)/$(1).func.sdc) \
+	FUNC_SDC_FILE=$(abspath $(CONSTRAINTS)/$(1).func.sdc) \
+	NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(PLACE_ROUTE_EXE)
+
+eco1-rtl: $(ECO1_COPY)
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/rtl.inputs: FORCE
+	$(call stamp,$(shell find rtl -type f | sort) $(ECO1_PATCH))
+
+$(ECO1_COPY) &: $(ECO1)/rtl.inputs
+	rm -rf $(ECO1)/rtl
+	cp -R rtl $(ECO1)/rtl
+	patch -p1 -d $(ECO1) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO1_PATCH)
+
+$(ECO1)/synth.inputs: $(ECO1_COPY) FORCE
+	$(call stamp,$(RTL_breezeway_acs_eco1) $(CONSTRAINTS)/breezeway_acs.func.sdc tools/synth.tcl flow/breezeway_acs/config.mk)
+
+# the 32 gates by their instance names in the flat netlist, which the layout's ECO takes for its own cells.
+# ICG* is a don't-use cell, so only the instantiated gates may be there, each kept at its strength.
+ECO1_GATES := $(foreach channel,0 1 2 3,$(foreach bank,0 1 2 3,$(foreach port,read write, \
+	slice[$(channel)].u_accumulator.bank[$(bank)].u_lag_memory.u_$(port)_gate.u_icg)))
+memory_gates = grep -oE '^\s*ICG\w+\s+\S+' $(1) | awk '{ sub(/^\\/, "", $$2); print $$2, $$1 }' | sort \
+	| diff <(printf '%s ICGx8DC_ASAP7_75t_L\n' $(ECO1_GATES) | sort) -
+ECO1_NETLIST := $(ECO1)/results/asap7/breezeway_acs/base/1_2_yosys.v
+
+$(ECO1)/synth.v: $(ECO1)/synth.inputs
+	$(call synthesize_sources,breezeway_acs,$(ECO1),$(RTL_breezeway_acs_eco1))
+	sed -f tests/cases/memory_gate_weak/weak.sed $(ECO1_NETLIST) > $(ECO1)/memory_gate_weak.v
+	! $(call memory_gates,$(ECO1)/memory_gate_weak.v)
+	$(call memory_gates,$(ECO1_NETLIST))
+	cp $(ECO1_NETLIST) $@
+
+# the synthesized netlist against the patched RTL, with the partitions as black boxes. A copy whose bank 0 of
+# channel 0 has its read and write clocks swapped must be told apart first.
+eco1-equivalence: $(ECO1)/synth.v
+	rm -rf $(ECO1)/clocks_swapped
+	mkdir -p $(ECO1)/clocks_swapped
+	sed -f tests/cases/equivalence_clocks_swapped/swap.sed $< > $(ECO1)/clocks_swapped/synth.v
+	! cmp -s $< $(ECO1)/clocks_swapped/synth.v
+	$(call prove_different_sources,breezeway_acs,$(ECO1),$(RTL_breezeway_acs_eco1),$(ECO1)/clocks_swapped/synth.v,$(ECO1)/clocks_swapped/equivalence)
+	$(call prove_equivalent_sources,breezeway_acs,$(ECO1),$(RTL_breezeway_acs_eco1),$<,$(ECO1)/equivalence)
+
+# four-state reset simulation of the patched RTL. The kit models the R cells alone, so the gates' L cell comes
+# from the renamed copies that the scan simulation uses.
+reset-x-eco1: $(RTL_breezeway_acs_eco1) $(sort $(filter $(ECO1)/rtl/models/%.sv,$(ECO1_COPY))) tests/reset_x/reset_x_tb.sv \
+		| $(SCAN)/models/asap7_L.v
+	$(call simulate_reset_x,build/reset_x_eco1,$(SCAN)/models/asap7_L.v)
+
+# the partial-sum latency with the synthesized ECO top, after the case that must fail
+latency-eco1: $(FLOW)/acs_channel/synth.v $(ECO1)/synth.v
+	! python3 scripts/check_latency.py tests/cases/latency_extra_stage/acs_channel.v tests/cases/latency_extra_stage/breezeway_acs.v
+	python3 scripts/check_latency.py $^
