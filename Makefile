@@ -304,6 +304,13 @@ ci:
 	$(MAKE) early-acs_channel early-breezeway_acs
 	$(MAKE) check-acs_channel
 	$(MAKE) scan-shift-acs_channel
+	$(MAKE) ci-eco1
+
+# release 1.1 on the patched RTL: its own bench and mutants, synthesis and equivalence, reset and latency
+.PHONY: ci-eco1
+ci-eco1: eco1-rtl
+	signoff run signoff/breezeway_acs_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci_eco1 -j $(FLOW_THREADS)
+	$(MAKE) eco1-synth eco1-equivalence latency-eco1 reset-x-eco1
 
 # both levels to the GDS, then one whole sign-off at a time, the partition first
 # the project's own target scripts run whatever the verdicts, and any failure fails the target
