@@ -291,3 +291,90 @@ Partition results
    * - 105, odd buffer full
      - Survived
      - Caught by skew_range
+
+Release 1.1 draw
+----------------
+
+The release 1.1 configuration (``signoff/breezeway_acs_eco1.toml``) runs the
+same bench on the patched copy of the RTL in
+``build/flow/breezeway_acs_eco1/rtl``, which ``make eco1-rtl`` makes from
+``eco/lag_memory_clock_gating.patch``. At ``a9aa093``, on a clean clone, the
+lock, design, bench and coverage checks passed with 744 of 744 lines and 306
+of 306 branches covered, and the mutant check passed its bars with four
+survivors::
+
+    PASS  mutants      2 of 2 items passed, 890 s
+    all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+A second run on the same patched RTL drew the same mutants with the same
+verdicts. The draw is the release top's, with the lines of
+``acs_accumulator.sv`` and ``acs_regfile_2p.sv`` moved by the patch, except
+that mutant 16, in the new gate wrapper, takes the place of the release's
+mutant 29 (a constant of ``tap[c]`` in engine 11 of channel 3, which was
+caught). The draw over all modules therefore drops from 28 to 27 of 30.
+
+Survivors 22, 26 and 102 are the release's 21, 25 and 102, on the same
+expressions and instances. The patch changes only the lag memories' clocks,
+so the reasons given above still hold: 22 costs power only, 26 shows only
+when ``scan_en`` is high in mission traffic, and 102 needs a power-up state
+that no reset leads to. Mutant 16 is new.
+
+Lag-memory gate test pin (16)
+-----------------------------
+
+``acs_memory_clock_gate.sv:9`` inverts the test enable at pin SE of the write
+gate of bank 3 in the lag memory of channel 0
+(``slice[0].u_accumulator.bank[3].u_lag_memory.u_write_gate.u_icg``). The
+report names the net after another gate's ``test_enable``, because every
+gate's test enable is the one ``scan_en`` net. With ``scan_en`` low, as in
+``func`` mode, the gate then passes every ``core_clk`` edge to ``wclk``, which
+is how release 1.0.1 clocks that pin. The macro writes only on an edge with
+``wen_in`` high, and ``wen_in`` is the gate's own enable, so every extra edge
+leaves the bank as it was and only the pin's clock power rises. With
+``scan_en`` high the gate follows ``write_enable`` instead of passing every
+edge, and the macro again acts on the same edges. The mutant changes only the
+power and the effect of the test enable on one macro clock pin, and no output
+shows it. The check's rule for a clock gate's test pin did not set it aside,
+because here the pin is high while ``scan_en`` is low.
+
+Applied by hand to that one gate in a copy of the patched RTL, it passed the
+twelve runs in Verilator from an all-ones start with assertions off. The same
+copy with that gate's enable inverted instead failed the workload run, which
+shows that the edit reached the instance::
+
+    BENCH FAIL channel 0 word 386 (frame word 129) is ffffffffffffffff, expected 000001c0fffffbf4 (at 30836.856 ns)
+
+The netlist is held to the gate as patched. A copy of the synthesized netlist
+with SE of that gate tied high went through the same equivalence check as
+``make eco1-equivalence``, which found the difference at ``wclk`` of that
+bank with ``scan_en`` held at 0. No bench change is made for the release, so
+mutant 16 stays a survivor.
+
+Release 1.1 results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (release 1.1 draw)
+     - Verdict
+     - Reason
+   * - 16, lag-memory write gate test pin
+     - Survives
+     - Power and test enable only
+   * - 22 (release 21), sequencer tail term
+     - Survives
+     - Power only, and the RTL assertion fails
+   * - 26 (release 25), engine tap bit
+     - Survives
+     - Needs ``scan_en`` high in mission traffic
+   * - 102, engine clock enable
+     - Survives
+     - Needs a power-up state
+
+Mutant 16 was matched to the report by instance and expression, not by
+comparing netlists with the check's own. Its effect with ``scan_en`` high
+was reasoned from the gate and the macro model and not simulated, since the
+bench keeps ``scan_en`` low. Mutant 102 changes neither only power nor only
+the test enable, and stays a survivor for the reason given above.
