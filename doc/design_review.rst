@@ -239,7 +239,11 @@ changes a figure or a margin.
        register clocks keep their timing. Gates in the buffers' place were
        rejected, because their clock pins (5.75 fF against the buffer's
        2.26 fF at SS) would add up to 92 fF to a feed net shared by ten
-       buffers and slow whole branches by up to 60 ps. No cell is removed.
+       buffers and slow whole branches by up to 60 ps. Built on the released
+       layout, that form moved clock arrivals by up to 99.4 ps and gave a
+       gate clock transition of 428 ps at SS, and sizing up the feed nets'
+       drivers took back only 6 ps (``runs/r16_eco1_gates.rst``). No cell is
+       removed.
      - The ECO's run record (arrival of each macro pin before and after at
        SS and FF, hold at FF), sign-off frozen check.
    * - E3
@@ -276,3 +280,59 @@ port cycles in steady state (24.5%, a saving of 73 mW), and found the goal of
 185 mW met. Its estimate for the workload run, about 15% and 164 mW, is
 replaced in the plan by the share counted from the run's beats, 12.0% and
 161.2 mW.
+
+The changed plan, with the gates behind each macro's buffer, was reviewed
+again in the same way by a review given only the requirements and the plan.
+Rows E6 to E9 are its findings. It recomputed and found sound the cell
+figures, the arrival change from the cells, hold on the macro inputs at FF
+(5.0 ps left), the read-data setup (at least 10.3 ps left), the insertion
+(at most 526.7 ps), the clock transitions, the function in traffic, at the
+buffer swap, at reset and from any start state, scan shift and capture, the
+power and the IR-drop trend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E6
+     - The released top is filled, so no free site is left for a gate
+       2.592 µm wide beside a macro pin (``wclk`` of slice 1, bank 3, at
+       y = 31.692 µm) while every existing cell stays.
+     - serious
+     - The ECO takes the filler and decap cells out before it places the
+       gates and puts them back afterwards. The ``[frozen]`` placement
+       compares the other cells.
+     - Sign-off placement and frozen checks on the ECO layout, and the
+       ECO's list of changed cells (``scripts/eco_changes.py``).
+   * - E7
+     - Results written under ``results/asap7/breezeway_acs/base/`` of the
+       release's work folder would replace the release top's final netlist,
+       and the release's sign-off would then fail equivalence.
+     - serious
+     - The ECO runs the flow's make in a work folder of its own,
+       ``build/flow/breezeway_acs_eco1/``, and only reads the release's.
+     - Sign-off of ``breezeway_acs`` and ``breezeway_acs_eco1`` in one
+       ``make signoff`` run.
+   * - E8
+     - The enable loss of 68.0 ps holds for one wire length only. With
+       40 ps of wire gain and a 40 ps clock transition at the gate, a rising
+       enable loses about 87 ps, and that bank's macro pin arrives about
+       12 ps earlier than in the release.
+     - minor
+     - The plan gives the bound, and the ECO times each of the 32 enables
+       before and after.
+     - The ECO's run record (slack of each enable before and after, arrival
+       of each macro pin).
+   * - E9
+     - At FF the latest sink of the top is a macro pin, so a later macro pin
+       widens the skew, up to about 82 ps, and the plan's claim that it
+       narrows it is wrong.
+     - minor
+     - The plan states the bound and leaves the measured skew to the clock
+       figures.
+     - The project's clock figures on the ECO layout at both corners.

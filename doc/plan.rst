@@ -809,9 +809,13 @@ with its extraction).
 On that layout the earliest sink of the top's tree is a macro pin at both
 corners (``wclk`` of slice 1, bank 3, at 437.3 ps at SS and 281.2 ps at FF,
 late arrival), and the latest at FF is one too (``rclk`` of slice 3, bank 3,
-at 351.0 ps). A macro pin that arrives later narrows the top's skew rather
-than widening it. The top has 87.8 ps of insertion headroom and 29.7 ps
-of block-wide skew headroom (507.2 ps and 70.3 ps at SS). The release's worst
+at 351.0 ps). At FF a later macro pin therefore widens the top's skew, and a
+bank whose long wire gains more than the gate adds arrives earlier than in the
+release. With the wire gains above, the skew stays under about 82 ps at both
+corners, against the limit of 100 ps. The top has 87.8 ps of insertion
+headroom and 29.7 ps of block-wide skew headroom at SS (507.2 ps and 70.3 ps,
+where the earliest sink is not a macro pin). The clock figures of the ECO
+layout give the measured skew at both corners. The release's worst
 hold slack at FF on the timed macro inputs (80 a macro, with the write mask
 tied high) is +16.3 ps (``wdata_in`` of slice 0, bank 2), which covers the
 +10.8 ps without hold buffers.
@@ -858,7 +862,13 @@ Macro setup of ``ren_in`` and ``wen_in``   50.0 ps         50.0 ps
 Loss against the release (estimate)        68.0 ps         49.7 ps
 =========================================  ==============  ===============
 
-A later macro pin lowers the loss by the same amount. At FF the gate's hold of
+The loss of each enable depends on its bank's wire from the buffer to the
+macro, whose lighter load gains back part of the gate delay, and on the clock
+transition at the gate. With 40 ps of wire gain and a clock transition of
+40 ps at the gate, the rising loss reaches about 87 ps, so every enable with
+less than about 87 ps of setup slack in the release is a candidate for repair.
+The ECO times all 32 enables on the released database and again on its own.
+At FF the gate's hold of
 ``ENA`` is -18.4 ps (rising) and -23.9 ps (falling) against the macro's
 +50 ps, and the gate's clock pin is 17.9 ps earlier. The enables gain hold
 margin. The release's worst setup path at SS (+33.0 ps) ends at a partial-sum
@@ -969,23 +979,26 @@ in ``eco/``, which make applies to a copy under
 release's settings into ``build/flow/breezeway_acs_eco1/synth.v``.
 
 The ECO is a scripted stage on the released routed top
-(``build/flow/breezeway_acs/final.odb``). It adds the 32 gates, connects
-each one's clock to its macro's buffer output, its enable to the net on
-``ren_in`` or ``wen_in`` and its test enable to ``scan_en``, and places them
-legally beside the macro pins with all existing cells fixed. It then times
-the enables, repairs any short one, routes the changed nets incrementally, and
-adds fill. It writes ``final.odb``, ``final.def`` and ``final.gds`` in
-``build/flow/breezeway_acs_eco1/``, with the final report outputs under
-``results/asap7/breezeway_acs/base/``.
+(``build/flow/breezeway_acs/final.odb``). The routed top is filled, so the
+ECO first takes out the filler and decap cells. It adds the 32 gates,
+connects each one's clock to its macro's buffer output, its enable to the net
+on ``ren_in`` or ``wen_in`` and its test enable to the nearest net of
+``scan_en``'s buffer tree, and places them legally beside the macro pins with
+all other cells locked. It then times the enables, repairs any short one,
+routes the changed nets incrementally, checks antennas and puts the fill back.
+The flow's make runs in a work folder of its own,
+``build/flow/breezeway_acs_eco1/``, which holds ``final.odb``, ``final.def``
+and ``final.gds`` and, under ``results/asap7/breezeway_acs/base/``, the final
+report outputs. The release's work folder is only read.
 
 The ECO is signed off with ``signoff/breezeway_acs_eco1.toml``, on the
 design ``designs/breezeway_acs_eco1.json`` (the patched copy). It
 includes the top's locked limits (``signoff/breezeway_acs.limits.toml``) and
 the same bump feed points, and adds a goal of ``power_mw`` at most 185. Its
 ``[frozen]`` table starts from the released routed top and keeps the ports,
-pins, pin order, outline and placement of every existing cell. No cell is
-removed, and the exceptions list only cells that the enable repair must move,
-each with its reason. Sign-off covers both modes and both corners as for the
+pins, pin order, outline and placement of every existing cell, fill left
+out. No cell is removed, and the exceptions list only cells that the enable
+repair must move, each with its reason. Sign-off covers both modes and both corners as for the
 release, and the project's scripts (clock figures with the gated macro
 pins, latency, flat timing, Gray buses, scan shift, reset simulation,
 exception proofs and current figures) run on the ECO layout, whose views are
