@@ -314,18 +314,20 @@ ci-eco1: eco1-rtl
 	signoff run signoff/breezeway_acs_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci_eco1 -j $(FLOW_THREADS)
 	$(MAKE) eco1-synth eco1-equivalence latency-eco1 reset-x-eco1
 
-# both levels to the GDS, then one whole sign-off at a time, the partition first
-# the project's own target scripts run whatever the verdicts, and any failure fails the target
+# both levels to the GDS and the release 1.1 ECO on the top, then one whole sign-off at a time, the partition
+# first. The project's own target scripts run whatever the verdicts, and any failure fails the target.
 OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-timing channel-widths exception-proofs \
 	current-density
 
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
-signoff: layout handoff check bumps-current
+signoff: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes
 	status=0; \
-	signoff run signoff/acs_channel.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/breezeway_acs.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/acs_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_ECO1) || status=1; \
 	exit $$status
 
 clean-flow:
@@ -662,3 +664,13 @@ $(ECO1)/final.gds: $(ECO1)/routed.odb $(FLOW)/acs_channel/final.gds
 	cp $(ECO1_RESULTS)/6_final.gds $@
 
 $(ECO1)/final.def: $(ECO1)/final.gds ;
+
+# the cells and wires that the ECO changed against the released top, after a DEF cut off in its components
+# that must fail
+.PHONY: eco1-changes
+eco1-changes: $(ECO1)/final.def $(FLOW)/breezeway_acs/final.def
+	head -n 4000 $< > $(ECO1)/changes_cut.def
+	! python3 scripts/eco_changes.py $(FLOW)/breezeway_acs/final.def $(ECO1)/changes_cut.def > $(ECO1)/changes_cut.txt 2>&1
+	grep '^FAIL .*changes_cut.def: no COMPONENTS or NETS section' $(ECO1)/changes_cut.txt
+	python3 scripts/eco_changes.py $(FLOW)/breezeway_acs/final.def $< > $(ECO1)/changes.txt
+	grep -v '^rerouted\|^new net' $(ECO1)/changes.txt
