@@ -43,10 +43,13 @@ reset-x:
 		--threads 4 --seed 1 > $(RESET_X_DIR)/sim.log 2>&1 || { tail -n 30 $(RESET_X_DIR)/sim.log; exit 1; }
 	grep '^RESET-X PASS' $(RESET_X_DIR)/sim.log
 
-# scan shift simulation of a level, with its file list, chain lengths and log in one folder
+# scan shift simulation of a level, with its file list, chain lengths and log in one folder; the run alone serves a
+# case that must fail
+
+scan_shift_run = $(POPPY) sim -f $(1)/files.f -nospecify --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 \
+	$$(cat $(1)/chains.args) > $(1)/sim.log 2>&1
 
 define simulate_scan_shift
-$(POPPY) sim -f $(1)/files.f -nospecify --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 $$(cat $(1)/chains.args) \
-	> $(1)/sim.log 2>&1 || { tail -n 30 $(1)/sim.log; exit 1; }
+$(call scan_shift_run,$(1),$(2)) || { tail -n 30 $(1)/sim.log; exit 1; }
 grep -E '^(chain|SCAN-SHIFT PASS)' $(1)/sim.log
 endef
