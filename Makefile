@@ -429,8 +429,9 @@ $(foreach run,$(LEVELS) flat,$(eval clock-figures-$(run): $(TIMING_INPUTS_$(run)
 $(foreach run,acs_channel flat,$(eval gray-spread-$(run): $(TIMING_INPUTS_$(run))))
 flat-timing-func flat-timing-shift: $(TIMING_INPUTS_flat)
 
+# a reference table of the memory clock pins' arrivals is set beside this run's, at the top alone
 clock-figures-%:
-	$(call timing_script,clock_figures,$*,clock_figures)
+	$(call timing_script,clock_figures,$*,clock_figures,$(if $(CLOCK_REFERENCE_$*),REFERENCE=$(CLOCK_REFERENCE_$*)))
 
 gray-spread-%:
 	$(call timing_script,gray_spread,$*,gray_spread)

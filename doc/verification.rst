@@ -251,7 +251,8 @@ Sign-off and project scripts
      - CI on the synthesized netlists, and ``make signoff``
    * - Insertion and skew script
      - Core and lane clock budgets at both corners, on the routed top and
-       flat (R10)
+       flat (R10), with every memory clock pin reached by a rising edge of
+       ``core_clk`` and counted
      - ``make signoff``
    * - Gray-bus arrival spread
      - At most 300 ps for every Gray bus, at both corners
@@ -263,7 +264,8 @@ Sign-off and project scripts
      - No control output is unknown after reset
      - CI and ``make signoff``
    * - Flat timing across the hierarchy
-     - Paths between the partitions and the top
+     - Paths between the partitions and the top, with every memory clock
+       pin reached by a rising edge in each mode
      - ``make signoff``
    * - Exception proofs (``make exception-proofs``)
      - Each false path or bound inside one clock has its proof on the final

@@ -72,6 +72,7 @@ report [format "%-10s %-15s %6s  %-10s %8s %8s %6s" clock sinks count figure slo
 set clocks [lsort -dictionary [lsearch -all -inline -regexp [lmap clock [all_clocks] {get_name $clock}] \
   {^(core_clk|even_clk|odd_clk|lane[0-9]+_clk)$}]]
 set misses 0
+set core_arrivals {}
 foreach clock $clocks {
   set arrivals {}
   set counts {}
@@ -80,14 +81,19 @@ foreach clock $clocks {
     if {$level eq "flat" && $clock eq "core_clk"} {
       lappend scopes block
     }
+    set lates {}
     foreach scene {slow fast} {
       set late [lindex [edge_arrival $pin $clock $scene] 1]
+      lappend lates $late
       foreach scope $scopes {
         dict lappend arrivals [list $scope $scene] $late
       }
     }
     foreach scope $scopes {
       dict incr counts $scope
+    }
+    if {$clock eq "core_clk"} {
+      dict set core_arrivals [get_full_name $pin] $lates
     }
   }
   if {[dict size $counts] == 0} {
@@ -111,6 +117,72 @@ foreach clock $clocks {
     incr misses [figure_row $clock $scope $count insertion $insertion $insertion_limit]
     incr misses [figure_row $clock $scope $count skew $skew $skew_limit]
   }
+}
+
+# every memory clock pin must be a core_clk sink, since a clock gate that the timer holds shut would drop its pins
+# from the figures unseen
+set memory_pins [lsort -dictionary [lmap pin [memory_clock_pins] {get_full_name $pin}]]
+set table [open $timing_dir/$level/memory_clock_pins.txt w]
+set timed 0
+foreach pin $memory_pins {
+  if {[dict exists $core_arrivals $pin]} {
+    puts $table "$pin [join [lmap late [dict get $core_arrivals $pin] {format %.3f $late}]]"
+    incr timed
+  } else {
+    report "FAIL $pin carries no core_clk"
+    incr misses
+  }
+}
+close $table
+report "core_clk reaches $timed of [llength $memory_pins] memory clock pins"
+
+# each memory clock pin's arrival beside that of another run, such as the release before an ECO
+set reference [setting REFERENCE ""]
+if {$reference ne ""} {
+  set handle [open [input_file $reference]]
+  set before {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> pin slow fast]} {
+      fail "cannot parse $reference: $line"
+    }
+    dict set before $pin [list $slow $fast]
+  }
+  close $handle
+
+  report "late arrival of each memory clock pin, from $reference to this run (ps)"
+  report [format "%-58s %9s %9s %7s  %9s %9s %7s" pin "slow from" to change "fast from" to change]
+  set largest {0.0 0.0}
+  foreach pin $memory_pins {
+    if {![dict exists $before $pin]} {
+      report "FAIL $pin is not in $reference"
+      incr misses
+      continue
+    }
+    if {![dict exists $core_arrivals $pin]} {
+      continue
+    }
+    set row [format %-58s $pin]
+    set index 0
+    foreach old [dict get $before $pin] new [dict get $core_arrivals $pin] {
+      set change [expr {$new - $old}]
+      append row [format " %9.1f %9.1f %+7.1f " $old $new $change]
+      if {abs($change) > abs([lindex $largest $index])} {
+        lset largest $index $change
+      }
+      incr index
+    }
+    report [string trimright $row]
+  }
+  foreach pin [dict keys $before] {
+    if {$pin ni $memory_pins} {
+      report "FAIL $pin of $reference is not in this run"
+      incr misses
+    }
+  }
+  report [format "largest change %+.1f ps at the slow corner and %+.1f ps at the fast one" {*}$largest]
 }
 
 finish_report $misses

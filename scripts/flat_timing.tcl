@@ -245,6 +245,25 @@ foreach partition $partitions {
   lappend boundary {*}[get_pins -of_objects [get_cells $partition]]
 }
 set misses 0
+
+# the paths into a memory are timed only where its clock pin sees a rising edge, which a clock gate that the timer
+# holds shut does not pass
+set memory_pins [memory_clock_pins]
+set reached 0
+foreach pin $memory_pins {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] != 1} {
+    report "FAIL [get_full_name $pin] carries [llength $clocks] clocks, not one"
+    incr misses
+    continue
+  }
+  foreach scene {slow fast} {
+    edge_arrival $pin [lindex $clocks 0] $scene
+  }
+  incr reached
+}
+report "$reached of [llength $memory_pins] memory clock pins reached by a rising edge of one clock at both corners"
+
 set worst {}
 set groups {}
 set crossing {}

@@ -216,6 +216,25 @@ proc read_flat {mode} {
   return $partitions
 }
 
+# the memories' clock pins, which at the top may lie behind a clock gate each
+set memory_clock_names [dict create fakeram7_128x64 {clk} fakeregfile_128x64 {rclk wclk}]
+
+proc memory_clock_pins {} {
+  set pins {}
+  dict for {master names} $::memory_clock_names {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+      foreach name $names {
+        set pin [get_pins -quiet -of_objects $cell -filter "name == $name"]
+        if {[llength $pin] != 1} {
+          fail "[get_full_name $cell] has no clock pin $name"
+        }
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # arrivals
 
 # {early late} of a rising edge of the clock at the pin, over both transitions there
