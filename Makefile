@@ -24,6 +24,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW)/$(1)/reports/asap7/$(1)/base
 
+# the layout that the project's own checks take for each level: the release's, or for the top an ECO's
+TOP_LAYOUT ?= $(FLOW)/breezeway_acs
+layout = $(if $(filter breezeway_acs,$(1)),$(TOP_LAYOUT),$(FLOW)/$(1))
+layout_results = $(call layout,$(1))/results/asap7/$(1)/base
+
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define stamp
 @mkdir -p $(@D)
@@ -330,7 +335,7 @@ latency: $(FLOW)/acs_channel/synth.v $(FLOW)/breezeway_acs/synth.v
 	! python3 scripts/check_latency.py tests/cases/latency_extra_stage/acs_channel.v tests/cases/latency_extra_stage/breezeway_acs.v
 	python3 scripts/check_latency.py $^
 
-vt-mix: $(foreach level,$(LEVELS),$(FLOW)/$(level)/final.def)
+vt-mix: $(foreach level,$(LEVELS),$(call layout,$(level))/final.def)
 	! python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy/acs_channel.v
 	status=0; for layout in $^; do python3 scripts/check_vt_mix.py $$layout || status=1; done; exit $$status
 
@@ -401,17 +406,21 @@ scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/
 
 TIMING := build/timing
 TIMING_THREADS ?= 4
-timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING) CONSTRAINTS=$(CONSTRAINTS) \
-	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
+timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TOP_LAYOUT=$(TOP_LAYOUT) TIMING_DIR=$(TIMING) \
+	CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
 
 # the flow's netlist and extraction of a final database, taken only from the run that wrote that database
-$(TIMING)/%/final.spef: $(FLOW)/%/final.odb
-	cmp -s $(call results,$*)/6_final.odb $< || { echo "$(call results,$*) holds another run than $<"; exit 1; }
-	mkdir -p $(@D)
-	cp $(call results,$*)/6_final.v $(@D)/final.v
-	cp $(call results,$*)/6_final.spef $@
+define final_extraction_rule
+$(TIMING)/$(1)/final.spef: $(call layout,$(1))/final.odb
+	cmp -s $(call layout_results,$(1))/6_final.odb $$< \
+	  || { echo "$(call layout_results,$(1)) holds another run than $$<"; exit 1; }
+	mkdir -p $$(@D)
+	cp $(call layout_results,$(1))/6_final.v $$(@D)/final.v
+	cp $(call layout_results,$(1))/6_final.spef $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_extraction_rule,$(level))))
 
-final_extraction = $(if $(wildcard $(FLOW)/$(1)/final.odb),$(TIMING)/$(1)/final.spef)
+final_extraction = $(if $(wildcard $(call layout,$(1))/final.odb),$(TIMING)/$(1)/final.spef)
 TIMING_INPUTS_acs_channel = $(call final_extraction,acs_channel)
 TIMING_INPUTS_breezeway_acs = $(call final_extraction,breezeway_acs)
 TIMING_INPUTS_flat = $(TIMING_INPUTS_acs_channel) $(TIMING_INPUTS_breezeway_acs)
@@ -473,7 +482,7 @@ flat-timing: flat-timing-case-flat_timing_fast_core
 	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
 
 channel-widths:
-	python3 scripts/channel_widths.py $(or $(wildcard $(FLOW)/breezeway_acs/final.def),$(FLOW)/breezeway_acs/placed.def) \
+	python3 scripts/channel_widths.py $(or $(wildcard $(TOP_LAYOUT)/final.def),$(TOP_LAYOUT)/placed.def) \
 		$(FLOW)/acs_channel/acs_channel.lef
 
 # current in the supply grids from the sign-off's IR analysis: straps, via arrays and bumps. Three broken inputs
@@ -483,7 +492,7 @@ channel-widths:
 CURRENT := build/current_density
 IR_breezeway_acs := build/signoff/breezeway_acs/ir
 IR_acs_channel := build/signoff/acs_channel/ir
-current_density = python3 scripts/current_density.py --def $(FLOW)/breezeway_acs/final.def
+current_density = python3 scripts/current_density.py --def $(TOP_LAYOUT)/final.def
 
 current-density:
 	rm -rf $(CURRENT)

@@ -10,6 +10,7 @@ set flow_dir [setting FLOW_DIR build/flow]
 set timing_dir [setting TIMING_DIR build/timing]
 set constraints_dir [setting CONSTRAINTS constraints]
 set level [setting LEVEL ""]
+set layouts [dict create acs_channel $flow_dir/acs_channel breezeway_acs [setting TOP_LAYOUT $flow_dir/breezeway_acs]]
 set report_lines {}
 set report_file ""
 
@@ -145,19 +146,19 @@ proc pick_stage {stages} {
     set stages [list $forced]
   }
   foreach stage $stages {
-    if {[file exists $::flow_dir/$::level/$stage.odb]} {
+    if {[file exists [dict get $::layouts $::level]/$stage.odb]} {
       return $stage
     }
   }
-  fail "no [join $stages { or }] database of $::level in $::flow_dir"
+  fail "no [join $stages { or }] database of $::level in [dict get $::layouts $::level]"
 }
 
 # the final database is timed with the flow's extraction of it, the others with placement estimates
 proc read_level {stages} {
   set stage [pick_stage $stages]
   read_corners
-  read_db $::flow_dir/$::level/$stage.odb
-  set ::inputs $::flow_dir/$::level/$stage.odb
+  set ::inputs [dict get $::layouts $::level]/$stage.odb
+  read_db $::inputs
   if {$stage eq "final"} {
     read_spef [input_file $::timing_dir/$::level/final.spef]
     check_annotation
