@@ -523,7 +523,7 @@ current-density:
 .PHONY: exception-proofs
 
 check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc
-exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v tests/cases/$(1)/$(2).func.sdc \
+exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v $(wildcard tests/cases/$(1)/$(2).*.sdc) \
 	> $(TIMING)/exceptions/$(1).log
 exception_case_lines = grep '^FAIL' $(TIMING)/exceptions/$(1).log | diff - tests/cases/$(1)/fail.txt
 
@@ -533,6 +533,8 @@ exception-proofs: $(TIMING_INPUTS_flat)
 	$(call exception_case_lines,exception_scan_leaks)
 	$(call exception_case,exception_unproved,acs_channel)
 	$(call exception_case_lines,exception_unproved)
+	$(call exception_case,exception_gated_memory,breezeway_acs)
+	$(call exception_case_lines,exception_gated_memory)
 	status=0; \
 	$(call check_exceptions,acs_channel,$(TIMING)/acs_channel/final.v) > $(TIMING)/acs_channel/exception_proofs.txt || status=1; \
 	$(call check_exceptions,breezeway_acs,$(TIMING)/breezeway_acs/final.v) --partition $(TIMING)/acs_channel/final.v \

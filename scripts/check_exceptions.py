@@ -22,6 +22,10 @@ SCAN_EN_LOW = "set_case_analysis 0 [get_ports scan_en]"
 TEST_MODE_LOW = "set_case_analysis 0 [get_ports test_mode]"
 BLOCK_OUTPUTS = {"fakeram7_128x64": {"rd_out"}, "fakeregfile_128x64": {"rdata_out"}}
 
+# the clock pin that captures the inputs of a memory, and the inputs that another clock pin captures. A lag memory
+# reads on rclk and writes on wclk, and each may come through a clock gate of its own.
+MEMORY_CLOCKS = {"fakeram7_128x64": ("clk", {}), "fakeregfile_128x64": ("wclk", {"ren_in": "rclk", "raddr_in": "rclk"})}
+
 # every exception of each level, with the proof that it needs or the clocks that make it a crossing
 SCAN_IN = ("scan inputs", "scan_in")
 SCAN_OUT = ("scan outputs", "scan_out")
@@ -560,7 +564,11 @@ class Proofs:
             side = pin.split("_")[0]
             return design.clock_root(name, f"{side}_clk" if side in ("even", "odd") else "core_clk")
         if kind == "block":
-            return design.clock_root(name, "clk")
+            cell = design.cells[name]
+            if cell not in MEMORY_CLOCKS:
+                raise NetlistError(f"{name}/{pin} is an input of {cell}, whose clock pins are not known")
+            clock_pin, by_input = MEMORY_CLOCKS[cell]
+            return design.clock_root(name, by_input.get(bus(pin), clock_pin))
         return design.clock_root(name) if kind == "register" else None
 
     def scan_data(self, name, pin):
