@@ -368,13 +368,18 @@ $(SCAN)/%/placed.v: $(SCAN_LAYOUTS)/%/placed.def tests/scan/write_netlist.tcl
 	LEF_FILES="$(SCAN_LEFS_$*)" DEF_FILE=$< NETLIST_FILE=$@ openroad -exit -no_init -threads 1 tests/scan/write_netlist.tcl \
 		> $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
+# the chains of a level's DEF, held to the scan swap and stitch reports of its placement
+define trace_chains
+mkdir -p $(@D)
+LEF_FILES="$(SCAN_LEFS_$(1))" DEF_FILE=$< CHAINS_FILE=$@ $(SCAN_PARTITION_CHAINS_$(1)) \
+	SWAP_LOG=$(call scan_logs,$(1))/2_1_floorplan.log STITCH_LOG=$(call scan_logs,$(1))/3_3_place_gp.log \
+	openroad -exit -no_init -threads 1 tests/scan/trace_chains.tcl > $(@D)/chains.log 2>&1 \
+	|| { tail -n 20 $(@D)/chains.log; exit 1; }
+grep -E '^(chain|stitcher|traced)' $(@D)/chains.log
+endef
+
 $(SCAN)/%/chains.args: $(SCAN_LAYOUTS)/%/placed.def tests/scan/trace_chains.tcl
-	mkdir -p $(@D)
-	LEF_FILES="$(SCAN_LEFS_$*)" DEF_FILE=$< CHAINS_FILE=$@ $(SCAN_PARTITION_CHAINS_$*) \
-		SWAP_LOG=$(call scan_logs,$*)/2_1_floorplan.log STITCH_LOG=$(call scan_logs,$*)/3_3_place_gp.log \
-		openroad -exit -no_init -threads 1 tests/scan/trace_chains.tcl > $(@D)/chains.log 2>&1 \
-		|| { tail -n 20 $(@D)/chains.log; exit 1; }
-	grep -E '^(chain|stitcher|traced)' $(@D)/chains.log
+	$(call trace_chains,$*)
 
 SCAN_PARTITION_CHAINS_breezeway_acs := PARTITION_CHAINS=$(SCAN)/acs_channel/chains.args
 $(SCAN)/breezeway_acs/placed.v $(SCAN)/breezeway_acs/chains.args: $(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
@@ -541,3 +546,70 @@ exception-proofs: $(TIMING_INPUTS_flat)
 		> $(TIMING)/breezeway_acs/exception_proofs.txt || status=1; \
 	cat $(TIMING)/acs_channel/exception_proofs.txt $(TIMING)/breezeway_acs/exception_proofs.txt; \
 	exit $$status
+
+# the own checks on the ECO's layout, with its top in place of the release's and the release's partition as it is.
+# Each runs the release's target on the ECO's files, writing under a folder of its own.
+ECO1 ?= $(FLOW)/breezeway_acs_eco1
+ECO1_SIGNOFF ?= build/signoff/breezeway_acs_eco1
+ECO1_CHECKS ?= build/eco1_checks
+ECO1_RESULTS = $(ECO1)/results/asap7/breezeway_acs/base
+eco1_settings = TOP_LAYOUT=$(ECO1) TIMING=$(ECO1_CHECKS)/timing CURRENT=$(ECO1_CHECKS)/current_density \
+	IR_breezeway_acs=$(ECO1_SIGNOFF)/ir
+
+OWN_CHECKS_ECO1 := vt-mix-eco1 scan-shift-eco1 clock-figures-eco1 gray-spread-eco1 flat-timing-eco1 channel-widths-eco1 \
+	exception-proofs-eco1 current-density-eco1 check-breezeway_acs-eco1
+.PHONY: $(OWN_CHECKS_ECO1)
+
+# only the ECO's stage makes its layout, so a missing file fails here instead of starting the release's flow
+$(FLOW)/%_eco1/final.odb $(FLOW)/%_eco1/final.def $(FLOW)/%_eco1/final.gds:
+	@echo "$@ is missing, and the ECO's stage makes it"; exit 1
+
+$(foreach check,vt-mix gray-spread flat-timing channel-widths exception-proofs current-density, \
+	$(eval $(check)-eco1: ; $$(MAKE) --no-print-directory $(check) $$(eco1_settings)))
+
+# the release's top runs first, for each memory clock pin's arrival before the ECO
+clock-figures-eco1:
+	$(MAKE) --no-print-directory clock-figures-breezeway_acs
+	$(MAKE) --no-print-directory clock-figures $(eco1_settings) \
+	  CLOCK_REFERENCE_breezeway_acs=$(TIMING)/breezeway_acs/memory_clock_pins.txt
+
+# every check of the floorplan check holds on a routed database too: outline, partitions and channels, keep-outs,
+# slices and pin sides, ports, layers and chains. It reads the flow's placed database by name, so it runs in a folder
+# of its own where that name stands for the ECO's final database.
+ECO1_FLOORPLAN = $(ECO1_CHECKS)/floorplan
+
+check-breezeway_acs-eco1: $(ECO1)/final.odb
+	rm -rf $(ECO1_FLOORPLAN)
+	mkdir -p $(ECO1_FLOORPLAN)
+	ln -s $(abspath $<) $(ECO1_FLOORPLAN)/3_place.odb
+	$(call orfs,breezeway_acs) run RUN_SCRIPT=$(CURDIR)/flow/breezeway_acs/check.tcl RUN_LOG_NAME_STEM=check \
+	  RESULTS_DIR=$(abspath $(ECO1_FLOORPLAN)) REPORTS_DIR=$(abspath $(ECO1_FLOORPLAN)) \
+	  LOG_DIR=$(abspath $(ECO1_FLOORPLAN)) OBJECTS_DIR=$(abspath $(ECO1_FLOORPLAN)) > $(ECO1_FLOORPLAN)/check.log 2>&1 \
+	  || { cat $(ECO1_FLOORPLAN)/check.txt 2>/dev/null || tail -n 20 $(ECO1_FLOORPLAN)/check.log; exit 1; }
+	cat $(ECO1_FLOORPLAN)/check.txt
+
+# scan shift through every chain of the ECO's final netlist, with the release's partition netlists inside. The ECO
+# keeps the chains, so they are traced on its DEF against the release's swap and stitch reports. A watcher bound to
+# each lag memory fails the run unless rclk and wclk follow every shift edge, which the memory's clock gates pass while
+# scan_en is 1. The watcher must first fail on a copy of the netlist with one rclk cut.
+SCAN_ECO1 = $(ECO1_CHECKS)/scan
+SCAN_FILES_ECO1 = $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
+	$(SCAN)/acs_channel/placed.v tests/scan/scan_flush.sv tests/scan/scan_shift_top_tb.sv tests/scan/lag_memory_clocks.sv
+
+$(SCAN_ECO1)/chains.args: $(ECO1)/final.def tests/scan/trace_chains.tcl $(SCAN)/acs_channel/chains.args \
+		$(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
+	$(call trace_chains,breezeway_acs)
+
+scan-shift-eco1: $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/chains.args tests/cases/scan_rclk_cut/cut.sed
+	rm -rf $(SCAN_ECO1)/rclk_cut
+	mkdir -p $(SCAN_ECO1)/rclk_cut
+	sed -f tests/cases/scan_rclk_cut/cut.sed $(ECO1_RESULTS)/6_final.v > $(SCAN_ECO1)/rclk_cut/final.v
+	! cmp -s $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/rclk_cut/final.v
+	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(SCAN_ECO1)/rclk_cut/final.v) > $(SCAN_ECO1)/rclk_cut/files.f
+	cp $(SCAN_ECO1)/chains.args $(SCAN_ECO1)/rclk_cut/
+	! $(call scan_shift_run,$(SCAN_ECO1)/rclk_cut,scan_shift_top_tb)
+	grep -F -f tests/cases/scan_rclk_cut/fail.txt $(SCAN_ECO1)/rclk_cut/sim.log
+	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v) > $(SCAN_ECO1)/files.f
+	$(call simulate_scan_shift,$(SCAN_ECO1),scan_shift_top_tb)
+	grep '^lag memory clocks:' $(SCAN_ECO1)/sim.log
+	test $$(grep -c '^lag memory clocks:' $(SCAN_ECO1)/sim.log) -eq 16

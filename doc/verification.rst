@@ -288,6 +288,17 @@ Sign-off and project scripts
        from the top's IR analysis, with the bumps carrying the rail's whole
        current. No limit is applied, because the kit gives none.
      - ``make signoff``
+   * - The project's scripts on the release 1.1 ECO layout
+       (``OWN_CHECKS_ECO1``, each check's target with ``-eco1``, and
+       ``check-breezeway_acs-eco1``)
+     - Vt mix, scan shift, clock figures, Gray buses, flat timing of both
+       modes, channel widths, exception proofs, current figures and the
+       floorplan check, with the ECO's top in place of the release's and
+       the release's partition, broken cases included. The clock figures
+       set each lag memory pin's arrival beside the release's at both
+       corners, and the scan shift also shows ``rclk`` and ``wclk`` of
+       every lag memory rising on each shift edge
+     - Sign-off of release 1.1
 
 The router does not flush its output at exit, so a log alone can lack the
 FAIL line of a run that failed. The scripts that run in the router (clock

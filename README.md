@@ -129,6 +129,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the hand-off, then `signoff run` on each level and the project's own target scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make exception-proofs` | The proof of each timing exception inside one clock on the final netlists, after three broken cases fail |
 | `make current-density` | Current per strap, via and bump from the sign-off's IR analysis of the top, after three broken inputs fail |
+| `make clock-figures-eco1` and the other targets in `OWN_CHECKS_ECO1` | The project's own target scripts on the release 1.1 ECO's layout (`build/flow/breezeway_acs_eco1`, or the folder given as `ECO1=`) with the release's partition, writing under `build/eco1_checks/` |
 | `make handoff` | The views for chip integration in `build/handoff/` with `MANIFEST.csv` (contents, SHA-256, commit): GDS (the top with its partitions merged in), LEF, Liberty at slow, fast and typical, netlist and the single SPEF of both levels, and standalone SDC of both modes, each read back by `make handoff-check` (`doc/integration.rst`) |
 
 `build/` holds every generated file and is never committed.
