@@ -24,6 +24,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW)/$(1)/reports/asap7/$(1)/base
 
+# the layout that the project's own checks take for each level: the release's, or for the top an ECO's
+TOP_LAYOUT ?= $(FLOW)/breezeway_acs
+layout = $(if $(filter breezeway_acs,$(1)),$(TOP_LAYOUT),$(FLOW)/$(1))
+layout_results = $(call layout,$(1))/results/asap7/$(1)/base
+
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define stamp
 @mkdir -p $(@D)
@@ -341,7 +346,7 @@ latency: $(FLOW)/acs_channel/synth.v $(FLOW)/breezeway_acs/synth.v
 	! python3 scripts/check_latency.py tests/cases/latency_extra_stage/acs_channel.v tests/cases/latency_extra_stage/breezeway_acs.v
 	python3 scripts/check_latency.py $^
 
-vt-mix: $(foreach level,$(LEVELS),$(FLOW)/$(level)/final.def)
+vt-mix: $(foreach level,$(LEVELS),$(call layout,$(level))/final.def)
 	! python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy/acs_channel.v
 	status=0; for layout in $^; do python3 scripts/check_vt_mix.py $$layout || status=1; done; exit $$status
 
@@ -374,13 +379,18 @@ $(SCAN)/%/placed.v: $(SCAN_LAYOUTS)/%/placed.def tests/scan/write_netlist.tcl
 	LEF_FILES="$(SCAN_LEFS_$*)" DEF_FILE=$< NETLIST_FILE=$@ openroad -exit -no_init -threads 1 tests/scan/write_netlist.tcl \
 		> $(@D)/netlist.log 2>&1 || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
+# the chains of a level's DEF, held to the scan swap and stitch reports of its placement
+define trace_chains
+mkdir -p $(@D)
+LEF_FILES="$(SCAN_LEFS_$(1))" DEF_FILE=$< CHAINS_FILE=$@ $(SCAN_PARTITION_CHAINS_$(1)) \
+	SWAP_LOG=$(call scan_logs,$(1))/2_1_floorplan.log STITCH_LOG=$(call scan_logs,$(1))/3_3_place_gp.log \
+	openroad -exit -no_init -threads 1 tests/scan/trace_chains.tcl > $(@D)/chains.log 2>&1 \
+	|| { tail -n 20 $(@D)/chains.log; exit 1; }
+grep -E '^(chain|stitcher|traced)' $(@D)/chains.log
+endef
+
 $(SCAN)/%/chains.args: $(SCAN_LAYOUTS)/%/placed.def tests/scan/trace_chains.tcl
-	mkdir -p $(@D)
-	LEF_FILES="$(SCAN_LEFS_$*)" DEF_FILE=$< CHAINS_FILE=$@ $(SCAN_PARTITION_CHAINS_$*) \
-		SWAP_LOG=$(call scan_logs,$*)/2_1_floorplan.log STITCH_LOG=$(call scan_logs,$*)/3_3_place_gp.log \
-		openroad -exit -no_init -threads 1 tests/scan/trace_chains.tcl > $(@D)/chains.log 2>&1 \
-		|| { tail -n 20 $(@D)/chains.log; exit 1; }
-	grep -E '^(chain|stitcher|traced)' $(@D)/chains.log
+	$(call trace_chains,$*)
 
 SCAN_PARTITION_CHAINS_breezeway_acs := PARTITION_CHAINS=$(SCAN)/acs_channel/chains.args
 $(SCAN)/breezeway_acs/placed.v $(SCAN)/breezeway_acs/chains.args: $(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
@@ -412,17 +422,21 @@ scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/
 
 TIMING := build/timing
 TIMING_THREADS ?= 4
-timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING) CONSTRAINTS=$(CONSTRAINTS) \
-	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
+timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TOP_LAYOUT=$(TOP_LAYOUT) TIMING_DIR=$(TIMING) \
+	CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
 
 # the flow's netlist and extraction of a final database, taken only from the run that wrote that database
-$(TIMING)/%/final.spef: $(FLOW)/%/final.odb
-	cmp -s $(call results,$*)/6_final.odb $< || { echo "$(call results,$*) holds another run than $<"; exit 1; }
-	mkdir -p $(@D)
-	cp $(call results,$*)/6_final.v $(@D)/final.v
-	cp $(call results,$*)/6_final.spef $@
+define final_extraction_rule
+$(TIMING)/$(1)/final.spef: $(call layout,$(1))/final.odb
+	cmp -s $(call layout_results,$(1))/6_final.odb $$< \
+	  || { echo "$(call layout_results,$(1)) holds another run than $$<"; exit 1; }
+	mkdir -p $$(@D)
+	cp $(call layout_results,$(1))/6_final.v $$(@D)/final.v
+	cp $(call layout_results,$(1))/6_final.spef $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_extraction_rule,$(level))))
 
-final_extraction = $(if $(wildcard $(FLOW)/$(1)/final.odb),$(TIMING)/$(1)/final.spef)
+final_extraction = $(if $(wildcard $(call layout,$(1))/final.odb),$(TIMING)/$(1)/final.spef)
 TIMING_INPUTS_acs_channel = $(call final_extraction,acs_channel)
 TIMING_INPUTS_breezeway_acs = $(call final_extraction,breezeway_acs)
 TIMING_INPUTS_flat = $(TIMING_INPUTS_acs_channel) $(TIMING_INPUTS_breezeway_acs)
@@ -440,8 +454,9 @@ $(foreach run,$(LEVELS) flat,$(eval clock-figures-$(run): $(TIMING_INPUTS_$(run)
 $(foreach run,acs_channel flat,$(eval gray-spread-$(run): $(TIMING_INPUTS_$(run))))
 flat-timing-func flat-timing-shift: $(TIMING_INPUTS_flat)
 
+# a reference table of the memory clock pins' arrivals is set beside this run's, at the top alone
 clock-figures-%:
-	$(call timing_script,clock_figures,$*,clock_figures)
+	$(call timing_script,clock_figures,$*,clock_figures,$(if $(CLOCK_REFERENCE_$*),REFERENCE=$(CLOCK_REFERENCE_$*)))
 
 gray-spread-%:
 	$(call timing_script,gray_spread,$*,gray_spread)
@@ -483,7 +498,7 @@ flat-timing: flat-timing-case-flat_timing_fast_core
 	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
 
 channel-widths:
-	python3 scripts/channel_widths.py $(or $(wildcard $(FLOW)/breezeway_acs/final.def),$(FLOW)/breezeway_acs/placed.def) \
+	python3 scripts/channel_widths.py $(or $(wildcard $(TOP_LAYOUT)/final.def),$(TOP_LAYOUT)/placed.def) \
 		$(FLOW)/acs_channel/acs_channel.lef
 
 # current in the supply grids from the sign-off's IR analysis: straps, via arrays and bumps. Three broken inputs
@@ -493,7 +508,7 @@ channel-widths:
 CURRENT := build/current_density
 IR_breezeway_acs := build/signoff/breezeway_acs/ir
 IR_acs_channel := build/signoff/acs_channel/ir
-current_density = python3 scripts/current_density.py --def $(FLOW)/breezeway_acs/final.def
+current_density = python3 scripts/current_density.py --def $(TOP_LAYOUT)/final.def
 
 current-density:
 	rm -rf $(CURRENT)
@@ -524,7 +539,7 @@ current-density:
 .PHONY: exception-proofs
 
 check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc
-exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v tests/cases/$(1)/$(2).func.sdc \
+exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v $(wildcard tests/cases/$(1)/$(2).*.sdc) \
 	> $(TIMING)/exceptions/$(1).log
 exception_case_lines = grep '^FAIL' $(TIMING)/exceptions/$(1).log | diff - tests/cases/$(1)/fail.txt
 
@@ -534,6 +549,8 @@ exception-proofs: $(TIMING_INPUTS_flat)
 	$(call exception_case_lines,exception_scan_leaks)
 	$(call exception_case,exception_unproved,acs_channel)
 	$(call exception_case_lines,exception_unproved)
+	$(call exception_case,exception_gated_memory,breezeway_acs)
+	$(call exception_case_lines,exception_gated_memory)
 	status=0; \
 	$(call check_exceptions,acs_channel,$(TIMING)/acs_channel/final.v) > $(TIMING)/acs_channel/exception_proofs.txt || status=1; \
 	$(call check_exceptions,breezeway_acs,$(TIMING)/breezeway_acs/final.v) --partition $(TIMING)/acs_channel/final.v \
@@ -674,3 +691,69 @@ eco1-changes: $(ECO1)/final.def $(FLOW)/breezeway_acs/final.def
 	grep '^FAIL .*changes_cut.def: no COMPONENTS or NETS section' $(ECO1)/changes_cut.txt
 	python3 scripts/eco_changes.py $(FLOW)/breezeway_acs/final.def $< > $(ECO1)/changes.txt
 	grep -v '^rerouted\|^new net' $(ECO1)/changes.txt
+
+# the own checks on the ECO's layout, with its top in place of the release's and the release's partition as it is.
+# Each runs the release's target on the ECO's files, writing under a folder of its own.
+ECO1 ?= $(FLOW)/breezeway_acs_eco1
+ECO1_SIGNOFF ?= build/signoff/breezeway_acs_eco1
+ECO1_CHECKS ?= build/eco1_checks
+eco1_settings = TOP_LAYOUT=$(ECO1) TIMING=$(ECO1_CHECKS)/timing CURRENT=$(ECO1_CHECKS)/current_density \
+	IR_breezeway_acs=$(ECO1_SIGNOFF)/ir
+
+OWN_CHECKS_ECO1 := vt-mix-eco1 scan-shift-eco1 clock-figures-eco1 gray-spread-eco1 flat-timing-eco1 channel-widths-eco1 \
+	exception-proofs-eco1 current-density-eco1 check-breezeway_acs-eco1
+.PHONY: $(OWN_CHECKS_ECO1)
+
+# only the ECO's stage makes its layout, so a missing file fails here instead of starting the release's flow
+$(FLOW)/%_eco1/final.odb $(FLOW)/%_eco1/final.def $(FLOW)/%_eco1/final.gds:
+	@echo "$@ is missing, and the ECO's stage makes it"; exit 1
+
+$(foreach check,vt-mix gray-spread flat-timing channel-widths exception-proofs current-density, \
+	$(eval $(check)-eco1: ; $$(MAKE) --no-print-directory $(check) $$(eco1_settings)))
+
+# the release's top runs first, for each memory clock pin's arrival before the ECO
+clock-figures-eco1:
+	$(MAKE) --no-print-directory clock-figures-breezeway_acs
+	$(MAKE) --no-print-directory clock-figures $(eco1_settings) \
+	  CLOCK_REFERENCE_breezeway_acs=$(TIMING)/breezeway_acs/memory_clock_pins.txt
+
+# every check of the floorplan check holds on a routed database too: outline, partitions and channels, keep-outs,
+# slices and pin sides, ports, layers and chains. It reads the flow's placed database by name, so it runs in a folder
+# of its own where that name stands for the ECO's final database.
+ECO1_FLOORPLAN = $(ECO1_CHECKS)/floorplan
+
+check-breezeway_acs-eco1: $(ECO1)/final.odb
+	rm -rf $(ECO1_FLOORPLAN)
+	mkdir -p $(ECO1_FLOORPLAN)
+	ln -s $(abspath $<) $(ECO1_FLOORPLAN)/3_place.odb
+	$(call orfs,breezeway_acs) run RUN_SCRIPT=$(CURDIR)/flow/breezeway_acs/check.tcl RUN_LOG_NAME_STEM=check \
+	  RESULTS_DIR=$(abspath $(ECO1_FLOORPLAN)) REPORTS_DIR=$(abspath $(ECO1_FLOORPLAN)) \
+	  LOG_DIR=$(abspath $(ECO1_FLOORPLAN)) OBJECTS_DIR=$(abspath $(ECO1_FLOORPLAN)) > $(ECO1_FLOORPLAN)/check.log 2>&1 \
+	  || { cat $(ECO1_FLOORPLAN)/check.txt 2>/dev/null || tail -n 20 $(ECO1_FLOORPLAN)/check.log; exit 1; }
+	cat $(ECO1_FLOORPLAN)/check.txt
+
+# scan shift through every chain of the ECO's final netlist, with the release's partition netlists inside. The ECO
+# keeps the chains, so they are traced on its DEF against the release's swap and stitch reports. A watcher bound to
+# each lag memory fails the run unless rclk and wclk follow every shift edge, which the memory's clock gates pass while
+# scan_en is 1. The watcher must first fail on a copy of the netlist with one rclk cut.
+SCAN_ECO1 = $(ECO1_CHECKS)/scan
+SCAN_FILES_ECO1 = $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
+	$(SCAN)/acs_channel/placed.v tests/scan/scan_flush.sv tests/scan/scan_shift_top_tb.sv tests/scan/lag_memory_clocks.sv
+
+$(SCAN_ECO1)/chains.args: $(ECO1)/final.def tests/scan/trace_chains.tcl $(SCAN)/acs_channel/chains.args \
+		$(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
+	$(call trace_chains,breezeway_acs)
+
+scan-shift-eco1: $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/chains.args tests/cases/scan_rclk_cut/cut.sed
+	rm -rf $(SCAN_ECO1)/rclk_cut
+	mkdir -p $(SCAN_ECO1)/rclk_cut
+	sed -f tests/cases/scan_rclk_cut/cut.sed $(ECO1_RESULTS)/6_final.v > $(SCAN_ECO1)/rclk_cut/final.v
+	! cmp -s $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/rclk_cut/final.v
+	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(SCAN_ECO1)/rclk_cut/final.v) > $(SCAN_ECO1)/rclk_cut/files.f
+	cp $(SCAN_ECO1)/chains.args $(SCAN_ECO1)/rclk_cut/
+	! $(call scan_shift_run,$(SCAN_ECO1)/rclk_cut,scan_shift_top_tb)
+	grep -F -f tests/cases/scan_rclk_cut/fail.txt $(SCAN_ECO1)/rclk_cut/sim.log
+	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v) > $(SCAN_ECO1)/files.f
+	$(call simulate_scan_shift,$(SCAN_ECO1),scan_shift_top_tb)
+	grep '^lag memory clocks:' $(SCAN_ECO1)/sim.log
+	test $$(grep -c '^lag memory clocks:' $(SCAN_ECO1)/sim.log) -eq 16

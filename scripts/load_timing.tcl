@@ -10,6 +10,7 @@ set flow_dir [setting FLOW_DIR build/flow]
 set timing_dir [setting TIMING_DIR build/timing]
 set constraints_dir [setting CONSTRAINTS constraints]
 set level [setting LEVEL ""]
+set layouts [dict create acs_channel $flow_dir/acs_channel breezeway_acs [setting TOP_LAYOUT $flow_dir/breezeway_acs]]
 set report_lines {}
 set report_file ""
 
@@ -145,19 +146,19 @@ proc pick_stage {stages} {
     set stages [list $forced]
   }
   foreach stage $stages {
-    if {[file exists $::flow_dir/$::level/$stage.odb]} {
+    if {[file exists [dict get $::layouts $::level]/$stage.odb]} {
       return $stage
     }
   }
-  fail "no [join $stages { or }] database of $::level in $::flow_dir"
+  fail "no [join $stages { or }] database of $::level in [dict get $::layouts $::level]"
 }
 
 # the final database is timed with the flow's extraction of it, the others with placement estimates
 proc read_level {stages} {
   set stage [pick_stage $stages]
   read_corners
-  read_db $::flow_dir/$::level/$stage.odb
-  set ::inputs $::flow_dir/$::level/$stage.odb
+  set ::inputs [dict get $::layouts $::level]/$stage.odb
+  read_db $::inputs
   if {$stage eq "final"} {
     read_spef [input_file $::timing_dir/$::level/final.spef]
     check_annotation
@@ -214,6 +215,25 @@ proc read_flat {mode} {
   read_sdc [input_file $::constraints_dir/breezeway_acs.$mode.sdc]
   set_propagated_clock [all_clocks]
   return $partitions
+}
+
+# the memories' clock pins, which at the top may lie behind a clock gate each
+set memory_clock_names [dict create fakeram7_128x64 {clk} fakeregfile_128x64 {rclk wclk}]
+
+proc memory_clock_pins {} {
+  set pins {}
+  dict for {master names} $::memory_clock_names {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+      foreach name $names {
+        set pin [get_pins -quiet -of_objects $cell -filter "name == $name"]
+        if {[llength $pin] != 1} {
+          fail "[get_full_name $cell] has no clock pin $name"
+        }
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
 }
 
 # arrivals
