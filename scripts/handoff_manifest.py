@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import csv
 import hashlib
 import subprocess
@@ -34,7 +35,11 @@ def git(*args):
 
 
 def main():
-    folder = Path(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--release", help="the release that the views belong to, written on every row")
+    arguments = parser.parse_args()
+    folder = arguments.folder
     manifest = folder / "MANIFEST.csv"
     files = expected_files()
 
@@ -48,13 +53,22 @@ def main():
     if git("status", "--porcelain"):
         commit += " with local changes"
 
+    # a release column only when one is named, and last, so that a manifest without it keeps its four columns
+    header = ["file", "contents", "sha256", "commit"]
+    release = []
+    summary = f"{manifest}: {len(files)} files, commit {commit}"
+    if arguments.release:
+        header.append("release")
+        release = [arguments.release]
+        summary += f", release {arguments.release}"
+
     with manifest.open("w", newline="") as output:
         writer = csv.writer(output, lineterminator="\n")
-        writer.writerow(["file", "contents", "sha256", "commit"])
+        writer.writerow(header)
         for name, contents in files.items():
             digest = hashlib.sha256((folder / name).read_bytes()).hexdigest()
-            writer.writerow([name, contents, digest, commit])
-    print(f"{manifest}: {len(files)} files, commit {commit}")
+            writer.writerow([name, contents, digest, commit] + release)
+    print(summary)
 
 
 if __name__ == "__main__":
