@@ -157,16 +157,17 @@ $(FLOW)/%/final.def: $(FLOW)/%/final.gds ;
 
 views: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef)
 
+# level, work folder, and the functions that give the flow's make and the results folder for that work folder
 define views_rule
-$(FLOW)/$(1)/$(1).lef: $(FLOW)/$(1)/final.gds flow/common/views.tcl
+$(2)/$(1).lef: $(2)/final.gds flow/common/views.tcl
 	for corner in slow fast typical; do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner > $(FLOW)/$(1)/views_$$$$corner.log 2>&1; \
-	  cp $$(call results,$(1))/$(1)_$$$$corner.lib $(FLOW)/$(1)/; \
+	  $$(call $(3),$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner > $(2)/views_$$$$corner.log 2>&1; \
+	  cp $$(call $(4),$(1))/$(1)_$$$$corner.lib $(2)/; \
 	done
-	cp $$(call results,$(1))/$(1).lef $$@
+	cp $$(call $(4),$(1))/$(1).lef $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level),$(FLOW)/$(level),orfs,results)))
 
 # pictures of the final layouts, drawn by OpenROAD from the DEF
 
@@ -183,63 +184,73 @@ $(FLOW)/pictures/%.png: $(FLOW)/%/final.def flow/common/picture.tcl
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff-check
 
-.PHONY: handoff handoff-check
-handoff: $(foreach level,$(LEVELS),$(FLOW)/$(level)/$(level).lef $(HANDOFF)/$(level).func.sdc $(HANDOFF)/$(level).shift.sdc)
-	for level in $(LEVELS); do \
-	  cmp -s $(call results,$$level)/6_final.odb $(FLOW)/$$level/final.odb \
-	    || { echo "$(call results,$$level) holds another run than $(FLOW)/$$level/final.odb"; exit 1; }; \
-	  cp $(FLOW)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(FLOW)/$$level/$$level.lef $(FLOW)/$$level/$${level}_{slow,fast,typical}.lib $(HANDOFF)/; \
-	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
-	done
-	python3 scripts/handoff_manifest.py $(HANDOFF)
-	$(MAKE) --no-print-directory handoff-check
+# a level's views, taken only from the run that wrote its final database: level, work folder, results folder and
+# hand-off folder
+define handoff_views
+cmp -s $(3)/6_final.odb $(2)/final.odb || { echo "$(3) holds another run than $(2)/final.odb"; exit 1; }
+cp $(2)/final.gds $(4)/$(1).gds
+cp $(2)/$(1).lef $(2)/$(1)_{slow,fast,typical}.lib $(4)/
+cp $(3)/6_final.v $(4)/$(1).v
+cp $(3)/6_final.spef $(4)/$(1).spef
+endef
 
 # the constraints, written standalone in a session of the final layout, where the port budgets find their
-# reference pins
+# reference pins: level, mode, hand-off folder, work folder and the function that gives the flow's make there
 define handoff_sdc_rule
-$(HANDOFF)/$(1).$(2).sdc: $(FLOW)/$(1)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
-	mkdir -p $(HANDOFF)
-	rm -f $(FLOW)/$(1)/handoff_$(2).txt
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
+$(3)/$(1).$(2).sdc: $(4)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
+	mkdir -p $(3)
+	rm -f $(4)/handoff_$(2).txt
+	$$(call $(5),$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
 	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
-	  HANDOFF_SDC_REPORT=$(abspath $(FLOW)/$(1)/handoff_$(2).txt) > $(FLOW)/$(1)/handoff_$(2).log 2>&1 \
-	  || { cat $(FLOW)/$(1)/handoff_$(2).txt 2>/dev/null || tail -n 20 $(FLOW)/$(1)/handoff_$(2).log; exit 1; }
-	cat $(FLOW)/$(1)/handoff_$(2).txt
+	  HANDOFF_SDC_REPORT=$(abspath $(4)/handoff_$(2).txt) > $(4)/handoff_$(2).log 2>&1 \
+	  || { cat $(4)/handoff_$(2).txt 2>/dev/null || tail -n 20 $(4)/handoff_$(2).log; exit 1; }
+	cat $(4)/handoff_$(2).txt
 endef
-$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF),$(FLOW)/$(level),orfs))))
 
 # folder, level, mode, and the stem of the log and the report
 handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HOME) HANDOFF_REPORT=$(4).txt \
 	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4).log 2>&1
 handoff_layout = klayout -b -r scripts/handoff_gds.py -rd block=$(1)/breezeway_acs.gds -rd partition=$(1)/acs_channel.gds
 
-# three broken views must fail first: an SDC on a missing port, the partition's abstract without a pin, and the
-# block's GDS with the partition's cell left empty. A case folder links to the hand-off but for its broken view.
-handoff-check:
-	rm -rf $(HANDOFF_CHECK)
-	mkdir -p $(HANDOFF_CHECK)/missing_port $(HANDOFF_CHECK)/pin_removed $(HANDOFF_CHECK)/hollow
-	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/missing_port/
-	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/pin_removed/
-	ln -s $(abspath $(HANDOFF))/acs_channel.gds $(HANDOFF_CHECK)/hollow/
-	cp --remove-destination tests/cases/handoff_missing_port/acs_channel.func.sdc $(HANDOFF_CHECK)/missing_port/
-	! $(call handoff_check,$(HANDOFF_CHECK)/missing_port,acs_channel,func,$(HANDOFF_CHECK)/missing_port)
-	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(HANDOFF_CHECK)/missing_port.txt
-	rm $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
-	awk '/^  PIN cfg_enable$$/,/^  END cfg_enable$$/ { next } { print }' $(HANDOFF)/acs_channel.lef \
-	  > $(HANDOFF_CHECK)/pin_removed/acs_channel.lef
-	! $(call handoff_check,$(HANDOFF_CHECK)/pin_removed,breezeway_acs,func,$(HANDOFF_CHECK)/pin_removed)
-	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(HANDOFF_CHECK)/pin_removed.txt
-	$(call handoff_layout,$(HANDOFF)) -rd hollow=$(HANDOFF_CHECK)/hollow/breezeway_acs.gds
-	! $(call handoff_layout,$(HANDOFF_CHECK)/hollow) > $(HANDOFF_CHECK)/hollow.log 2>&1
-	grep '^FAIL cell acs_channel in .* differs' $(HANDOFF_CHECK)/hollow.log
-	$(call handoff_layout,$(HANDOFF))
+# the hand-off and its read-back: target names, hand-off and check folders, the top's work and results folders,
+# and the manifest's options. The read-back must first fail on three broken views: an SDC on a missing port, the
+# partition's abstract without a pin, and the block's GDS with the partition's cell left empty. A case folder
+# links to the hand-off but for its broken view.
+define handoff_rules
+.PHONY: $(1) $(2)
+$(1): $(FLOW)/acs_channel/acs_channel.lef $(3)/acs_channel.func.sdc $(3)/acs_channel.shift.sdc \
+		$(5)/breezeway_acs.lef $(3)/breezeway_acs.func.sdc $(3)/breezeway_acs.shift.sdc
+	$$(call handoff_views,acs_channel,$(FLOW)/acs_channel,$(call results,acs_channel),$(3))
+	$$(call handoff_views,breezeway_acs,$(5),$(6),$(3))
+	python3 scripts/handoff_manifest.py $(strip $(3) $(7))
+	$$(MAKE) --no-print-directory $(2)
+
+$(2):
+	rm -rf $(4)
+	mkdir -p $(4)/missing_port $(4)/pin_removed $(4)/hollow
+	ln -s $(abspath $(3))/* $(4)/missing_port/
+	ln -s $(abspath $(3))/* $(4)/pin_removed/
+	ln -s $(abspath $(3))/acs_channel.gds $(4)/hollow/
+	cp --remove-destination tests/cases/handoff_missing_port/acs_channel.func.sdc $(4)/missing_port/
+	! $$(call handoff_check,$(4)/missing_port,acs_channel,func,$(4)/missing_port)
+	grep '^FAIL acs_channel.func.sdc: .*get_ports finds no cfg_enabled' $(4)/missing_port.txt
+	rm $(4)/pin_removed/acs_channel.lef
+	awk '/^  PIN cfg_enable$$$$/,/^  END cfg_enable$$$$/ { next } { print }' $(3)/acs_channel.lef \
+	  > $(4)/pin_removed/acs_channel.lef
+	! $$(call handoff_check,$(4)/pin_removed,breezeway_acs,func,$(4)/pin_removed)
+	grep '^FAIL acs_channel.lef has no pin cfg_enable' $(4)/pin_removed.txt
+	$$(call handoff_layout,$(3)) -rd hollow=$(4)/hollow/breezeway_acs.gds
+	! $$(call handoff_layout,$(4)/hollow) > $(4)/hollow.log 2>&1
+	grep '^FAIL cell acs_channel in .* differs' $(4)/hollow.log
+	$$(call handoff_layout,$(3))
 	status=0; for level in $(LEVELS); do for mode in func shift; do \
-	  run=$(HANDOFF_CHECK)/$$level.$$mode; \
-	  $(call handoff_check,$(HANDOFF),$$level,$$mode,$$run) || status=1; \
-	  cat $$run.txt 2>/dev/null || grep -h '^FAIL' $$run.log || tail -n 5 $$run.log; \
-	done; done; exit $$status
+	  run=$(4)/$$$$level.$$$$mode; \
+	  $$(call handoff_check,$(3),$$$$level,$$$$mode,$$$$run) || status=1; \
+	  cat $$$$run.txt 2>/dev/null || grep -h '^FAIL' $$$$run.log || tail -n 5 $$$$run.log; \
+	done; done; exit $$$$status
+endef
+$(eval $(call handoff_rules,handoff,handoff-check,$(HANDOFF),$(HANDOFF_CHECK),$(FLOW)/breezeway_acs,$(call results,breezeway_acs)))
 
 # the feed points of the top's grid at the bump plan, for its sign-off configuration, and a check that the
 # committed points are those of the layout
