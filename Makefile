@@ -685,3 +685,19 @@ eco1-changes: $(ECO1)/final.def $(FLOW)/breezeway_acs/final.def
 	grep '^FAIL .*changes_cut.def: no COMPONENTS or NETS section' $(ECO1)/changes_cut.txt
 	python3 scripts/eco_changes.py $(FLOW)/breezeway_acs/final.def $< > $(ECO1)/changes.txt
 	grep -v '^rerouted\|^new net' $(ECO1)/changes.txt
+
+# release 1.1 hand-off: the partition's views as the release hand-off has them, and the ECO top's views from
+# sessions in the ECO's work folder, read back as for the release
+
+HANDOFF_ECO1 := build/handoff_eco1
+HANDOFF_CHECK_ECO1 := build/handoff-check_eco1
+results_eco1 = $(ECO1_RESULTS)
+
+$(eval $(call views_rule,breezeway_acs,$(ECO1),orfs_eco1,results_eco1))
+$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,breezeway_acs,$(mode),$(HANDOFF_ECO1),$(ECO1),orfs_eco1)))
+
+$(HANDOFF_ECO1)/acs_channel.func.sdc $(HANDOFF_ECO1)/acs_channel.shift.sdc: $(HANDOFF_ECO1)/%: $(HANDOFF)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call handoff_rules,handoff-eco1,handoff-check-eco1,$(HANDOFF_ECO1),$(HANDOFF_CHECK_ECO1),$(ECO1),$(ECO1_RESULTS),--release 1.1))
