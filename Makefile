@@ -691,7 +691,7 @@ $(ECO1)/final.gds: $(ECO1)/routed.odb $(FLOW)/acs_channel/final.gds
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1)/final.def
 	cp $(ECO1_RESULTS)/6_final.gds $@
 
-$(ECO1)/final.def: $(ECO1)/final.gds ;
+$(ECO1)/final.def $(ECO1)/final.odb: $(ECO1)/final.gds ;
 
 # the cells and wires that the ECO changed against the released top, after a DEF cut off in its components
 # that must fail
@@ -715,9 +715,6 @@ OWN_CHECKS_ECO1 := vt-mix-eco1 scan-shift-eco1 clock-figures-eco1 gray-spread-ec
 	exception-proofs-eco1 current-density-eco1 check-breezeway_acs-eco1
 .PHONY: $(OWN_CHECKS_ECO1)
 
-# only the ECO's stage makes its layout, so a missing file fails here instead of starting the release's flow
-$(FLOW)/%_eco1/final.odb $(FLOW)/%_eco1/final.def $(FLOW)/%_eco1/final.gds:
-	@echo "$@ is missing, and the ECO's stage makes it"; exit 1
 
 $(foreach check,vt-mix gray-spread flat-timing channel-widths exception-proofs current-density, \
 	$(eval $(check)-eco1: ; $$(MAKE) --no-print-directory $(check) $$(eco1_settings)))
