@@ -17,9 +17,13 @@ and budgets in ``doc/plan.rst``.
 Views
 =====
 
-``make handoff`` writes the views of both levels to ``build/handoff``, with
-``MANIFEST.csv``, which names each file, what it holds, its SHA-256 and the
-commit it came from, and then reads every view back (``make handoff-check``).
+``make handoff-eco1`` writes the views of release 1.1 to
+``build/handoff_eco1``: the partition's views as released and the top's views
+from the ECO layout. ``MANIFEST.csv`` names each file, what it holds, its
+SHA-256, the commit it came from and the release (1.1), and every view is then
+read back (``make handoff-check-eco1``). ``make handoff`` writes release
+1.0.1's views to ``build/handoff`` in the same form, without the release
+column.
 
 .. list-table::
    :header-rows: 1
@@ -120,16 +124,19 @@ bump stands on a 16 µm pad that joins the M9 straps of its rail beneath it.
    * - Bumps per rail
      - 28, one every 50 µm along each row
    * - Current per bump
-     - 12.6 mA on average at the workload's 246.6 mW and 0.7 V, more above
-       the lag memories in the east 300 µm
+     - 8.2 mA on average at the workload's 161.2 mW and 0.7 V, more above
+       the partitions in the west 390 µm
 
 The specification's 3% of static drop per rail is the block's, from the
 bumps down, shared as 2% for the top and 1% for each partition. At this bump
-array the sign-off measured 1.66% on VDD and 1.65% on VSS for the top and
-0.53% in the partition, so the drop in the package and the bumps themselves
-is not part of the block's budget, and the chip must hold each bump at the
-nominal supply. The two worst points do not coincide, so their sum, 2.19%,
-is an upper bound and leaves at least 0.81% of the 3%.
+array the sign-off measured 1.66% on VDD and 1.66% on VSS for the top
+(``runs/r17_release_1_1.rst``) and 0.53% in the partition
+(``runs/r15_release.rst``), so the drop in the package and the bumps
+themselves is not part of the block's budget, and the chip must hold each bump
+at the nominal supply. The top's worst points are at the middle of
+``u_channel0``'s pins, where the analysis draws the partition's current, and
+the partition's worst point lies elsewhere, so the sum of the two, 2.19%, is
+an upper bound and leaves at least 0.81% of the 3%.
 
 
 Current density
@@ -144,18 +151,21 @@ the kit has no other electromigration rules. The sign-off judges the static
 drop only and leaves current density to the project. The chip must compare the
 figures below with the limits of its own process.
 
-The figures come from the static IR analysis of the top in the release 1.0
-sign-off run (``runs/r11_release.rst``, layout of ``5cb866b``). That analysis
-solves each rail at the workload's power of 246.63 mW from the top's power
-report (``power_mw``, of which 238.55 mW are macros: 28.87 mW for each
-partition from its own run and about 7.7 mW for each lag memory) at 0.7 V, so
-each rail carries 352.33 mA. Each rail is fed at its 1,290 points of
-``signoff/breezeway_acs.bumps.toml``, three along every M9 strap of the rail
-below each bump pad, which are held at the ideal supply. The analysis writes
-the current through each of its resistors, a segment of a wire between two
-nodes or a via, as a magnitude. ``make current-density`` reads those tables
-with ``scripts/current_density.py`` and writes
-``build/current_density/breezeway_acs.txt`` and ``acs_channel.txt``.
+The figures come from the static IR analysis of the top in
+the sign-off run of release 1.1's ECO layout with --record (runs/r17_release_1_1.rst).
+That analysis solves each rail at the workload's power of 161.19 mW from the
+top's power report (``power_mw``, of which 153.34 mW are macros: 28.90 mW for
+each partition from its own run and 2.1 to 2.6 mW for each lag memory) at
+0.7 V, so each rail carries 230.26 mA. Release 1.0.1's top, whose lag memories
+take every clock edge, drew 352.46 mA per rail at 246.7 mW. Each rail is fed
+at its 1,290 points of ``signoff/breezeway_acs.bumps.toml``, three along every
+M9 strap of the rail below each bump pad, which are held at the ideal supply.
+The analysis writes the current through each of its resistors, a segment of a
+wire between two nodes or a via, as a magnitude. ``make current-density-eco1``
+reads those tables with ``scripts/current_density.py`` and writes
+``build/eco1_checks/current_density/breezeway_acs.txt`` and
+``acs_channel.txt``. ``make current-density`` writes the same files for
+release 1.0.1's top to ``build/current_density/``.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +196,11 @@ with ``scripts/current_density.py`` and writes
 The script fails when a table is missing, cut short or holds a row that does
 not parse, when its row count differs from the analysis log's, when the bump
 plan and the analysis's fed boxes differ, or when the bump currents of a rail
-differ from its 352.33 mA by more than 0.2%. On this layout they add up to
-352.329 mA on VDD and 352.328 mA on VSS. Three broken inputs in
+differ from its 230.26 mA by more than 0.2%. On this layout they add up to
+230.265 mA on VDD and 230.264 mA on VSS. Three broken inputs in
 ``tests/cases/current_density_*`` must fail first: current tables cut short,
 a bump plan with one bump dropped, and a VDD table in which the segments at
-the southmost fed point of every lower-row bump carry nothing (281.0 mA then
+the southmost fed point of every lower-row bump carry nothing (197.6 mA then
 reach the bumps).
 
 .. list-table::
@@ -201,53 +211,57 @@ reach the bumps).
      - VDD
      - VSS
    * - M9 strap, 0.48 µm
-     - 1.611 mA, 3.36 mA/µm
-     - 1.482 mA, 3.09 mA/µm
+     - 0.606 mA, 1.26 mA/µm
+     - 0.766 mA, 1.60 mA/µm
    * - M8 strap, 0.48 µm
-     - 1.245 mA, 2.59 mA/µm
-     - 1.173 mA, 2.44 mA/µm
+     - 0.573 mA, 1.19 mA/µm
+     - 0.569 mA, 1.19 mA/µm
    * - Top's M5 strap, 0.12 µm
-     - 0.153 mA, 1.27 mA/µm
-     - 0.110 mA, 0.92 mA/µm
+     - 0.053 mA, 0.44 mA/µm
+     - 0.053 mA, 0.44 mA/µm
    * - Partition's M5 pin, 0.12 µm
-     - 1.228 mA, 10.2 mA/µm
-     - 1.199 mA, 10.0 mA/µm
+     - 1.337 mA, 11.1 mA/µm
+     - 1.303 mA, 10.9 mA/µm
    * - M8 to M9 array, 16 cuts
-     - 0.951 mA, 0.059 mA a cut
-     - 1.006 mA, 0.063 mA a cut
+     - 0.352 mA, 0.022 mA a cut
+     - 0.348 mA, 0.022 mA a cut
    * - Stack on the top's M5, 2 cuts a level
-     - 0.204 mA, 0.102 mA a cut
-     - 0.184 mA, 0.092 mA a cut
+     - 0.071 mA, 0.036 mA a cut
+     - 0.059 mA, 0.029 mA a cut
    * - Stack on a partition pin, 6 cuts a level
-     - 0.956 mA, 0.159 mA a cut
-     - 0.973 mA, 0.162 mA a cut
+     - 1.045 mA, 0.174 mA a cut
+     - 1.056 mA, 0.176 mA a cut
    * - M4 to M5 array, 2 cuts
-     - 0.165 mA
-     - 0.142 mA
+     - 0.052 mA
+     - 0.062 mA
    * - M2 to M3 and M3 to M4 arrays, 3 and 2 cuts
-     - 0.086 mA
-     - 0.076 mA
+     - 0.041 mA
+     - 0.062 mA
    * - Bump, worst
-     - 31.19 mA
-     - 31.54 mA
+     - 11.71 mA
+     - 13.57 mA
    * - Bump, mean
-     - 12.58 mA
-     - 12.58 mA
+     - 8.22 mA
+     - 8.22 mA
    * - Bump, least
-     - 4.89 mA
-     - 4.92 mA
+     - 1.70 mA
+     - 1.60 mA
    * - All 28 bumps
-     - 352.33 mA
-     - 352.33 mA
+     - 230.26 mA
+     - 230.26 mA
 
-The worst M8 and M9 segments and M8 to M9 arrays lie beside the fed points of
-bumps in the lower row, above the lag memories, where the straps take a
-bump's current within a few µm. On VDD all three are at the bump of
-x = 562.15 µm. On VSS the M9 segment and the array are at 637.15 µm and the M8
-segment at 487.15 µm.
+The partitions draw most of the current, and the worst M8 and M9 segments and
+M8 to M9 arrays lie above them. The worst M9 segments leave the fed points of
+the bumps of column k = 1 (x = 37.15 µm) toward the middle of the block, on
+VDD below the upper-row bump and on VSS above the lower-row bump. The worst
+M8 segments lie on the M8 straps at y = 67.04 µm (VDD) and 67.56 µm (VSS),
+which pass the middles of the partitions' pins where the analysis draws their
+current, at x = 382 µm on VDD and 189 µm on VSS. The worst M8 to M9 arrays
+are on the same straps at the west edge (x = 3.6 µm on VDD and 3.1 µm on
+VSS).
 
 In this analysis each partition is drawn at the middle of each of its M5
-pins, which its abstract presents to the top, so its 41.24 mA come down the
+pins, which its abstract presents to the top, so its 41.28 mA come down the
 stacks onto the pins and run along every pin to its middle. This is
 pessimistic for the drop and concentrates the current. The worst pin segment
 and the worst stack onto a pin are both next to the middle of a pin, at
@@ -257,8 +271,9 @@ pins, so its M5 carries no current along its length there. Its worst arrays
 are those from the ring banks' M4 bars to the M5 straps, 0.134 mA on VDD and
 0.129 mA on VSS.
 
-The bump currents follow the lag memories, which the lower row covers (x, the
-bump's column, in µm):
+The bump currents are highest above the partitions. In the east, where the
+lower row covers the lag memories, the lower row's bumps carry more than the
+upper row's (x, the bump's column, in µm):
 
 ==  ======  =======  ========  ========
 k   x       VDD row  VDD, mA   VSS, mA
@@ -272,25 +287,25 @@ k   x       VDD row  VDD, mA   VSS, mA
 6   162.15  lower    11.4      9.9
 7   187.15  upper    9.6       11.0
 8   212.15  lower    11.1      9.8
-9   237.15  upper    9.9       11.4
-10  262.15  lower    11.4      9.9
-11  287.15  upper    9.8       11.0
-12  312.15  lower    11.4      9.8
-13  337.15  upper    9.8       11.7
-14  362.15  lower    13.2      9.5
-15  387.15  upper    7.9       19.1
-16  412.15  lower    18.8      6.4
-17  437.15  upper    4.9       16.2
-18  462.15  lower    30.6      5.9
-19  487.15  upper    5.6       27.1
-20  512.15  lower    17.4      5.8
-21  537.15  upper    7.7       31.5
-22  562.15  lower    27.6      6.9
-23  587.15  upper    5.6       16.7
-24  612.15  lower    31.2      5.8
-25  637.15  upper    5.8       27.8
-26  662.15  lower    22.8      4.9
-27  687.15  upper    5.6       19.9
+9   237.15  upper    9.9       11.3
+10  262.15  lower    11.3      9.9
+11  287.15  upper    9.7       10.8
+12  312.15  lower    11.0      9.6
+13  337.15  upper    9.4       11.0
+14  362.15  lower    10.8      8.7
+15  387.15  upper    6.5       11.1
+16  412.15  lower    8.8       4.2
+17  437.15  upper    2.5       6.3
+18  462.15  lower    10.2      2.4
+19  487.15  upper    2.2       9.1
+20  512.15  lower    6.0       2.7
+21  537.15  upper    3.9       10.5
+22  562.15  lower    9.4       3.5
+23  587.15  upper    2.4       5.7
+24  612.15  lower    10.0      2.1
+25  637.15  upper    2.0       9.2
+26  662.15  lower    7.0       1.6
+27  687.15  upper    1.7       5.7
 ==  ======  =======  ========  ========
 
 The VSS bump of each column stands in the other row. These are static
@@ -313,8 +328,8 @@ Clocks
      - Insertion, FF
    * - ``core_clk``
      - chip PLL, 1.125 GHz, east edge
-     - 507.2 ps
-     - 351.0 ps
+     - 513.5 ps
+     - 349.7 ps
    * - ``lane0_clk`` to ``lane7_clk``
      - each lane's PHY, 137.5 MHz, south edge
      - 105.8 ps at most
@@ -325,13 +340,16 @@ Clocks
      - 71.1 ps
 
 Insertion is the latest arrival at any register or memory clock pin of the
-block, from flat timing of both levels with extracted parasitics (for
-``apb_clk``, from the top's final report, since only the top has its
-registers). The core
-clock's skew over the whole block is 70.3 ps at SS. All ten clocks are
-asynchronous to each other in ``func``. In ``shift`` every clock port carries
-the tester's 100 MHz shift clock with one phase, and the chip must deliver
-that phase to all ten ports.
+block, from flat timing of both levels with extracted parasitics
+(``make clock-figures-eco1``, in ``build/eco1_checks/timing/``), and for
+``apb_clk`` from the top's final report, since only the top has its
+registers. Each lag memory's ``rclk`` and ``wclk`` are driven by a clock gate
+(``ICGx8DC_ASAP7_75t_L``) that the memory's read or write enable opens. The
+latest core clock pin at both corners is ``rclk`` of the lag memory of
+slice 0, bank 1, and the core clock's skew over the whole block is 76.6 ps at
+SS. All ten clocks are asynchronous to each other in ``func``. In ``shift``
+every clock port carries the tester's 100 MHz shift clock with one phase, and
+the chip must deliver that phase to all ten ports.
 
 
 Resets
@@ -370,8 +388,11 @@ Chain  Flip-flops   Shifted out
 7      3,303        inverted
 =====  ===========  =============
 
-The scan shift simulation of the project flushes every chain of the placed
-netlists and checks these lengths and polarities.
+``scan_en`` also opens the clock gates of the lag memories, so both clock
+pins of every lag memory take each shift edge. The scan shift simulation of
+the project (``make scan-shift-eco1``) flushes every chain of the top's final
+netlist with the partitions' placed netlists, and checks these lengths and
+polarities and the lag memories' clock edges.
 
 
 Timing budgets and exceptions
@@ -540,7 +561,8 @@ their source. Their reason there is that ``scan_en`` selects every scan input,
 and the check shows that every capture on the far clock is the D pin of a
 scan flip-flop. The ``set_case_analysis`` commands select the mode and are not
 listed. The clocks at each end above are those of the release layouts
-(``runs/r13_exception_proofs.rst``).
+(``runs/r13_exception_proofs.rst``), and ``make exception-proofs-eco1`` finds
+the same on the top's ECO layout.
 
 
 Status
