@@ -27,3 +27,17 @@ breezeway_acs,setup_slack_ns,0.032978
 breezeway_acs,synth_cells,9860
 breezeway_acs,timed_endpoints,10548
 breezeway_acs,wire_length_um,309219
+breezeway_acs_eco1,bench_block_cycles,8192
+breezeway_acs_eco1,cell_area_um2,2522.35
+breezeway_acs_eco1,core_area_um2,95996.2
+breezeway_acs_eco1,die_area_um2,97804.1
+breezeway_acs_eco1,excepted_endpoints,362
+breezeway_acs_eco1,exceptions,38
+breezeway_acs_eco1,hold_slack_ns,0.00488
+breezeway_acs_eco1,max_delays_ns,0.8
+breezeway_acs_eco1,period_ns,0.88889
+breezeway_acs_eco1,power_mw,161.185
+breezeway_acs_eco1,setup_slack_ns,0.032978
+breezeway_acs_eco1,synth_cells,9996
+breezeway_acs_eco1,timed_endpoints,10612
+breezeway_acs_eco1,wire_length_um,309710
