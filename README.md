@@ -19,6 +19,16 @@ pins) is in `doc/integration.rst`, and the design review is kept in
 
 ## Status
 
+Release 1.1 gates the clock pins of the sixteen lag memories with their read
+and write enables, as an ECO on the released routed top (`doc/plan.rst`,
+Release 1.1). The RTL change is the patch in `eco/`, the ECO stage is
+`flow/breezeway_acs_eco1/`, and its sign-off configuration is
+`signoff/breezeway_acs_eco1.toml`. Its layout passed sign-off with `--record`
+at 161.2 mW on the workload run against the goal of 185 mW
+(`runs/r16_eco1_gates.rst`, `runs/signoff.csv`). The release run of 1.1 from
+a fresh clone is not yet recorded, so release 1.0.1 below is the signed-off
+release.
+
 Both levels are signed off, and release 1.0.1 below is commit `3aa5d0f`. One
 `make signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--release` on a fresh clone of that
 commit with an empty `build/` rebuilt both levels to GDS, wrote and read back
