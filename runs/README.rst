@@ -190,6 +190,26 @@ that decided something are beside this file.
      - 0 (56 tracks over the reduced capacity)
      - 0
      - 97,804 die
+   * - r16
+     - ``a6da069``
+     - breezeway_acs_eco1
+     - ECO on the released top, routed
+     - +27.6 (flow, func)
+     - 0
+     - +5.5 (flow, FF)
+     - n/a
+     - 0 (router)
+     - 97,804 die, 32 cells added
+   * - r17
+     - ``ba85c70``
+     - breezeway_acs_eco1
+     - GDS and sign-off (release 1.1)
+     - +33.0 (all modes and corners)
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -223,4 +243,9 @@ Records
   the cause of the core-reset cut that differed between them.
 - ``r15_release.rst``: release 1.0.1, signed off at its own commit under the
   release bars.
+- ``r16_eco1_gates.rst``: the place of the release 1.1 memory clock gates:
+  in the buffers' place, which slowed the shared feed nets, and behind the
+  buffers, which was kept.
+- ``r17_release_1_1.rst``: release 1.1, the ECO's sign-off with
+  ``--record`` and the release run, with the figures before and after.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

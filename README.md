@@ -19,30 +19,35 @@ pins) is in `doc/integration.rst`, and the design review is kept in
 
 ## Status
 
-Release 1.1 gates the clock pins of the sixteen lag memories with their read
-and write enables, as an ECO on the released routed top (`doc/plan.rst`,
-Release 1.1). The RTL change is the patch in `eco/`, the ECO stage is
+Release 1.1 is commit `ba85c70` and is signed off at its own commit. It gates
+the clock pins of the sixteen lag memories with their read and write enables,
+as an ECO on the routed top of release 1.0.1 (`doc/plan.rst`, Release 1.1):
+the RTL change is the patch in `eco/`, the ECO stage is
 `flow/breezeway_acs_eco1/`, and its sign-off configuration is
-`signoff/breezeway_acs_eco1.toml`. Its layout passed sign-off with `--record`
-at 161.2 mW on the workload run against the goal of 185 mW
-(`runs/r16_eco1_gates.rst`, `runs/signoff.csv`). The release run of 1.1 from
-a fresh clone is not yet recorded, so release 1.0.1 below is the signed-off
-release.
+`signoff/breezeway_acs_eco1.toml`. One `make signoff FLOW_THREADS=6
+SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release` on a fresh clone of `ba85c70` with
+an empty `build/` rebuilt release 1.0.1's partition and top from their
+unchanged scripts, applied the ECO, wrote and read back the hand-off views of
+both releases, and gave SIGNOFF PASS for `acs_channel`, `breezeway_acs` and
+`breezeway_acs_eco1` under the release bars, and every target script of the
+project passed on both tops (`runs/r17_release_1_1.rst`, which says which two
+ran after `make signoff`). The top takes 161.2 mW on the workload run, against
+246.7 mW in release 1.0.1 and the goal of 185 mW. `runs/signoff.csv` holds the rows of all three configurations. The
+RTL of release 1.0.1 is frozen at 512 lags, and `signoff/pending` is empty
+and removed.
 
-Both levels are signed off, and release 1.0.1 below is commit `3aa5d0f`. One
-`make signoff FLOW_THREADS=6 SIGNOFF_FLAGS=--release` on a fresh clone of that
-commit with an empty `build/` rebuilt both levels to GDS, wrote and read back
-the hand-off views, and gave SIGNOFF PASS for `acs_channel` and for
-`breezeway_acs` under the release bars, and every target script of the project
-passed, in 115 minutes (`runs/r15_release.rst`). `runs/signoff.csv` comes from
-the release run's layouts. The top's static IR drop is taken with feed points
-at the bump array of `doc/integration.rst`, and `signoff/pending` is empty and
-removed. The RTL is frozen at 512 lags (`doc/plan.rst`). The figures below come
-from the run that each row names. Figures from `r08` were measured again in
-`r15` and are the same.
+The table gives release 1.0.1's figures from the run that each row names, and
+the figures that release 1.1 changed in the rows marked 1.1. Figures from `r08`
+were measured again in `r15` and are the same. The picture is the layout of
+release 1.0.1's top; the ECO adds 32 cells of 2.6 µm, which do not show at
+this scale.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
+| Top power, workload run (release 1.0.1) | none | 246.7 mW | measured | r15 |
+| Top power, workload run (release 1.1) | 185 mW | 161.2 mW | met | r17 |
+| Core clock, setup and hold, release 1.1, all modes and corners | 888.89 ps | top: setup +33.0 ps, hold +4.9 ps (FF, a lag memory's write data); flat: setup +15.1 ps, hold +5.6 ps | met | r17 |
+| Core insertion and block-wide skew, release 1.1 | 595 ps, 100 ps | 513.5 ps SS, 349.7 ps FF; block-wide 76.6 ps SS, 58.8 ps FF (flat) | met | r17 |
 | Core clock, setup and hold, `func` and `shift`, SS and FF with 5% OCV | 888.89 ps | partition: setup +20.3 ps, hold +9.9 ps; top: setup +33.0 ps, hold +8.6 ps; flat: setup +15.1 ps, hold +8.8 ps | met | r08 |
 | Lane clocks, APB clock | 7.2727 ns, 10 ns | flat worst setup +3,319 ps (lanes), +4,704 ps (APB) | met | r08 |
 | Core insertion | 595 ps | 507.2 ps SS, 351.0 ps FF (flat) | met | r08 |
@@ -64,15 +69,33 @@ from the run that each row names. Figures from `r08` were measured again in
 
 Open items and known weaknesses:
 
-- Each lag memory takes 6.06 mW in the internal power of its two clock pins,
-  which run at every core cycle whether the bank is accessed or not, 97 mW in
-  all. Gating each port's clock with its enable would save about 72 mW and
-  lower the top's IR drop, but it is an RTL change and was not made
-  (`runs/r07_top_grid.rst`).
+- Release 1.1 does not put the two gates of each lag memory in the place of
+  its clock buffer, as the first review of its plan proposed: built that way,
+  the gates' clock pins slowed the shared feed nets and moved clock arrivals
+  by up to 99 ps. The buffers stay and drive the gates beside the macro pins
+  (`runs/r16_eco1_gates.rst`, `doc/design_review.rst` E2 and E6 to E9). The
+  lag memories' clock pins arrive up to 21.7 ps later at SS, and the top's
+  worst hold at FF fell from +8.6 ps to +4.9 ps.
+- The ECO left the top's static drop at 1.66%, since its worst point lies at
+  the partitions' supply pins, whose current is unchanged.
+- In release 1.1 the bench keeps `scan_en` low, and the equivalence check
+  holds it at 0, so the memory gates' test enable is exercised only by the
+  scan shift simulation, which checks that every lag memory clock pin rises on
+  each shift edge. Mutant 16 of the release 1.1 draw, which inverts one gate's
+  test enable, survives with that reason (`runs/mutants.rst`). The hand-off
+  read-back of release 1.1 does not itself tell the ECO top's views from
+  release 1.0.1's.
+- `make signoff` at `ba85c70` does not call the latency and reset checks of
+  the patched design (`latency-eco1`, `reset-x-eco1`); they were run by hand
+  in the release clone and run in `make ci`. The ECO stage's script
+  (`flow/breezeway_acs_eco1/gates.tcl`) still holds a procedure,
+  `clock_sinks`, that only the dropped form of `runs/r16_eco1_gates.rst` used.
 - The top's clock reaches the partition pins at 295.1 ps of its 300 ps share.
-- Seven mutants survive with written reasons (`runs/mutants.rst`): three in
-  the top's draw (power only, `scan_en` in mission traffic, a power-up state)
-  and four in the partition's draw that change no output, which leaves the
+- Eight mutants survive with written reasons (`runs/mutants.rst`): three in
+  release 1.0.1's top draw (power only, `scan_en` in mission traffic, a
+  power-up state), which release 1.1's draw (27 of 30 and 19 of 20) keeps
+  beside mutant 16 of its gate wrapper (power and test enable only), and four
+  in the partition's draw that change no output, which leaves the
   partition's draw over all modules exactly at its bar of 26 of 30.
 - The sign-off's analysis draws a partition's current at the middle of each of
   its supply straps, so the top's drop at the partitions is pessimistic; with
@@ -93,6 +116,36 @@ Open items and known weaknesses:
 - The setup false path to `scan_out` also rests on the chip not sampling
   `scan_out` in `func`, which no netlist can show, and the exception proofs
   read cell behaviour from pin names (`runs/r13_exception_proofs.rst`).
+
+## Release 1.1
+
+Release 1.1 is commit `ba85c70`, and its sign-off ran on that commit itself:
+`make signoff FLOW_THREADS=6 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release` on a
+fresh clone with an empty `build/`, from 02:31 to 05:01 (150 minutes, exit
+status 0, `runs/r17_release_1_1.rst`):
+
+    SIGNOFF PASS acs_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS breezeway_acs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS breezeway_acs_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+In the same run make rebuilt release 1.0.1's partition and top from their
+unchanged scripts, and the top's `record` check found the figures of
+`runs/signoff.csv` again. It then synthesized the patched RTL and proved the
+netlist equal to it, ran the ECO stage on the released top (32 gates added,
+no cell removed, resized or moved), wrote the hand-off of release 1.0.1 in
+`build/handoff/` and that of release 1.1 in `build/handoff_eco1/` (the ECO
+top's GDS with the partitions merged in, LEF, Liberty at three corners,
+netlist, SPEF and the SDC of both modes, with `MANIFEST.csv`, each view read
+back), and every own target script that it calls passed on both tops. The
+latency and reset checks of the patched design (`latency-eco1`,
+`reset-x-eco1`) are not called by `make signoff` at `ba85c70`; they passed in
+the same clone after the run and run in `make ci`. The commits after the
+release change only this README and `runs/`.
+
+Closed: the lag memories' clock power (96.9 mW to 11.6 mW), the power goal of
+185 mW, sign-off of the ECO in every mode and corner with its frozen placement,
+and the design review of the changed clock structure (`doc/design_review.rst`,
+E1 to E9). Open: the items listed under the table.
 
 ## Release 1.0.1
 
@@ -121,7 +174,7 @@ integration, the hand-off views and the integration notes. Open: the items
 listed under the table.
 
 Release 1.0 (`161aa82`, signed off at `5cb866b`, `runs/r11_release.rst`) is
-replaced by this release.
+replaced by this release, which release 1.1 builds on.
 
 ## Building and testing
 
@@ -133,10 +186,12 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: model unit tests, the bench with mutants, the reset simulation, synthesis of both levels, the partition through placement with its equivalence, floorplan, latency and scan checks, and the early sign-off of both levels |
+| `make ci` | The test command that CI runs: model unit tests, the bench of both levels, the reset simulation, synthesis of both levels, the partition through placement with its equivalence, floorplan, latency and scan checks, the early sign-off of both levels, and for release 1.1 the bench with its mutants on the patched RTL, its synthesis, equivalence, latency and reset checks |
 | `make model` | The two protocol models in Murphi |
 | `make layout` | Both levels to GDS |
-| `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the hand-off, then `signoff run` on each level and the project's own target scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the release 1.1 ECO on the top, the hand-offs, then `signoff run` on each configuration and the project's own target scripts on both tops (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco1-layout`, `eco1-synth`, `eco1-equivalence`, `eco1-changes` | Release 1.1: the ECO stage on the released top in `build/flow/breezeway_acs_eco1/`, the patched RTL copy synthesized with the release's settings and proved equal to the patched RTL, and the list of cells and nets that the ECO changed |
+| `make handoff-eco1` | The release 1.1 views in `build/handoff_eco1/`, with the partition's as released and the ECO top's, read back as for release 1.0.1 |
 | `make exception-proofs` | The proof of each timing exception inside one clock on the final netlists, after three broken cases fail |
 | `make current-density` | Current per strap, via and bump from the sign-off's IR analysis of the top, after three broken inputs fail |
 | `make clock-figures-eco1` and the other targets in `OWN_CHECKS_ECO1` | The project's own target scripts on the release 1.1 ECO's layout (`build/flow/breezeway_acs_eco1`, or the folder given as `ECO1=`) with the release's partition, writing under `build/eco1_checks/` |
@@ -152,10 +207,11 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `tb/`, `tests/` | The top-level testbench, its cases (`tests/cases/`, made by `tests/gen_cases.py`), the model's unit tests, the reset and scan benches |
 | `model/` | The bit-exact reference model and the protocol models |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
-| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level |
+| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level, and the release 1.1 ECO stage (`flow/breezeway_acs_eco1/`) |
+| `eco/` | The release 1.1 RTL change as a patch, which make applies to a copy of `rtl/` |
 | `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths, exception proofs) and the bump plan |
 | `signoff/` | Sign-off configurations, the locked limits and the bump feed points |
-| `designs/` | Design descriptions of both levels for the sign-off |
+| `designs/` | Design descriptions of both levels and of the release 1.1 top for the sign-off |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `doc/` | Specification, interface, integration notes, design review, protocol models, verification plan |
