@@ -712,7 +712,7 @@ eco1_settings = TOP_LAYOUT=$(ECO1) TIMING=$(ECO1_CHECKS)/timing CURRENT=$(ECO1_C
 	IR_breezeway_acs=$(ECO1_SIGNOFF)/ir
 
 OWN_CHECKS_ECO1 := vt-mix-eco1 scan-shift-eco1 clock-figures-eco1 gray-spread-eco1 flat-timing-eco1 channel-widths-eco1 \
-	exception-proofs-eco1 current-density-eco1 check-breezeway_acs-eco1
+	exception-proofs-eco1 current-density-eco1 check-breezeway_acs-eco1 latency-eco1 reset-x-eco1
 .PHONY: $(OWN_CHECKS_ECO1)
 
 

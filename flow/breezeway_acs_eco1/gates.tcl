@@ -114,31 +114,6 @@ proc arrival_shift {pins} {
   return $worst
 }
 
-# register and memory clock pins below a clock net, through buffers and clock gates
-proc clock_sinks {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif {$master ne "acs_channel"} {
-        lappend sinks [get_full_name [get_pins [$inst getName]/$pin]]
-      }
-    }
-  }
-  return $sinks
-}
-
 extract_routed
 set release_arrivals [clock_pin_arrivals]
 note "lag memories on the released database: clock pin arrival (ps), enable setup and hold slack (ps) at the macro"
