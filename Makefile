@@ -781,3 +781,65 @@ $(HANDOFF_ECO1)/acs_channel.func.sdc $(HANDOFF_ECO1)/acs_channel.shift.sdc: $(HA
 	cp $< $@
 
 $(eval $(call handoff_rules,handoff-eco1,handoff-check-eco1,$(HANDOFF_ECO1),$(HANDOFF_CHECK_ECO1),$(ECO1),$(ECO1_RESULTS),--release 1.1))
+
+# the 1,250 MHz grade: release 1.1's mapped netlists placed and routed again at core_clk 800 ps, at both levels, in
+# work folders of their own with the release's outlines, pins and scripts. The stage rules are the release's; each
+# stage's inputs also hold the release level's scripts, which the grade's settings include.
+GRADE_LEVELS := acs_channel_1250 breezeway_acs_1250
+RTL_acs_channel_1250 = $(RTL_acs_channel)
+RTL_breezeway_acs_1250 = $(RTL_breezeway_acs_eco1)
+CLOCK_PORTS_acs_channel_1250 := $(CLOCK_PORTS_acs_channel)
+CLOCK_PORTS_breezeway_acs_1250 := $(CLOCK_PORTS_breezeway_acs)
+GRADE_NETLIST_acs_channel_1250 := $(FLOW)/acs_channel/synth.v
+GRADE_NETLIST_breezeway_acs_1250 := $(ECO1)/synth.v
+GRADE_SCRIPTS_acs_channel_1250 = $(call LAYOUT_SCRIPTS,acs_channel)
+GRADE_SCRIPTS_breezeway_acs_1250 = $(call LAYOUT_SCRIPTS,breezeway_acs)
+grade_scripts = $(call LAYOUT_SCRIPTS,$(1)) $(GRADE_SCRIPTS_$(1))
+
+ABSTRACT_breezeway_acs_1250 := $(FLOW)/acs_channel_1250/acs_channel.lef
+$(FLOW)/breezeway_acs_1250/floorplan.inputs: $(ABSTRACT_breezeway_acs_1250)
+$(FLOW)/breezeway_acs_1250/final.gds: $(FLOW)/acs_channel_1250/final.gds
+
+.PHONY: grade-layout $(foreach level,$(GRADE_LEVELS),synth-$(level) place-$(level) cts-$(level) global-route-$(level) \
+	route-$(level) gds-$(level))
+grade-layout: $(foreach level,$(GRADE_LEVELS),$(FLOW)/$(level)/final.gds)
+
+# the release's netlist stands for synthesis, so that the grade's cell area is the release's
+define grade_rules
+synth-$(1): $(FLOW)/$(1)/synth.v
+place-$(1): $(FLOW)/$(1)/placed.def
+cts-$(1): $(FLOW)/$(1)/cts.odb
+global-route-$(1): $(FLOW)/$(1)/global_routed.odb
+route-$(1): $(FLOW)/$(1)/routed.odb
+gds-$(1): $(FLOW)/$(1)/final.gds
+
+$(FLOW)/$(1)/synth.inputs: FORCE
+	$$(call stamp,$(GRADE_NETLIST_$(1)) $(CONSTRAINTS)/$(1).func.sdc)
+
+$(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/synth.inputs
+	mkdir -p $(call results,$(1))
+	cp $(GRADE_NETLIST_$(1)) $(call results,$(1))/1_2_yosys.v
+	cp $(CONSTRAINTS)/$(1).func.sdc $(call results,$(1))/1_2_yosys.sdc
+	cp $(GRADE_NETLIST_$(1)) $$@
+
+$(FLOW)/$(1)/floorplan.inputs: $(FLOW)/$(1)/synth.v FORCE
+	$$(call stamp,$(FLOW)/$(1)/synth.v $(CONSTRAINTS)/$(1).func.sdc $$(call grade_scripts,$(1)) $(ABSTRACT_$(1)))
+
+$(FLOW)/$(1)/place.inputs: $(FLOW)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$(FLOW)/$(1)/floorplan.odb $$(call grade_scripts,$(1)))
+
+$(FLOW)/$(1)/cts.inputs: $(FLOW)/$(1)/placed.odb FORCE
+	$$(call stamp,$(FLOW)/$(1)/placed.odb $$(call grade_scripts,$(1)))
+
+$(FLOW)/$(1)/route.inputs: $(FLOW)/$(1)/cts.odb FORCE
+	$$(call stamp,$(FLOW)/$(1)/cts.odb $$(call grade_scripts,$(1)))
+
+$(FLOW)/$(1)/eco.inputs: $(FLOW)/$(1)/routed.odb FORCE
+	$$(call stamp,$(FLOW)/$(1)/routed.odb $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc $$(call grade_scripts,$(1)))
+endef
+$(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level))))
+
+# the grade partition's abstract and timing views, one session a corner, for the grade's top
+orfs_1250 = $(call orfs,$(1)_1250)
+results_1250 = $(call results,$(1)_1250)
+$(eval $(call views_rule,acs_channel,$(FLOW)/acs_channel_1250,orfs_1250,results_1250))
