@@ -1015,3 +1015,367 @@ Macro clock-pin transition (estimate)          ``BUFx16f`` into 50 fF  ``ICGx8DC
                                                                        the view's 227 ps
 Every other limit and goal                     met                     met, unchanged
 =============================================  ======================  ==============================
+
+
+Release 1.2: the 1,250 MHz grade
+================================
+
+Release 1.2 adds a second grade of the block for a 300 MS/s ADC, whose lanes
+run at 150 MHz, with the core clock at 1.25 GHz (800 ps). The grade is a new
+layout of release 1.1's design (the released RTL with the lag-memory gating
+patch) at both levels, in the released outlines and with the released pins and
+pin order, so that chip integration can exchange the views without moving
+anything. Levels, modes, clocks, port names and netlist modules are those of
+the release. Release 1.1 stays the product at 1.125 GHz, and make still builds
+it exactly as released. One ``make signoff`` builds and signs off both grades.
+
+=================================  ==================================  ==================================
+Item                               Release 1.1                         1,250 MHz grade
+=================================  ==================================  ==================================
+``core_clk``                       888.89 ps, setup uncertainty        800 ps, setup uncertainty 24.0 ps
+                                   26.7 ps
+Lane clocks                        137.5 MHz (7,272.7 ps), setup       150 MHz (6,666.7 ps), setup
+                                   uncertainty 218.2 ps                uncertainty 200 ps
+``apb_clk``, scan shift            10 ns                               unchanged
+Port budgets of the block          lanes 2.8 ns at the pin, readout    unchanged
+                                   400 ps, APB 4.5 ns
+Crossing bound, Gray-bus spread    800 ps, 300 ps                      unchanged
+Other limits                       the specification's                 unchanged, in ps, cycles and %
+Outlines, pins, pin order          as released                         the released ones, held by a
+                                                                       ``[frozen]`` table
+Top power, workload run            161.2 mW, goal 185 mW               goal at most 205 mW
+=================================  ==================================  ==================================
+
+===========  =================================================  ===================================================
+Kind         Partition                                          Top
+===========  =================================================  ===================================================
+Sign-off     ``signoff/acs_channel_1250.toml``                  ``signoff/breezeway_acs_1250.toml``
+Limits       ``signoff/acs_channel_1250.limits.toml``           ``signoff/breezeway_acs_1250.limits.toml``
+Design       ``designs/acs_channel_1250.json``                  ``designs/breezeway_acs_1250.json``
+Constraints  ``constraints/acs_channel_1250.{func,shift}.sdc``  ``constraints/breezeway_acs_1250.{func,shift}.sdc``
+Flow         ``flow/acs_channel_1250/``                         ``flow/breezeway_acs_1250/``
+Work folder  ``build/flow/acs_channel_1250``                    ``build/flow/breezeway_acs_1250``
+===========  =================================================  ===================================================
+
+
+Rates
+-----
+
+A block of 2,048 samples arrives in 1,024 lane cycles of 6,666.7 ps, which is
+6,826.7 ns or 8,533 core cycles of 800 ps. Its four replays take 8,192 core
+cycles (6,553.6 ns) at any clock, so the correlator has 341 cycles of headroom
+per block, and each job ends before the next block is complete. A sustained
+ring overrun needs lanes that run more than 4.2% fast (8,533 / 8,192). The
+workload run still reports 8,192 cycles as ``FIGURE block_cycles``.
+
+====================================  =================================  =================================
+Figure                                Release 1.1                        1,250 MHz grade
+====================================  =================================  =================================
+Core cycles per lane cycle            8.18                               8.33
+Block arrival                         7,447.3 ns, 8,378 core cycles      6,826.7 ns, 8,533 core cycles
+Four replays                          7,281.8 ns                         6,553.6 ns
+Headroom per block                    186 cycles (2.2%)                  341 cycles (4.0%)
+Ring writer, one word every           65.5 core cycles                   66.7 core cycles
+Readout at ``N`` = 1, four channels   1,028 of 8,378 cycles (12.3%)      1,028 of 8,533 cycles (12.0%)
+====================================  =================================  =================================
+
+
+Elastic buffers and deskew
+--------------------------
+
+The elastic buffer (``acs_elastic_buffer``) holds 32 words, and its 6-bit Gray
+pointers cross through two-flop synchronizers (``acs_sync``). Its figures
+count words, which are lane cycles, except the latency of the core side.
+
+A written word becomes visible at the core side in four steps. Its write
+pointer reaches the first synchronizer stage within the 0.8 ns crossing bound
+and is captured on the next core edge, or on the edge after if the stage
+resolves to the old value. It then passes the second stage, and the word
+loads the head register. That takes at most 0.8 ns + 4 core cycles, which is
+4.0 ns at the grade and 4.36 ns in release 1.1, 0.60 lane cycle in both. At most one
+word of a lane is therefore written but not yet visible. The lane side sees
+the read pointer through two stages of its own clock, up to three words late,
+whatever the core clock.
+
+While the deskew waits for the later marker, the buffer of the leading lane
+holds its marker word, up to 12 words behind it and the one word still in the
+synchronizer, which is 14 of its 32 places as in the release. A buffer can
+fill only when more than 27 words wait in it, and 12 words of skew stay
+covered with 13 places to spare. The deskew's marker hold
+(``MARKER_HOLD_WORDS``, 24) counts words and is unchanged. Once aligned, the
+deskew pops a pair in the core cycle after both words are visible, 8.33 times
+as fast as words arrive.
+
+The stored word is read without a synchronizer, two core edges after the
+first stage captures the pointer that announces it, at least 1.60 ns after the
+lane edge (1.78 ns in release 1.1). Its path is bounded at 0.8 ns like the
+pointer bits, which leaves one core cycle (0.80 ns) to spare.
+
+
+Gray buses and crossings
+------------------------
+
+The read pointer can step on each core edge, and the steps of one bus are at
+least 800 ps apart. An arrival spread below 800 ps keeps each captured value a
+pointer that was sent, one bit away from the one before. The specification's
+spread of 300 ps stays below the core period with 500 ps to spare (589 ps in
+release 1.1), and its 800 ps per bit is unchanged. The released partition
+measured at most 22.9 ps of spread and 147.6 ps of bit delay at SS
+(``runs/r09_gray_buses.rst``). Neither figure depends on the period, and both
+are measured again on the grade's layouts. Every crossing bound is 800 ps with
+``-ignore_clock_latency``, the specification's figure, and none of them
+scales with the period or moves with a rebuilt clock tree.
+
+
+Constraints and port budgets
+----------------------------
+
+The grade's constraints are the release's with the clocks of the table above,
+whose setup uncertainty is 3% of each period. ``apb_clk``, the ``shift``
+mode, the derates, drivers and loads are the release's, and every exception is
+kept with the reason and proof that the integration notes give for it. Budgets
+count from the mean clock arrival at the port registers, as in the release. A
+``core_clk`` path has 800 - 24 = 776 ps after uncertainty, against
+888.89 - 26.7 = 862.2 ps. The partition's budgets on ``core_clk`` are its share
+of this, in ps at the slow corner.
+
+==============  ==========  ===================================  ========  ======  ============
+Ports           Release,    Release use inside                   Grade,    Grade   Top's slack,
+                outside,    (worst slack)                        outside,  slack   release and
+                inside                                           inside    inside  grade
+==============  ==========  ===================================  ========  ======  ============
+``psum_*``      450, 412.2  237.7 (+174.5, ``psum_data[16]``)    450, 326  +88.3   +33.0, -53.2
+``status_*``    620, 242.2  184.4 (+57.8, ``status_block_end``)  561, 215  +30.6   +95.7, +9.5
+``cfg_enable``  620, 242.2  209.2 (+33.0)                        558, 218  +8.8    +69.4, -16.8
+==============  ==========  ===================================  ========  ======  ============
+
+The top's share of ``psum_*`` covers its buffer, the north-channel wire, the
+setup of the channel pipeline register and the 20 ps offset between the mean
+arrivals. None of these scales with the period. The share stays at 450 ps,
+and the partition's falls to 776 - 450 = 326 ps. For ``status_*`` and
+``cfg_enable`` the partition keeps its release use with a margin, 215 ps and
+218 ps, and the top gets 776 - 215 = 561 ps and 776 - 218 = 558 ps, about 70%
+of the period as in the release. The hold side is unchanged (-30 ps for
+``psum_*`` and ``status_*``, -20 ps for ``cfg_enable``). The top times each of
+these paths whole through the partition's timing view, so its slack (last
+column, worst path of ``u_channel0``) is the release's less 86.2 ps. The split
+governs the partition's sign-off, and the top's timing judges the whole path.
+
+The lane inputs keep 2,950 ps at most and -100 ps at least after the lane
+clock at the partition's pin, since the PHY's 2.8 ns and the south channel's
+150 ps are unchanged. The partition keeps 6,666.7 - 200 - 2,950 = 3,516.7 ps
+for them (4,104.5 ps in release 1.1). ``scan_in`` keeps its 355 ps with no
+setup check. At the top, ``readout_*`` keeps 400 ps outside, which leaves
+776 - 400 = 376 ps inside (462.2 ps in release 1.1), and the APB ports keep
+4.5 ns of their 10 ns. The release figures come from the sign-off of the
+partition (``runs/r15_release.rst``) and of release 1.1's top
+(``runs/r17_release_1_1.rst``).
+
+
+Netlists and area
+-----------------
+
+The outlines are frozen, and the partition's was sized from the first
+synthesis at 52% utilization (Floorplan, Partition). The floorplan check holds
+the utilization after global placement within one point of 52%, and the
+release placed at 52.6%. The remaining 0.4 points of the 10,916.7 µm² core are
+about 44 µm², or 1% of the 4,300 µm² of placed standard cells. A new
+synthesis at 800 ps maps larger cells, and 1% of growth fails the check.
+
+The grade therefore places the release's mapped netlists, and its cell area
+after synthesis equals the release's exactly. The partition places release
+1.0.1's synthesized partition netlist (``build/flow/acs_channel/synth.v``,
+24,804 cells), and the top places release 1.1's synthesized patched top
+netlist (``build/flow/breezeway_acs_eco1/synth.v``, 9,996 cells), which holds
+the 32 ``ICGx8DC_ASAP7_75t_L`` lag-memory gates. Utilization is checked after
+synthesis and after global placement, as in the release, and the partition
+must read the release's figures (52.6% after global placement).
+
+The timing gain comes from steps that keep this area. In the kit the SLVT and
+LVT cells have the size of the RVT cells (all 212 masters of each cell LEF),
+and the threshold-voltage swap moves no area. Sizing and buffering follow in
+the repair after global placement, after the utilization is taken, and the
+legalizer places them in the frozen outline, as in the release.
+
+
+Timing gap
+----------
+
+Every ``core_clk`` path loses 88.9 ps of period and gets 2.7 ps of uncertainty
+back, 86.2 ps in all. The release's worst setup slacks at SS become the
+following before any repair at the grade's clock (estimates). The flat figures
+come from the flat timing of release 1.1's layouts.
+
+=========================================  ========  ========  ==================================================
+Level                                      Release   Grade     Worst path
+=========================================  ========  ========  ==================================================
+Partition (``runs/r15_release.rst``)       +20.3 ps  -65.9 ps  partial sum of ``u_correlator.g_engine[12]``
+Top (``runs/r17_release_1_1.rst``)         +33.0 ps  -53.2 ps  ``psum_pair[4]`` of ``u_channel0`` into the
+                                                               channel pipeline register of slice 0
+Flat (``runs/r17_release_1_1.rst``)        +15.1 ps  -71.1 ps  the same engine path in ``u_channel0``
+Flat, across a partition boundary          +27.8 ps  -58.4 ps  drain register of ``u_channel0`` to the channel
+                                                               pipeline register of slice 0
+=========================================  ========  ========  ==================================================
+
+Every endpoint with less than +86.2 ps of release slack must gain. In the
+sign-offs of ``func`` at SS these are 244 of the partition's 12,689 setup
+endpoints and 199 of the top's 5,367 (release 1.1), in the classes below. The figures of
+paths from the lag memories' read data rest on the memory's typical-only view
+and are estimates. The partition's five port paths keep positive slack with
+their new shares.
+
+=========  =====  ========  ========  ===============================================================================
+Level      Count  Release   Grade     Endpoints and their sources
+=========  =====  ========  ========  ===============================================================================
+Partition  239    +20.3 ps  -65.9 ps  partial-sum registers of the lag engines (``g_engine[*].u_engine.partial``),
+                                      from the product operands, the reference sample and ``window_open``
+Partition  1      +33.0 ps  +8.8 ps   ``u_deskew.enable`` from ``cfg_enable``
+Partition  4      +57.8 ps  +30.6 ps  ``status_block_end``, ``status_marker_error``, ``status_block_drop``,
+                                      ``status_busy``
+Top        26     +33.0 ps  -53.2 ps  partial-sum pipeline registers (``slice[*].u_psum_pipe``) from ``u_channel0``
+                                      and ``u_channel1``, and one from ``psum_last`` of ``u_channel2``
+Top        134    +39.9 ps  -46.3 ps  readout skid registers (``u_readout.skid_data``) from the lag memories'
+                                      read data
+Top        5      +53.6 ps  -32.6 ps  readout skid registers from ``u_readout.fetch_channel``
+Top        27     +58.8 ps  -27.4 ps  ``readout_data`` and ``readout_last`` from ``readout_ready`` (400 ps outside)
+Top        1      +69.4 ps  -16.8 ps  ``cfg_enable`` of ``u_channel0`` from ``u_register_file.channel_enable``
+Top        6      +73.8 ps  -12.4 ps  accumulator write data from the lag memories' read data
+=========  =====  ========  ========  ===============================================================================
+
+The 5% derate applies late on the launch clock and early on the capture
+clock. On the flat partial-sum path the two clocks share only the trunk near
+the east edge, so derate costs about 0.05 × 2 × 550 ps = 55 ps (an estimate,
+6.9% of the period), which the release's slacks already carry. The figures
+also assume that the rebuilt trees keep release 1.1's latencies at both ends
+of each path. Release 1.1's block-wide skew is 76.6 ps at SS, and a tree that
+spends the specification's 100 ps would cost a path up to 23.4 ps more.
+
+The time comes from these steps, in this order:
+
+1. Timing-driven placement at 800 ps.
+2. SLVT cells on the critical cones, which the repair swaps for their RVT and
+   LVT cells within the 25% limit.
+3. Sizing and buffering.
+4. Placement of the partition's drain output registers and the top's channel
+   pipeline registers, and buffering at the partition's ``psum_*`` pins so
+   that the top's wire starts strong, for which the partition has 88.3 ps.
+
+A class of paths that cannot close physically may be retimed by a patch of the
+grade in ``eco/``, applied after release 1.1's. The partial-sum path has one
+spare cycle (6 of the 7 allowed). Each such change names the report that calls
+for it, and the locked testbench runs unchanged on the patched copy.
+
+
+Vt plan and hold
+----------------
+
+The partition offers LVT, RVT and SLVT cells, as in the release. The top
+offered LVT and RVT only, and the grade's top offers SLVT to the repair as
+well. Flip-flops and clock buffers come from the first Vt named (LVT), as in
+the release. The specification allows SLVT on 25% of the cells at each level,
+which on release 1.0.1's final layouts is 6,487 of 25,949 cells in the
+partition (4.2% used) and 5,241 of 20,964 at the top (none used).
+
+SLVT cells are faster at FF as well, and each swap shortens hold paths.
+Release 1.1 has +4.9 ps of hold at FF at the top (``wdata_in[4]`` of bank 2 of
+channel 0) and +5.6 ps in flat timing, and the partition's worst hold is
++9.9 ps. Hold repair therefore runs after each setup repair's swap, timed at
+FF in both modes: after the clock tree, at global route, and in the ECO stage
+on the routed database, which repairs ``func`` and then ``shift`` and times
+both modes again. The hold margin is the release's, 10 ps in the flow.
+
+
+Clock trees
+-----------
+
+The trees keep the release's structure and the specification's budgets in
+picoseconds (595 ps of core insertion, 80 ps of skew in a partition and 100 ps
+across the block, 350 ps and 80 ps for each lane tree). They are built to
+release 1.1's latencies so that the slacks above carry over. The partition's
+tree is built by the release's scripts. The top's trunk and binary tree are
+built by the release's script to the release's latency at each partition pin
+(295.1 ps at SS, of the top tree's 300 ps share) and at the top region.
+
+The lag memories' gates are in the grade's netlist. Their clock pins come off
+the clock while the tree is built, as the macro clock pins do in the release.
+Each memory's two gates then take their clock from a strong buffer of their
+own, placed beside the nearest register leaf and fed one level above it
+(``flow/common/clock_leaves.tcl``), and the gates stand beside the macro clock
+pins and drive them, as in release 1.1's ECO layout. The trees are judged on
+propagated clocks once they are built, and by the project's clock figures at
+both corners beside release 1.1's.
+
+========================================  =============  ==================================
+Figure                                    Limit          Release 1.1, SS and FF
+========================================  =============  ==================================
+Core insertion                            595 ps         513.5 ps, 349.7 ps
+Top tree at a partition pin               300 ps share   295.1 ps at SS
+Core skew in a partition                  80 ps          42.1 ps at SS
+Core skew across the block                100 ps         76.6 ps, 58.8 ps
+Lag-memory clock pins, change from 1.0.1                 +5.6 to +21.7 ps, -7.8 to +11.5 ps
+Lane insertion, lane skew                 350 ps, 80 ps  105.8 ps, 6.0 ps at SS
+========================================  =============  ==================================
+
+The insertion at the partition pins, the skew in a partition and the lane
+figures come from ``runs/r08_release_signoff.rst``, whose trees release 1.1
+keeps, and the others from ``runs/r17_release_1_1.rst``.
+
+
+Power and IR drop
+-----------------
+
+Dynamic power scales with the clock, by 888.89 / 800 = 1.111 at the same
+activity per cycle. The 1.5 mW that the specification adds for each of the 32
+SRAMs (16 ring banks in the partitions and 16 lag memories) does not scale.
+The estimate below scales release 1.1's power on the workload run
+(``runs/r17_release_1_1.rst``).
+
+===================================================  ===========  ===================
+Top power, workload run                              Release 1.1  1,250 MHz grade
+                                                                  (estimate)
+===================================================  ===========  ===================
+Partitions' cells and ring banks (4 × 22.9 mW)       91.6 mW      101.8 mW
+Top's cells, memory gates and lag memories           21.6 mW      24.0 mW
+SRAM allowance (32 × 1.5 mW)                         48.0 mW      48.0 mW
+Top                                                  161.2 mW     173.8 mW
+===================================================  ===========  ===================
+
+With all terms scaled the top would take 161.2 × 1.111 = 179.1 mW. The SLVT
+cells add leakage and input capacitance. Their leakage at the power corner
+(TT, 25 C) is about 14 nW a cell in the partition's sign-off power of
+``runs/r15_release.rst``, and 25% SLVT at both levels adds under 0.5 mW. The
+goal of 205 mW is release 1.1's bound of 185 mW per core cycle
+(185 × 1.111 = 205.6 mW), about 31 mW over the estimate.
+
+The grid is unchanged. The top's static drop, 1.66% of its 2% share in
+release 1.1, is set at the middle of ``u_channel0``'s supply pins, where the
+partitions' current comes down, and it grows with that current. A partition
+takes 22.9 × 1.111 + 6.0 = 31.4 mW against 28.9 mW, which raises the top's
+drop by 1.088 to about 1.81%, or to 1.84% with all terms scaled. The
+partition's 0.53% grows in the same way to about 0.58% (0.59%) of its 1%.
+Their sum is at most 2.43% of the 3% per rail.
+
+
+Verification and sign-off
+-------------------------
+
+The bench takes its clock periods from each case's parameters. The grade runs
+a copy of each of the twelve released bench runs at the grade's clocks
+(800 ps core, 6,666.7 ps lanes, 10 ns APB), with the timing of its events
+that follows from them, made by the project's case generator
+(``tests/gen_cases.py``) into a folder of its own under ``tests/cases``. The
+released cases and ``tests/cases/offsets.csv`` are locked and stay as they
+are. The copies include the workload run, which gives the block cycles and the
+activity for the grade's power, each reset alone in mid-traffic with an access
+in the first cycle after it ends, the marker errors, back-pressure with
+overrun, and the lane offsets and skews at 8.33 core cycles per lane cycle.
+
+The grade's sign-off configurations have the release's modes, crossings and
+allowances and include the grade's locked limits. Each adds a ``[frozen]``
+table that starts from its level's released routed database (release 1.0.1's
+partition, and release 1.1's top from ``build/flow/breezeway_acs_eco1``) and
+keeps the ports, pins, pin order and outline. The top's configuration reads
+the grade's partition views and adds a goal of ``power_mw`` at most 205. The
+project's own target scripts run on the grade's layouts as on the release's.
+The grade is signed off when its two configurations give SIGNOFF PASS and
+those scripts pass in the same ``make signoff`` as the release.
