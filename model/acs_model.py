@@ -30,7 +30,8 @@ INTEG_MASK = (1 << 14) - 1
 # words, and the 24th discard drops the held marker (MARKER_HOLD_WORDS in the RTL).
 MARKER_HOLD_WORDS = 24
 
-# Pops take one core cycle, and times are counted in lane words.
+# Pops take one core cycle, and times are counted in lane words. A run at other clocks
+# passes its own ratio to run().
 CORE_CYCLE_WORDS = 889 / 7273
 
 # A lane buffer holds 32 words, of which the lane side sees up to three too many
@@ -179,9 +180,10 @@ class Restart(NamedTuple):
 
 
 class Deskew:
-    def __init__(self, outcomes, phases=(0.0, 0.0)):
+    def __init__(self, outcomes, phases=(0.0, 0.0), core_cycle_words=CORE_CYCLE_WORDS):
         self.outcomes = outcomes
         self.phases = phases
+        self.core_cycle_words = core_cycle_words
         self.aligned = False
         self.position = 0
         self.samples = []
@@ -291,7 +293,7 @@ class Deskew:
                 continue
 
             # the held marker goes one cycle after the last discard, unless the partner is there by then
-            expiry = present[other] + CORE_CYCLE_WORDS
+            expiry = present[other] + self.core_cycle_words
             following = self._present(other, heads, last, offset)
             if following is not None and following <= expiry and lanes[other][heads[other]].marker:
                 continue
@@ -310,7 +312,7 @@ class Deskew:
     def _present(self, lane, heads, last, offset):
         if heads[lane] >= self._length[lane]:
             return None
-        return max(self._arrival(lane, heads[lane], offset), last[lane] + CORE_CYCLE_WORDS)
+        return max(self._arrival(lane, heads[lane], offset), last[lane] + self.core_cycle_words)
 
     def _pair_time(self, even_index, odd_index, offset):
         return max(self._arrival(0, even_index, offset), self._arrival(1, odd_index, offset))
@@ -489,9 +491,9 @@ def _check_clear(markers, start, end, what):
                 f"{what} at word {edge} is within {EVENT_MARGIN_WORDS} words of the marker at word {markers[index]}")
 
 
-def _deskew(even, odd, phases, cuts, core_resets):
+def _deskew(even, odd, phases, cuts, core_resets, core_cycle_words):
     outcomes = []
-    deskew = Deskew(outcomes, phases)
+    deskew = Deskew(outcomes, phases, core_cycle_words)
     position = 0
     for start, end, reason in cuts:
         deskew.consume(even[position:start], odd[position:start], position)
@@ -519,12 +521,14 @@ def _check_settled(even_markers, odd_markers, start, end, lane_zero):
             raise ModelError(f"the marker at word {markers[index]} may be lost after the core reset at word {start}")
 
 
-def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overruns=()):
+def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overruns=(),
+        core_cycle_words=CORE_CYCLE_WORDS):
     """Frames of every channel for eight lane streams.
 
     Event times are lane word indices. dropped_dumps and ring_overruns hold
     (channel, n) pairs, n counting the channel's ended integrations or complete
-    blocks from the start of the run.
+    blocks from the start of the run. core_cycle_words is the core clock period
+    over the lane clock period.
     """
     if lags not in ACCEPTED_LAGS:
         raise ModelError(f"LAGS = {lags} is not one of {ACCEPTED_LAGS}")
@@ -532,6 +536,8 @@ def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overru
         raise ModelError(f"{len(lanes)} lane streams given, {LANES} expected")
     if not 1 <= integration <= INTEG_MASK:
         raise ModelError(f"integration length {integration} out of range")
+    if not 0 < core_cycle_words < 1:
+        raise ModelError(f"a core cycle of {core_cycle_words} lane words is not shorter than a lane cycle")
 
     for lane in lanes:
         for word in lane:
@@ -566,7 +572,7 @@ def run(lanes, events=(), lags=512, integration=1, dropped_dumps=(), ring_overru
 
         outcomes = None
         for phases in PHASES:
-            candidate = _deskew(even, odd, phases, _merge(cuts), core_resets)
+            candidate = _deskew(even, odd, phases, _merge(cuts), core_resets, core_cycle_words)
             if outcomes is not None and candidate != outcomes:
                 raise ModelError(f"the blocks of channel {channel} depend on the lane clock phases")
             outcomes = candidate

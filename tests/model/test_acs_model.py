@@ -253,6 +253,18 @@ class DeskewTest(unittest.TestCase):
         with self.assertRaises(model.ModelError):
             run_channel(even, odd)
 
+    def test_hold_limit_at_the_faster_grade(self):
+        for words, expected in ((24, ["history", "dropped", "history", "correlated"]), (25, ["history", "dropped"])):
+            even, odd = streams(self.blocks)
+            position = block_start(1) + 500
+            odd[position:position] = [model.LaneWord(1, 1, 0)] * words
+            result = run_channel(even, odd, core_cycle_words=800 / 6667)
+            self.assertEqual(outcomes(result), expected)
+
+    def test_core_cycle_of_a_lane_cycle_is_refused(self):
+        with self.assertRaises(model.ModelError):
+            run_channel(*streams(self.blocks[:2]), core_cycle_words=1.0)
+
 
 class EventTest(unittest.TestCase):
 
