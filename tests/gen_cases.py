@@ -6,7 +6,7 @@ import random
 import re
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 os.environ.setdefault("OMP_NUM_THREADS", "1")
@@ -17,10 +17,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import acs_model as model  # noqa: E402
 
-LANE_PERIOD_PS = 7273
-CORE_PERIOD_PS = 889
-APB_PERIOD_PS = 10000
 MAX_SKEW_WORDS = 12
+BLOCK_CYCLES = 4 * model.BLOCK_SAMPLES
 
 # pad words after the last marker give the lane side a few more clock edges
 TAIL_WORDS = 8
@@ -35,10 +33,60 @@ PAUSE = 4
 READY_LOW = 5
 APB_WRITE = 6
 
-# readout timing estimates, in lane words, for checking the dropped dumps of a run
-DUMP_DELAY_WORDS = round((8192 + 128) * CORE_PERIOD_PS / LANE_PERIOD_PS)
-READOUT_WORDS = 200
+# readout timing estimates in core cycles, for checking the dropped dumps of a run
+DUMP_DELAY_CYCLES = BLOCK_CYCLES + 128
+READOUT_CYCLES = 1636
 READOUT_MARGIN_WORDS = 64
+
+# a pause of this many cycles lasts as long as a block's arrival outlasts its replay at the run's clocks
+ARRIVAL_GAP = -1
+
+
+@dataclass(frozen=True)
+class Clocks:
+    lane_ps: int
+    core_ps: int
+    apb_ps: int = 10000
+
+    @property
+    def core_cycle_words(self):
+        return self.core_ps / self.lane_ps
+
+    def words(self, cycles):
+        return round(cycles * self.core_ps / self.lane_ps)
+
+    # rounded up, so that a pause lasts at least the cycles asked for
+    def nanoseconds(self, cycles):
+        return -(-cycles * self.core_ps // 1000)
+
+    @property
+    def arrival_gap_cycles(self):
+        return math.ceil(model.LANE_BLOCK_WORDS * self.lane_ps / self.core_ps) - BLOCK_CYCLES
+
+    def duration_words(self, ns):
+        return math.ceil(ns * 1000 / self.lane_ps) + RELEASE_WORDS
+
+    # lane 0 takes the event's word on the edge at which the reset starts, and the word that it
+    # takes on its ninth edge after the release is the first that the interface keeps for certain
+    def settled_words(self, ns):
+        return ns * 1000 // self.lane_ps + 9
+
+
+@dataclass(frozen=True)
+class Grade:
+    clocks: Clocks
+    delays: dict = field(default_factory=dict)
+
+
+RELEASE = Clocks(lane_ps=7273, core_ps=889)
+
+# The lane clock period sets the phases that each seed draws, so a grade may swap the lanes of a
+# channel to keep offsets -12, 0 and +12 in both phase orders.
+GRADES = {
+    # channel 2 of regmap goes from +12 to -12 words, which no other channel holds with the even lane later in phase
+    "1250": Grade(Clocks(lane_ps=6667, core_ps=800), delays={
+        "regmap": (12, 0, 0, 12, 12, 0, 9, 2)}),
+}
 
 
 @dataclass(frozen=True)
@@ -100,8 +148,8 @@ def apb_reset(block, offset, ns):
     return Event(APB_RESET, block, offset, argument=ns)
 
 
-def pause(block, offset, ns):
-    return Event(PAUSE, block, offset, argument=ns)
+def pause(block, offset, cycles):
+    return Event(PAUSE, block, offset, argument=cycles)
 
 
 def ready_low(block, offset, end_block, end_offset):
@@ -127,8 +175,8 @@ RUNS = (
         Edit("move", lane=5, block=1, offset=1),
         Edit("clear", lane=7, block=1))),
     Run("pause", seed=4105, blocks=4, delays=(10, 0, 2, 12, 11, 2, 0, 9), events=(
-        pause(1, 512, 4445),
-        pause(2, 512, 166))),
+        pause(1, 512, 5000),
+        pause(2, 512, ARRIVAL_GAP))),
     Run("core_reset", seed=4106, blocks=6, ready_random=True, delays=(7, 1, 5, 11, 8, 3, 2, 7), events=(
         core_reset(3, 64, 100),)),
     Run("lane_reset", seed=4107, blocks=5, delays=(4, 0, 8, 12, 6, 3, 1, 4), events=(
@@ -169,6 +217,10 @@ RUNS = (
 )
 
 
+def grade_runs(grade):
+    return tuple(replace(run, delays=grade.delays.get(run.name, run.delays)) for run in RUNS)
+
+
 def package_lags():
     text = (ROOT / "rtl" / "acs_pkg.sv").read_text()
     match = re.search(r"localparam\s+int\s+LAGS\s*=\s*(\d+)\s*;", text)
@@ -179,16 +231,6 @@ def package_lags():
 
 def event_time(run, block, offset):
     return run.lead + model.LANE_BLOCK_WORDS * block + offset
-
-
-def duration_words(ns):
-    return math.ceil(ns * 1000 / LANE_PERIOD_PS) + RELEASE_WORDS
-
-
-# lane 0 takes the event's word on the edge at which the reset starts, and the word that it
-# takes on its ninth edge after the release is the first that the interface keeps for certain
-def settled_words(ns):
-    return ns * 1000 // LANE_PERIOD_PS + 9
 
 
 def build_lanes(run, rng):
@@ -246,22 +288,22 @@ def apply_slips(run, lanes, delays, rng):
             model.LaneWord(rng.randint(-8, 7), 1, 0) for _ in range(slip.words)]
 
 
-def model_events(run):
+def model_events(run, clocks):
     events = []
     for event in run.events:
         start = event_time(run, event.block, event.offset)
         if event.kind == CORE_RESET and run.settled_reset:
-            events.append(model.CoreReset(start, start + settled_words(event.argument), settled=True))
+            events.append(model.CoreReset(start, start + clocks.settled_words(event.argument), settled=True))
         elif event.kind == CORE_RESET:
-            events.append(model.CoreReset(start, start + duration_words(event.argument)))
+            events.append(model.CoreReset(start, start + clocks.duration_words(event.argument)))
         elif event.kind == LANE_RESET:
-            events.append(model.LaneReset(event.lane, start, start + duration_words(event.argument)))
+            events.append(model.LaneReset(event.lane, start, start + clocks.duration_words(event.argument)))
         elif event.kind == APB_WRITE:
             events.append(model.RegisterWrite(start, event.address, event.argument))
     return events
 
 
-def bench_events(run):
+def bench_events(run, clocks):
     rows = []
     for event in run.events:
         when = event_time(run, event.block, event.offset)
@@ -271,24 +313,28 @@ def bench_events(run):
             rows.append((LANE_RESET, when, event.argument, event.lane))
         elif event.kind == APB_WRITE:
             rows.append((APB_WRITE, when, event.argument, event.address))
+        elif event.kind == PAUSE:
+            cycles = clocks.arrival_gap_cycles if event.argument == ARRIVAL_GAP else event.argument
+            rows.append((PAUSE, when, clocks.nanoseconds(cycles), 0))
         else:
             rows.append((event.kind, when, event.argument, 0))
     return sorted(rows, key=lambda row: row[1])
 
 
-def expected_drops(run, results):
+def expected_drops(run, results, clocks):
     windows = [(event_time(run, event.block, event.offset), event_time(run, *event.until))
                for event in run.events if event.kind == READY_LOW]
+    readout_words = clocks.words(READOUT_CYCLES)
     drops = set()
     for result in results:
         last_kept = None
         for record in result.integrations:
-            dump = record.last_block_time + DUMP_DELAY_WORDS
+            dump = record.last_block_time + clocks.words(DUMP_DELAY_CYCLES)
             stalled = last_kept is not None and any(
                 start <= last_kept - READOUT_MARGIN_WORDS and end >= dump + READOUT_MARGIN_WORDS
                 for start, end in windows)
             clear = last_kept is None or all(
-                end + READOUT_WORDS + READOUT_MARGIN_WORDS <= dump or start >= dump + READOUT_MARGIN_WORDS
+                end + readout_words + READOUT_MARGIN_WORDS <= dump or start >= dump + READOUT_MARGIN_WORDS
                 for start, end in windows)
             if stalled == clear:
                 raise SystemExit(f"{run.name}: readout timing of channel {result.channel} dump {record.index} is too close to call")
@@ -299,13 +345,17 @@ def expected_drops(run, results):
     return drops
 
 
-def check_run(run, results):
+def check_run(run, lanes, results, clocks):
     resets = [event for event in run.events if event.kind == CORE_RESET]
     if len(resets) > 1:
         raise SystemExit(f"{run.name}: the bench takes at most one core reset")
     if resets and run.integration != model.INTEG_RESET:
         raise SystemExit(f"{run.name}: INTEG returns to its reset value after a core reset")
-    drops = expected_drops(run, results)
+    for reset in resets if run.settled_reset else ():
+        word = event_time(run, reset.block, reset.offset) + clocks.settled_words(reset.argument)
+        if not lanes[0][word].marker:
+            raise SystemExit(f"{run.name}: lane 0 word {word}, taken on the ninth edge after the reset, is no marker")
+    drops = expected_drops(run, results, clocks)
     if drops != set(run.dropped):
         raise SystemExit(f"{run.name}: the ready-low windows drop {sorted(drops)}, the table lists {sorted(run.dropped)}")
     for result in results:
@@ -317,11 +367,12 @@ def write_lines(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
 
-def write_run(run, lags, directory):
+def write_run(run, lags, directory, clocks=RELEASE):
     rng = random.Random(run.seed)
     lanes = build_lanes(run, rng)
-    results = model.run(lanes, model_events(run), lags, run.integration, run.dropped)
-    check_run(run, results)
+    results = model.run(lanes, model_events(run, clocks), lags, run.integration, run.dropped,
+                        core_cycle_words=clocks.core_cycle_words)
+    check_run(run, lanes, results, clocks)
 
     directory.mkdir(parents=True, exist_ok=True)
     for lane, words in enumerate(lanes):
@@ -330,11 +381,11 @@ def write_run(run, lags, directory):
         words = result.words_before_reset + result.words_after_reset
         write_lines(directory / f"frames{result.channel}.hex", [f"{word:016x}" for word in words])
 
-    rows = bench_events(run)
+    rows = bench_events(run, clocks)
     write_lines(directory / "events.hex", [f"{len(rows):08x}"] + [f"{value:08x}" for row in rows for value in row])
 
     params = [
-        LANE_PERIOD_PS, CORE_PERIOD_PS, APB_PERIOD_PS,
+        clocks.lane_ps, clocks.core_ps, clocks.apb_ps,
         int(run.ready_random), run.integration, int(run.figure), run.seed, len(lanes[0])]
     params += [len(result.words_before_reset) for result in results]
     params += [len(result.words_after_reset) for result in results]
@@ -354,20 +405,20 @@ def write_counters(directory, results):
 
 
 # the testbench draws each lane clock's phase from the run's seed with this xorshift generator
-def lane_phases_ps(seed):
+def lane_phases_ps(seed, lane_ps=RELEASE.lane_ps):
     state = seed ^ 0x9E3779B9
     phases = []
     for _ in range(model.LANES):
         state ^= (state << 13) & 0xFFFFFFFF
         state ^= state >> 17
         state ^= (state << 5) & 0xFFFFFFFF
-        phases.append(state % LANE_PERIOD_PS)
+        phases.append(state % lane_ps)
     return phases
 
 
 # frames compared in full (after the last core reset) whose blocks all have one lane offset
-def offset_rows(run, results):
-    phases = lane_phases_ps(run.seed)
+def offset_rows(run, results, clocks=RELEASE):
+    phases = lane_phases_ps(run.seed, clocks.lane_ps)
     rows = []
     for result in results:
         even_phase = phases[2 * result.channel]
@@ -407,30 +458,49 @@ def summary(run, lanes, results):
     return f"{run.name:13s} W={len(lanes[0]):5d} events={len(run.events)}  " + "  ".join(outcomes)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
-    parser.add_argument("runs", nargs="*", help="names of runs to write (default: all)")
-    arguments = parser.parse_args()
+def grade_folder(grade):
+    return ROOT / "tests" / "cases" / f"grade_{grade}"
 
-    names = [run.name for run in RUNS]
-    unknown = set(arguments.runs) - set(names)
-    if unknown:
-        raise SystemExit(f"unknown runs: {', '.join(sorted(unknown))}")
 
+# every run of the table unless names are given, and the offsets record only with every run
+def write_cases(runs, clocks, out, names=()):
     lags = package_lags()
     started = time.monotonic()
     rows = []
-    for run in RUNS:
-        if arguments.runs and run.name not in arguments.runs:
+    for run in runs:
+        if names and run.name not in names:
             continue
-        lanes, results = write_run(run, lags, arguments.out / run.name)
-        rows += offset_rows(run, results)
+        lanes, results = write_run(run, lags, out / run.name, clocks)
+        rows += offset_rows(run, results, clocks)
         print(summary(run, lanes, results))
-    if not arguments.runs:
+    if not names:
         check_offsets(rows)
-        write_offsets(arguments.out / "offsets.csv", rows)
-    print(f"LAGS {lags}, {time.monotonic() - started:.1f} s")
+        write_offsets(out / "offsets.csv", rows)
+    print(f"LAGS {lags}, lane {clocks.lane_ps} ps, core {clocks.core_ps} ps, {time.monotonic() - started:.1f} s")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", choices=sorted(GRADES),
+                        help="write the runs at this grade's clocks (default folder tests/cases/grade_GRADE)")
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("runs", nargs="*", help="names of runs to write (default: all)")
+    arguments = parser.parse_args()
+
+    if arguments.grade:
+        clocks = GRADES[arguments.grade].clocks
+        runs = grade_runs(GRADES[arguments.grade])
+        out = arguments.out or grade_folder(arguments.grade)
+    else:
+        clocks = RELEASE
+        runs = RUNS
+        out = arguments.out or ROOT / "tests" / "cases"
+
+    unknown = set(arguments.runs) - {run.name for run in runs}
+    if unknown:
+        raise SystemExit(f"unknown runs: {', '.join(sorted(unknown))}")
+    write_cases(runs, clocks, out, arguments.runs)
 
 
 if __name__ == "__main__":
