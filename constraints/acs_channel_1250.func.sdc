@@ -34,21 +34,22 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 
 # psum_* leave the output register for the channel pipeline register of the top, placed in the north
-# channel above the pins: 450 ps outside cover the buffer, the wire, its setup and the offset, none of which
-# shrinks with the period, and leave 326 ps inside for the register and the pin buffer. the hold side is the top
-# register's 10 ps plus the offset.
-set_output_delay {*}$core_reference -max 450 [get_ports {psum_*}]
+# channel above the pins. the shares of the 776 ps follow the whole path timed flat on the grade's first layout:
+# the partition used 220 ps and the top's buffer, wire, setup, derate and offset 535 ps, which left 21 ps. the
+# partition gets its use and half of that, 231 ps, and the top 545 ps. the hold side is the top register's 10 ps
+# plus the offset.
+set_output_delay {*}$core_reference -max 545 [get_ports {psum_*}]
 set_output_delay {*}$core_reference -min -30 [get_ports {psum_*}]
 
 # cfg_enable comes from the register file in the top region, up to four partitions away (about 700 um),
-# and is registered at the pin. the release used about 551 ps outside and 209 ps inside, so the 776 ps are
-# split 558 ps outside and 218 ps inside.
-set_input_delay {*}$core_reference -max 558 [get_ports cfg_enable]
+# and is registered at the pin. the same layout used 490 ps outside and 201 ps inside, 85 ps to spare:
+# 532 ps outside and 244 ps inside.
+set_input_delay {*}$core_reference -max 532 [get_ports cfg_enable]
 set_input_delay {*}$core_reference -min -20 [get_ports cfg_enable]
 
-# status_* leave flip-flops for the register file in the top region, the same distance back. the release
-# used about 524 ps outside and 184 ps inside: 561 ps outside and 215 ps inside.
-set_output_delay {*}$core_reference -max 561 [get_ports {status_*}]
+# status_* leave flip-flops for the register file in the top region, the same distance back. there the
+# partition used 186 ps and the top 549 ps, 42 ps to spare: 206 ps inside and 570 ps outside.
+set_output_delay {*}$core_reference -max 570 [get_ports {status_*}]
 set_output_delay {*}$core_reference -min -30 [get_ports {status_*}]
 
 # scan_in carries no data in this mode, since scan_en holds every scan flip-flop on its functional input.

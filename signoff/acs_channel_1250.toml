@@ -18,17 +18,17 @@ sdc = ["constraints/acs_channel_1250.shift.sdc"]
 [[timing.port]]
 name = "psum_*"
 modes = ["func"]
-output_ns = [-0.03, 0.45]
+output_ns = [-0.03, 0.545]
 
 [[timing.port]]
 name = "status_*"
 modes = ["func"]
-output_ns = [-0.03, 0.561]
+output_ns = [-0.03, 0.57]
 
 [[timing.port]]
 name = "cfg_enable"
 modes = ["func"]
-input_ns = [-0.02, 0.558]
+input_ns = [-0.02, 0.532]
 
 [[timing.port]]
 name = ["even_data*", "even_valid", "even_marker", "odd_data*", "odd_valid", "odd_marker"]
