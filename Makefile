@@ -321,6 +321,13 @@ ci:
 	$(MAKE) check-acs_channel
 	$(MAKE) scan-shift-acs_channel
 	$(MAKE) ci-eco1
+	$(MAKE) ci-1250
+
+# the 1,250 MHz grade's lock, designs and bench, on release 1.1's patched RTL
+.PHONY: ci-1250
+ci-1250: eco1-rtl
+	signoff run signoff/breezeway_acs_1250.toml --only lock,design,bench --out build/signoff/ci_1250_top -j $(FLOW_THREADS)
+	signoff run signoff/acs_channel_1250.toml --only lock,design --out build/signoff/ci_1250_channel -j $(FLOW_THREADS)
 
 # release 1.1 on the patched RTL: its own bench and mutants, synthesis and equivalence, reset and latency
 .PHONY: ci-eco1
@@ -338,12 +345,21 @@ OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-t
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
-signoff: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1
+# The releases' chain (partition, top, ECO) and the grade's (partition, top) build side by side, each recipe at
+# FLOW_THREADS; the grade's top waits for release 1.1's synthesized netlist, which it places.
+.PHONY: signoff-layouts-release signoff-layouts-grade
+signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1
+signoff-layouts-grade: grade-layout equivalence-1250 handoff-1250
+
+signoff:
+	$(MAKE) -j 2 signoff-layouts-release signoff-layouts-grade
 	status=0; \
 	signoff run signoff/acs_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_ECO1) || status=1; \
+	signoff run signoff/acs_channel_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250) || status=1; \
 	exit $$status
 
 clean-flow:
@@ -792,6 +808,8 @@ CLOCK_PORTS_acs_channel_1250 := $(CLOCK_PORTS_acs_channel)
 CLOCK_PORTS_breezeway_acs_1250 := $(CLOCK_PORTS_breezeway_acs)
 GRADE_NETLIST_acs_channel_1250 := $(FLOW)/acs_channel/synth.v
 GRADE_NETLIST_breezeway_acs_1250 := $(ECO1)/synth.v
+GRADE_STAGES_acs_channel_1250 := $(call results,acs_channel)/1_2_stages
+GRADE_STAGES_breezeway_acs_1250 := $(ECO1_RESULTS)/1_2_stages
 GRADE_SCRIPTS_acs_channel_1250 = $(call LAYOUT_SCRIPTS,acs_channel)
 GRADE_SCRIPTS_breezeway_acs_1250 = $(call LAYOUT_SCRIPTS,breezeway_acs)
 grade_scripts = $(call LAYOUT_SCRIPTS,$(1)) $(GRADE_SCRIPTS_$(1))
@@ -820,6 +838,8 @@ $(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/synth.inputs
 	mkdir -p $(call results,$(1))
 	cp $(GRADE_NETLIST_$(1)) $(call results,$(1))/1_2_yosys.v
 	cp $(CONSTRAINTS)/$(1).func.sdc $(call results,$(1))/1_2_yosys.sdc
+	rm -rf $(call results,$(1))/1_2_stages
+	cp -R $(GRADE_STAGES_$(1)) $(call results,$(1))/1_2_stages
 	cp $(GRADE_NETLIST_$(1)) $$@
 
 $(FLOW)/$(1)/floorplan.inputs: $(FLOW)/$(1)/synth.v FORCE
@@ -843,3 +863,12 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level))))
 orfs_1250 = $(call orfs,$(1)_1250)
 results_1250 = $(call results,$(1)_1250)
 $(eval $(call views_rule,acs_channel,$(FLOW)/acs_channel_1250,orfs_1250,results_1250))
+
+# each grade netlist against its RTL: the placed netlists with their scan chains, the top with its partitions as
+# black boxes, from the synthesis stages of the release netlist that each places
+.PHONY: equivalence-1250
+equivalence-1250: $(FLOW)/acs_channel_1250/placed.odb $(FLOW)/breezeway_acs_1250/placed.odb
+	$(call orfs,acs_channel_1250) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist
+	$(call prove_equivalent,acs_channel_1250,$(call results,acs_channel_1250)/3_place.v,$(FLOW)/acs_channel_1250/equivalence)
+	$(call orfs,breezeway_acs_1250) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist
+	$(call prove_equivalent,breezeway_acs_1250,$(call results,breezeway_acs_1250)/3_place.v,$(FLOW)/breezeway_acs_1250/equivalence)
