@@ -336,3 +336,114 @@ power and the IR-drop trend.
      - The plan states the bound and leaves the measured skew to the clock
        figures.
      - The project's clock figures on the ECO layout at both corners.
+
+
+Release 1.2: the 1,250 MHz grade
+================================
+
+The plan of the grade, a second layout of release 1.1's design at a 1.25 GHz
+core clock and 150 MHz lanes in the released outlines and pins, was reviewed
+against the requirements in two rounds. Rows G1 to G4 come from a review of an
+earlier form of the plan. Rows G5 to G8 come from one further review, given only
+the requirements and the changed plan (with the kit's Liberty and LEF views to
+recompute delays and areas), which worked the rates, the elastic buffers at the
+new clock ratio, the Gray buses, the port budgets, the timing gap, the area,
+the Vt and hold plan, the clock trees, power and IR drop, and the bench at the
+new clocks. It found the rates, the elastic-buffer margins, the Gray-bus and
+crossing bounds, the area of the Vt swap, the gates' delays, power (173.8 to
+179.1 mW against 205 mW) and the drop (at most 2.43% of 3%) sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The partition outline was sized from the release's synthesized area
+       at 52%. A new synthesis at 800 ps in the frozen outline gives
+       52% times the area ratio: 3% growth gives 53.6%, and the outline
+       can't move.
+     - serious
+     - The grade places the release's own mapped netlists, so its cell area
+       after synthesis is the release's exactly. The gain comes from the
+       Vt swap (SLVT, LVT and RVT cells have one size in the kit) and from
+       repair after global placement.
+     - The floorplan check of the grade's placed partition and top; the
+       grade's run record with area and utilization beside the release's
+       (``runs/r19_grade_signoff.rst``).
+   * - G2
+     - OCV was charged as 5% of 550 ps. Derate is late on launch and early
+       on capture, and the flat partial-sum path shares only the trunk, so
+       it costs about 55 ps. The gap also assumes the release's skew, and a
+       rebuilt tree may spend up to 100 ps.
+     - minor
+     - OCV is stated as about 55 ps. The trees are built by the release's
+       scripts to the release's latency at each partition pin and at the
+       top region, and judged on propagated clocks once built.
+     - The grade's clock figures at both corners beside release 1.1's;
+       flat timing of both modes.
+   * - G3
+     - Every ``core_clk`` path loses 86.2 ps, so a path at +80 ps in the
+       release ends at -6.2 ps, not only the worst ones.
+     - minor
+     - Every path under +86.2 ps of release slack must gain; the classes
+       and their counts are listed (244 partition endpoints, 199 top).
+     - The grade's layout and sign-off records by path class.
+   * - G4
+     - Only the workload and lane-offset runs were to run at the grade's
+       clocks. No reset alone in mid-traffic, marker error or back-pressure
+       run ran at 8.33 core cycles per lane cycle.
+     - minor
+     - The case generator writes a copy of each of the twelve released runs
+       at the grade's clocks into ``tests/cases/grade_1250``. The testbench
+       selects the register checks of ``regmap`` and the counter check of
+       ``skew_range`` by run name, and the locked testbench skips them in the
+       copies, which is listed as open.
+     - The grade's bench in its sign-off and in CI.
+   * - G5
+     - The split of each port budget did not hold the whole path. The
+       partition's ``psum_*`` use in the release is 237.7 ps and the top's
+       part of the whole path at least 591.5 ps with derate and offset,
+       141.5 ps over its 450 ps share. At 800 ps a partition that used its
+       326 ps would leave the path at -141.5 ps while both levels pass their
+       own budgets; ``status_*`` and ``cfg_enable`` likewise by 21 and 26 ps.
+     - serious
+     - Each split is taken from the whole path timed flat on the grade's
+       first layout, each side its use and half the spare: ``psum_*`` 231 ps
+       inside and 545 ps outside, ``status_*`` 206 and 570, ``cfg_enable``
+       244 and 532. The lever that spent the partition's share on pin
+       buffers is dropped.
+     - ``runs/r18_grade_first_layout.rst``; the partition's port budgets in
+       its sign-off and flat timing of both modes.
+   * - G6
+     - Flat timing of release 1.1 read 5.2 ps worse than each level alone
+       on both worst classes, so levels repaired to 0 ps each would pass
+       their sign-offs and fail the project's flat timing.
+     - minor
+     - The flat figures are the closure target, and flat timing of both
+       modes runs in the grade's sign-off.
+     - Flat timing of both modes on the grade's final layouts.
+   * - G7
+     - The engines' class (239 endpoints, -65.9 ps) had no fallback that
+       fits the outline: the spare latency cycle lies after the lane, and a
+       register inside the multiply-accumulate adds 1,024 scan flip-flops
+       (373 µm², 56.0%).
+     - serious
+     - The plan says so, and the class must close by placement, the Vt swap
+       and sizing. Measured: the release netlist placed at 800 ps met the
+       class after the clock tree, with 5.8% SLVT in the partition.
+     - ``runs/r18_grade_first_layout.rst``; the grade's sign-off slack.
+   * - G8
+     - At 8,533 core cycles a block, no copy reaches a ring overrun, and the
+       readout's drop threshold moves from 8,378 to 8,533 cycles, so a
+       back-pressure hold between the two could lose its drops.
+     - minor
+     - A ring overrun is reached at neither grade's clocks and stays covered
+       by the ring protocol model alone, as in the release. The case
+       generator stops unless the back-pressure run drops exactly the dumps
+       of its table at the grade's clocks (one in each channel).
+     - The grade's back-pressure run; the generator's drop check.

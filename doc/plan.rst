@@ -1065,7 +1065,12 @@ A block of 2,048 samples arrives in 1,024 lane cycles of 6,666.7 ps, which is
 6,826.7 ns or 8,533 core cycles of 800 ps. Its four replays take 8,192 core
 cycles (6,553.6 ns) at any clock, so the correlator has 341 cycles of headroom
 per block, and each job ends before the next block is complete. A sustained
-ring overrun needs lanes that run more than 4.2% fast (8,533 / 8,192). The
+ring overrun needs lanes that run more than 4.2% fast (8,533 / 8,192), which
+no bench run reaches at either grade's clocks, so the ring protocol model alone
+covers it, as in the release. The readout's drop threshold moves with the
+block time, and the case generator stops unless the back-pressure run's
+ready-low windows drop exactly the dumps that its table lists at the grade's
+clocks. The
 workload run still reports 8,192 cycles as ``FIGURE block_cycles``.
 
 ====================================  =================================  =================================
@@ -1139,27 +1144,31 @@ count from the mean clock arrival at the port registers, as in the release. A
 888.89 - 26.7 = 862.2 ps. The partition's budgets on ``core_clk`` are its share
 of this, in ps at the slow corner.
 
-==============  ==========  ===================================  ========  ======  ============
-Ports           Release,    Release use inside                   Grade,    Grade   Top's slack,
-                outside,    (worst slack)                        outside,  slack   release and
-                inside                                           inside    inside  grade
-==============  ==========  ===================================  ========  ======  ============
-``psum_*``      450, 412.2  237.7 (+174.5, ``psum_data[16]``)    450, 326  +88.3   +33.0, -53.2
-``status_*``    620, 242.2  184.4 (+57.8, ``status_block_end``)  561, 215  +30.6   +95.7, +9.5
-``cfg_enable``  620, 242.2  209.2 (+33.0)                        558, 218  +8.8    +69.4, -16.8
-==============  ==========  ===================================  ========  ======  ============
+The top times each of these paths whole, through the partition's timing view,
+and the flat timing of both levels judges them with the derate and the offset
+of the mean arrivals on the top's side. A split is therefore taken from the
+whole path as timed flat: each side gets its own use and half of what the path
+has to spare. The figures come from the flat timing of the grade's first
+layout (``runs/r18_grade_first_layout.rst``), whose partition had the shares
+that the release's split would give (326, 215 and 218 ps inside).
 
-The top's share of ``psum_*`` covers its buffer, the north-channel wire, the
-setup of the channel pipeline register and the 20 ps offset between the mean
-arrivals. None of these scales with the period. The share stays at 450 ps,
-and the partition's falls to 776 - 450 = 326 ps. For ``status_*`` and
-``cfg_enable`` the partition keeps its release use with a margin, 215 ps and
-218 ps, and the top gets 776 - 215 = 561 ps and 776 - 218 = 558 ps, about 70%
-of the period as in the release. The hold side is unchanged (-30 ps for
-``psum_*`` and ``status_*``, -20 ps for ``cfg_enable``). The top times each of
-these paths whole through the partition's timing view, so its slack (last
-column, worst path of ``u_channel0``) is the release's less 86.2 ps. The split
-governs the partition's sign-off, and the top's timing judges the whole path.
+==============  ===========  ================  =============  ===========  ==========
+Ports           Release,     Grade, first      Flat slack,    Grade,       Release
+                outside,     layout: use       first layout   outside,     1.1 whole
+                inside       inside, outside                  inside       path
+==============  ===========  ================  =============  ===========  ==========
+``psum_*``      450, 412.2   220.3, 534.7      +21.0          545, 231     +27.8
+``status_*``    620, 242.2   185.5, 548.8      +41.7          570, 206     +95.7
+``cfg_enable``  620, 242.2   201.4, 489.8      +84.8          532, 244     +69.4
+==============  ===========  ================  =============  ===========  ==========
+
+The outside figure is the whole path's 776 ps less the partition's use and the
+flat slack, so it holds the top's buffer, wire, register setup, derate and the
+20 ps offset. A partition within its share and a top within its own then leave
+the whole path positive. The hold side is unchanged (-30 ps for ``psum_*`` and
+``status_*``, -20 ps for ``cfg_enable``). The release's split (450 ps outside
+for ``psum_*``) did not hold the derate and offset on the top's side, which
+its flat timing carried instead (the last column).
 
 The lane inputs keep 2,950 ps at most and -100 ps at least after the lane
 clock at the partition's pin, since the PHY's 2.8 ns and the south channel's
@@ -1257,13 +1266,22 @@ The time comes from these steps, in this order:
    LVT cells within the 25% limit.
 3. Sizing and buffering.
 4. Placement of the partition's drain output registers and the top's channel
-   pipeline registers, and buffering at the partition's ``psum_*`` pins so
-   that the top's wire starts strong, for which the partition has 88.3 ps.
+   pipeline registers. Buffering at the partition's ``psum_*`` pins counts only
+   where it takes more from the top's wire than it adds inside.
+
+Each level is closed with the flat figures as its target, since flat timing of
+release 1.1 read 5.2 ps worse than each level alone on both worst classes. The
+repair keeps setup margin for that, and the flat timing of both modes is part
+of the grade's sign-off.
 
 A class of paths that cannot close physically may be retimed by a patch of the
 grade in ``eco/``, applied after release 1.1's. The partial-sum path has one
-spare cycle (6 of the 7 allowed). Each such change names the report that calls
-for it, and the locked testbench runs unchanged on the patched copy.
+spare cycle (6 of the 7 allowed), but only after the sum leaves its lane: a
+register inside a lane's multiply-accumulate adds at least 1,024 scan
+flip-flops (373 µm², 56.0% utilization) and does not fit the frozen outline.
+The engines' class must therefore close by steps 1 to 3. Each such change
+names the report that calls for it, and the locked testbench runs unchanged on
+the patched copy.
 
 
 Vt plan and hold
