@@ -103,6 +103,8 @@ name = "acs_channel"
 lef = "build/flow/acs_channel_1250/acs_channel.lef"
 gds = "build/flow/acs_channel_1250/final.gds"
 lib = { slow = "build/flow/acs_channel_1250/acs_channel_slow.lib", fast = "build/flow/acs_channel_1250/acs_channel_fast.lib", typical = "build/flow/acs_channel_1250/acs_channel_typical.lib" }
+# the grade partition's own sign-off, which the levels check reads for this GDS
+report = "build/signoff/acs_channel_1250/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
