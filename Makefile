@@ -831,7 +831,7 @@ global-route-$(1): $(FLOW)/$(1)/global_routed.odb
 route-$(1): $(FLOW)/$(1)/routed.odb
 gds-$(1): $(FLOW)/$(1)/final.gds
 
-$(FLOW)/$(1)/synth.inputs: FORCE
+$(FLOW)/$(1)/synth.inputs: $(GRADE_NETLIST_$(1)) FORCE
 	$$(call stamp,$(GRADE_NETLIST_$(1)) $(CONSTRAINTS)/$(1).func.sdc)
 
 $(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/synth.inputs
