@@ -27,6 +27,20 @@ acs_channel_1250,setup_slack_ns,0.015556
 acs_channel_1250,synth_cells,24804
 acs_channel_1250,timed_endpoints,25347
 acs_channel_1250,wire_length_um,131414
+acs_channel_1250,bench_block_cycles,8192
+acs_channel_1250,cell_area_um2,4414.46
+acs_channel_1250,core_area_um2,10916.7
+acs_channel_1250,die_area_um2,11376.8
+acs_channel_1250,excepted_endpoints,194
+acs_channel_1250,exceptions,23
+acs_channel_1250,hold_slack_ns,0.009547
+acs_channel_1250,max_delays_ns,0.8
+acs_channel_1250,period_ns,0.8
+acs_channel_1250,power_mw,31.4055
+acs_channel_1250,setup_slack_ns,0.015556
+acs_channel_1250,synth_cells,24804
+acs_channel_1250,timed_endpoints,25347
+acs_channel_1250,wire_length_um,131414
 breezeway_acs,bench_block_cycles,8192
 breezeway_acs,cell_area_um2,2499.96
 breezeway_acs,core_area_um2,95996.2
