@@ -812,9 +812,12 @@ GRADE_STAGES_acs_channel_1250 := $(call results,acs_channel)/1_2_stages
 GRADE_STAGES_breezeway_acs_1250 := $(ECO1_RESULTS)/1_2_stages
 GRADE_SCRIPTS_acs_channel_1250 = $(call LAYOUT_SCRIPTS,acs_channel)
 GRADE_SCRIPTS_breezeway_acs_1250 = $(call LAYOUT_SCRIPTS,breezeway_acs)
-grade_scripts = $(call LAYOUT_SCRIPTS,$(1)) $(GRADE_SCRIPTS_$(1))
+grade_scripts = $(call LAYOUT_SCRIPTS,$(1)) $(GRADE_SCRIPTS_$(1)) $(GRADE_VIEWS_$(1))
 
 ABSTRACT_breezeway_acs_1250 := $(FLOW)/acs_channel_1250/acs_channel.lef
+# the top's placement, tree and repair time the partition by its views, so every stage of the top holds them
+GRADE_VIEWS_breezeway_acs_1250 := $(ABSTRACT_breezeway_acs_1250) \
+	$(foreach corner,slow fast typical,$(FLOW)/acs_channel_1250/acs_channel_$(corner).lib)
 $(FLOW)/breezeway_acs_1250/floorplan.inputs: $(ABSTRACT_breezeway_acs_1250)
 $(FLOW)/breezeway_acs_1250/final.gds: $(FLOW)/acs_channel_1250/final.gds
 

@@ -9,3 +9,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # clock tree through the lag memories' gates
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/breezeway_acs_1250/clock_tree.tcl
+
+# the tree builder spends skew on setup where it pays, which at 800 ps spread the top region's registers over
+# 165 ps; the block-wide limit of 100 ps leaves the top region 45 ps beside the partitions' 20 ps and their offset
+export CTS_ARGS = -clk_nets {clock_top_region_output apb_clk} -max_skew 45
