@@ -24,10 +24,17 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW)/$(1)/reports/asap7/$(1)/base
 
-# the layout that the project's own checks take for each level: the release's, or for the top an ECO's
+# the layout that the project's own checks take for each level, the flow's name for its results, and the suffix
+# of its constraints' file names: the release's, an ECO's top, or another grade's
 TOP_LAYOUT ?= $(FLOW)/breezeway_acs
-layout = $(if $(filter breezeway_acs,$(1)),$(TOP_LAYOUT),$(FLOW)/$(1))
-layout_results = $(call layout,$(1))/results/asap7/$(1)/base
+PARTITION_LAYOUT ?= $(FLOW)/acs_channel
+TOP_NICKNAME ?= breezeway_acs
+PARTITION_NICKNAME ?= acs_channel
+CONSTRAINT_SUFFIX ?=
+layout = $(if $(filter breezeway_acs,$(1)),$(TOP_LAYOUT),$(if $(filter acs_channel,$(1)),$(PARTITION_LAYOUT),$(FLOW)/$(1)))
+nickname = $(if $(filter breezeway_acs,$(1)),$(TOP_NICKNAME),$(if $(filter acs_channel,$(1)),$(PARTITION_NICKNAME),$(1)))
+layout_results = $(call layout,$(1))/results/asap7/$(call nickname,$(1))/base
+layout_sdc = $(CONSTRAINTS)/$(1)$(CONSTRAINT_SUFFIX).$(2).sdc
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define stamp
@@ -353,7 +360,7 @@ clean-flow:
 
 .PHONY: latency vt-mix vt-mix-synth reset-x
 
-latency: $(FLOW)/acs_channel/synth.v $(FLOW)/breezeway_acs/synth.v
+latency: $(call layout,acs_channel)/synth.v $(call layout,breezeway_acs)/synth.v
 	! python3 scripts/check_latency.py tests/cases/latency_extra_stage/acs_channel.v tests/cases/latency_extra_stage/breezeway_acs.v
 	python3 scripts/check_latency.py $^
 
@@ -433,8 +440,10 @@ scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/
 
 TIMING := build/timing
 TIMING_THREADS ?= 4
-timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TOP_LAYOUT=$(TOP_LAYOUT) TIMING_DIR=$(TIMING) \
-	CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
+timing_settings = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TOP_LAYOUT=$(TOP_LAYOUT) PARTITION_LAYOUT=$(PARTITION_LAYOUT) \
+	CONSTRAINT_SUFFIX=$(CONSTRAINT_SUFFIX)
+timing_run = $(timing_settings) TIMING_DIR=$(TIMING) CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) -exit -no_init \
+	-threads $(TIMING_THREADS)
 
 # the flow's netlist and extraction of a final database, taken only from the run that wrote that database
 define final_extraction_rule
@@ -483,7 +492,7 @@ gray-spread-case-%: $(TIMING_INPUTS_flat)
 	mkdir -p $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
 	for file in final.v final.spef; do sed -f tests/cases/$*/rename.sed $(TIMING)/acs_channel/$$file > $(TIMING)/$*/acs_channel/$$file; \
 		ln -sf $(abspath $(TIMING))/breezeway_acs/$$file $(TIMING)/$*/breezeway_acs/$$file; done
-	! LEVEL=flat FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) \
+	! LEVEL=flat $(timing_settings) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) \
 		-exit -no_init -threads $(TIMING_THREADS) scripts/gray_spread.tcl > $(TIMING)/$*/gray_spread.log 2>&1
 	grep -xF -f tests/cases/$*/fail.txt $(TIMING)/$*/gray_spread.log
 
@@ -497,20 +506,23 @@ flat-timing-case-%: $(TIMING_INPUTS_flat)
 	mkdir -p $(TIMING)/$*/constraints $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
 	for file in $(CONSTRAINTS)/*.sdc; do sed -f tests/cases/$*/constraints.sed $$file > $(TIMING)/$*/constraints/$$(basename $$file); done
 	! diff -r $(CONSTRAINTS) $(TIMING)/$*/constraints
+	! cmp -s $(call layout_sdc,breezeway_acs,func) $(TIMING)/$*/constraints/$(notdir $(call layout_sdc,breezeway_acs,func))
 	for level in $(LEVELS); do for file in final.v final.spef; do \
 		ln -s $(abspath $(TIMING))/$$level/$$file $(TIMING)/$*/$$level/$$file; done; done
-	! LEVEL=flat MODE=func FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(TIMING)/$*/constraints \
+	! LEVEL=flat MODE=func $(timing_settings) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(TIMING)/$*/constraints \
 		$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/flat_timing.tcl > $(TIMING)/$*/flat_timing.log 2>&1
 	cat $(TIMING)/$*/flat/flat_timing_func.txt
 	while read -r pattern; do grep -E "$$pattern" $(TIMING)/$*/flat_timing.log > /dev/null \
 		|| { echo "no line of $(TIMING)/$*/flat_timing.log matches $$pattern"; exit 1; }; done < tests/cases/$*/fail.txt
 
-flat-timing: flat-timing-case-flat_timing_fast_core
+FLAT_TIMING_CASE ?= flat_timing_fast_core
+
+flat-timing: flat-timing-case-$(FLAT_TIMING_CASE)
 	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
 
 channel-widths:
 	python3 scripts/channel_widths.py $(or $(wildcard $(TOP_LAYOUT)/final.def),$(TOP_LAYOUT)/placed.def) \
-		$(FLOW)/acs_channel/acs_channel.lef
+		$(call layout,acs_channel)/acs_channel.lef
 
 # current in the supply grids from the sign-off's IR analysis: straps, via arrays and bumps. Three broken inputs
 # must fail first: current tables cut short, a bump plan that lost a bump, and a table in which the segments
@@ -540,7 +552,7 @@ current-density:
 	grep '^FAIL VDD bumps carry .* mA, the rail draws' $(CURRENT)/lost_current.log
 	status=0; \
 	$(current_density) --ir $(IR_breezeway_acs) --bumps signoff/breezeway_acs.bumps.toml > $(CURRENT)/breezeway_acs.txt || status=1; \
-	python3 scripts/current_density.py --ir $(IR_acs_channel) --def $(FLOW)/acs_channel/final.def --straps M5 \
+	python3 scripts/current_density.py --ir $(IR_acs_channel) --def $(call layout,acs_channel)/final.def --straps M5 \
 	  > $(CURRENT)/acs_channel.txt || status=1; \
 	grep -hv ' bump (' $(CURRENT)/breezeway_acs.txt $(CURRENT)/acs_channel.txt; exit $$status
 
@@ -549,7 +561,7 @@ current-density:
 
 .PHONY: exception-proofs
 
-check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc
+check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(call layout_sdc,$(1),func) $(call layout_sdc,$(1),shift)
 exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v $(wildcard tests/cases/$(1)/$(2).*.sdc) \
 	> $(TIMING)/exceptions/$(1).log
 exception_case_lines = grep '^FAIL' $(TIMING)/exceptions/$(1).log | diff - tests/cases/$(1)/fail.txt

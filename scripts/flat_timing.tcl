@@ -153,7 +153,7 @@ proc partition_constraint {partition command args} {
   incr ::copied_constraints
 }
 
-set sdc [input_file $constraints_dir/acs_channel.$mode.sdc]
+set sdc [input_file [constraints_file acs_channel $mode]]
 set file [open $sdc]
 set partition_sdc [read $file]
 close $file

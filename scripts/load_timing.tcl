@@ -9,8 +9,10 @@ set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set flow_dir [setting FLOW_DIR build/flow]
 set timing_dir [setting TIMING_DIR build/timing]
 set constraints_dir [setting CONSTRAINTS constraints]
+set constraint_suffix [setting CONSTRAINT_SUFFIX ""]
 set level [setting LEVEL ""]
-set layouts [dict create acs_channel $flow_dir/acs_channel breezeway_acs [setting TOP_LAYOUT $flow_dir/breezeway_acs]]
+set layouts [dict create acs_channel [setting PARTITION_LAYOUT $flow_dir/acs_channel] \
+  breezeway_acs [setting TOP_LAYOUT $flow_dir/breezeway_acs]]
 set report_lines {}
 set report_file ""
 
@@ -69,11 +71,15 @@ proc finish_report {misses {what "figures over their limits"}} {
   }
 }
 
+proc constraints_file {level mode} {
+  return $::constraints_dir/$level$::constraint_suffix.$mode.sdc
+}
+
 # corners
 
 set macro_views [dict create \
   acs_channel [list $platform/lib/NLDM/fakeram7_128x64.lib] \
-  breezeway_acs [list $platform/lib/NLDM/fakeregfile_128x64.lib $flow_dir/acs_channel/acs_channel_CORNER.lib] \
+  breezeway_acs [list $platform/lib/NLDM/fakeregfile_128x64.lib [dict get $layouts acs_channel]/acs_channel_CORNER.lib] \
   flat [list $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib]]
 
 proc read_corners {} {
@@ -171,7 +177,7 @@ proc read_level {stages} {
   } else {
     append ::inputs " and ideal clocks"
   }
-  read_sdc [input_file $::constraints_dir/$::level.func.sdc]
+  read_sdc [input_file [constraints_file $::level func]]
   if {$stage ne "placed"} {
     set_propagated_clock [all_clocks]
   }
@@ -212,7 +218,7 @@ proc read_flat {mode} {
   set ::inputs "the final netlists and extractions in $::timing_dir"
 
   set ::clock_tree_built 1
-  read_sdc [input_file $::constraints_dir/breezeway_acs.$mode.sdc]
+  read_sdc [input_file [constraints_file breezeway_acs $mode]]
   set_propagated_clock [all_clocks]
   return $partitions
 }
