@@ -207,13 +207,14 @@ cp $(3)/6_final.spef $(4)/$(1).spef
 endef
 
 # the constraints, written standalone in a session of the final layout, where the port budgets find their
-# reference pins: level, mode, hand-off folder, work folder and the function that gives the flow's make there
+# reference pins: level, mode, hand-off folder, work folder, the function that gives the flow's make there, and the
+# suffix of the constraints' file name
 define handoff_sdc_rule
-$(3)/$(1).$(2).sdc: $(4)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
+$(3)/$(1).$(2).sdc: $(4)/final.gds $(CONSTRAINTS)/$(1)$(6).$(2).sdc scripts/handoff_sdc.tcl
 	mkdir -p $(3)
 	rm -f $(4)/handoff_$(2).txt
 	$$(call $(5),$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
-	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
+	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1)$(6).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
 	  HANDOFF_SDC_REPORT=$(abspath $(4)/handoff_$(2).txt) > $(4)/handoff_$(2).log 2>&1 \
 	  || { cat $(4)/handoff_$(2).txt 2>/dev/null || tail -n 20 $(4)/handoff_$(2).log; exit 1; }
 	cat $(4)/handoff_$(2).txt
@@ -225,15 +226,15 @@ handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HO
 	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4).log 2>&1
 handoff_layout = klayout -b -r scripts/handoff_gds.py -rd block=$(1)/breezeway_acs.gds -rd partition=$(1)/acs_channel.gds
 
-# the hand-off and its read-back: target names, hand-off and check folders, the top's work and results folders,
-# and the manifest's options. The read-back must first fail on three broken views: an SDC on a missing port, the
+# the hand-off and its read-back: target names, hand-off and check folders, the top's work and results folders, the
+# manifest's options, and the partition's work and results folders if not the release's. The read-back must first fail on three broken views: an SDC on a missing port, the
 # partition's abstract without a pin, and the block's GDS with the partition's cell left empty. A case folder
 # links to the hand-off but for its broken view.
 define handoff_rules
 .PHONY: $(1) $(2)
-$(1): $(FLOW)/acs_channel/acs_channel.lef $(3)/acs_channel.func.sdc $(3)/acs_channel.shift.sdc \
+$(1): $(or $(8),$(FLOW)/acs_channel)/acs_channel.lef $(3)/acs_channel.func.sdc $(3)/acs_channel.shift.sdc \
 		$(5)/breezeway_acs.lef $(3)/breezeway_acs.func.sdc $(3)/breezeway_acs.shift.sdc
-	$$(call handoff_views,acs_channel,$(FLOW)/acs_channel,$(call results,acs_channel),$(3))
+	$$(call handoff_views,acs_channel,$(or $(8),$(FLOW)/acs_channel),$(or $(9),$(call results,acs_channel)),$(3))
 	$$(call handoff_views,breezeway_acs,$(5),$(6),$(3))
 	python3 scripts/handoff_manifest.py $(strip $(3) $(7))
 	$$(MAKE) --no-print-directory $(2)
@@ -422,10 +423,14 @@ $(SCAN)/models/asap7_%.v: $(ASAP7_CELL_MODELS)
 
 SCAN_CELL_MODELS := $(ASAP7_CELL_MODELS) $(SCAN)/models/asap7_L.v $(SCAN)/models/asap7_SL.v
 
-scan-shift-acs_channel: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv $(SCAN)/acs_channel/placed.v \
-		tests/scan/scan_flush.sv tests/scan/scan_shift_tb.sv $(SCAN)/acs_channel/chains.args
-	printf '%s\n' $(abspath $(filter-out %.args,$^)) > $(SCAN)/acs_channel/files.f
-	$(call simulate_scan_shift,$(SCAN)/acs_channel,scan_shift_tb)
+# a partition's placed netlist alone, by its folder under the scan folder
+define scan_shift_partition_rule
+scan-shift-$(1): $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv $(SCAN)/$(1)/placed.v \
+		tests/scan/scan_flush.sv tests/scan/scan_shift_tb.sv $(SCAN)/$(1)/chains.args
+	printf '%s\n' $$(abspath $$(filter-out %.args,$$^)) > $(SCAN)/$(1)/files.f
+	$$(call simulate_scan_shift,$(SCAN)/$(1),scan_shift_tb)
+endef
+$(eval $(call scan_shift_partition_rule,acs_channel))
 
 scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
 		$(SCAN)/acs_channel/placed.v $(SCAN)/breezeway_acs/placed.v tests/scan/scan_flush.sv \
@@ -644,9 +649,11 @@ eco1-equivalence: $(ECO1)/synth.v
 
 # four-state reset simulation of the patched RTL. The kit models the R cells alone, so the gates' L cell comes
 # from the renamed copies that the scan simulation uses.
+RESET_X_ECO1 ?= build/reset_x_eco1
+
 reset-x-eco1: $(RTL_breezeway_acs_eco1) $(sort $(filter $(ECO1)/rtl/models/%.sv,$(ECO1_COPY))) tests/reset_x/reset_x_tb.sv \
 		| $(SCAN)/models/asap7_L.v
-	$(call simulate_reset_x,build/reset_x_eco1,$(SCAN)/models/asap7_L.v)
+	$(call simulate_reset_x,$(RESET_X_ECO1),$(SCAN)/models/asap7_L.v)
 
 # the partial-sum latency with the synthesized ECO top, after the case that must fail
 latency-eco1: $(FLOW)/acs_channel/synth.v $(ECO1)/synth.v
@@ -742,41 +749,51 @@ clock-figures-eco1:
 # of its own where that name stands for the ECO's final database.
 ECO1_FLOORPLAN = $(ECO1_CHECKS)/floorplan
 
-check-breezeway_acs-eco1: $(ECO1)/final.odb
-	rm -rf $(ECO1_FLOORPLAN)
-	mkdir -p $(ECO1_FLOORPLAN)
-	ln -s $(abspath $<) $(ECO1_FLOORPLAN)/3_place.odb
-	$(call orfs,breezeway_acs) run RUN_SCRIPT=$(CURDIR)/flow/breezeway_acs/check.tcl RUN_LOG_NAME_STEM=check \
-	  RESULTS_DIR=$(abspath $(ECO1_FLOORPLAN)) REPORTS_DIR=$(abspath $(ECO1_FLOORPLAN)) \
-	  LOG_DIR=$(abspath $(ECO1_FLOORPLAN)) OBJECTS_DIR=$(abspath $(ECO1_FLOORPLAN)) > $(ECO1_FLOORPLAN)/check.log 2>&1 \
-	  || { cat $(ECO1_FLOORPLAN)/check.txt 2>/dev/null || tail -n 20 $(ECO1_FLOORPLAN)/check.log; exit 1; }
-	cat $(ECO1_FLOORPLAN)/check.txt
+# target, the flow's settings, the level of the check script, the database, the folder, and reports that the check
+# reads beside the database
+define floorplan_check_rule
+$(1): $(4)
+	rm -rf $(5)
+	mkdir -p $(5)
+	ln -s $$(abspath $$<) $(5)/3_place.odb$(foreach report,$(6), && ln -s $(abspath $(report)) $(5)/)
+	$$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/$(3)/check.tcl RUN_LOG_NAME_STEM=check \
+	  RESULTS_DIR=$(abspath $(5)) REPORTS_DIR=$(abspath $(5)) \
+	  LOG_DIR=$(abspath $(5)) OBJECTS_DIR=$(abspath $(5)) > $(5)/check.log 2>&1 \
+	  || { cat $(5)/check.txt 2>/dev/null || tail -n 20 $(5)/check.log; exit 1; }
+	cat $(5)/check.txt
+endef
+$(eval $(call floorplan_check_rule,check-breezeway_acs-eco1,breezeway_acs,breezeway_acs,$(ECO1)/final.odb,$(ECO1_FLOORPLAN)))
 
 # scan shift through every chain of the ECO's final netlist, with the release's partition netlists inside. The ECO
 # keeps the chains, so they are traced on its DEF against the release's swap and stitch reports. A watcher bound to
 # each lag memory fails the run unless rclk and wclk follow every shift edge, which the memory's clock gates pass while
 # scan_en is 1. The watcher must first fail on a copy of the netlist with one rclk cut.
 SCAN_ECO1 = $(ECO1_CHECKS)/scan
-SCAN_FILES_ECO1 = $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
-	$(SCAN)/acs_channel/placed.v tests/scan/scan_flush.sv tests/scan/scan_shift_top_tb.sv tests/scan/lag_memory_clocks.sv
+scan_files_watched = $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
+	$(SCAN)/$(1)/placed.v tests/scan/scan_flush.sv tests/scan/scan_shift_top_tb.sv tests/scan/lag_memory_clocks.sv
+SCAN_FILES_ECO1 = $(call scan_files_watched,acs_channel)
 
-$(SCAN_ECO1)/chains.args: $(ECO1)/final.def tests/scan/trace_chains.tcl $(SCAN)/acs_channel/chains.args \
-		$(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
-	$(call trace_chains,breezeway_acs)
+# target, folder, the top's final DEF and netlist, the name of the scan settings that trace its chains, and the
+# partition's folder under the scan folder
+define watched_scan_shift_rule
+$(2)/chains.args: $(3) tests/scan/trace_chains.tcl $(SCAN)/$(6)/chains.args $(lastword $(SCAN_LEFS_$(5)))
+	$$(call trace_chains,$(5))
 
-scan-shift-eco1: $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/chains.args tests/cases/scan_rclk_cut/cut.sed
-	rm -rf $(SCAN_ECO1)/rclk_cut
-	mkdir -p $(SCAN_ECO1)/rclk_cut
-	sed -f tests/cases/scan_rclk_cut/cut.sed $(ECO1_RESULTS)/6_final.v > $(SCAN_ECO1)/rclk_cut/final.v
-	! cmp -s $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/rclk_cut/final.v
-	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(SCAN_ECO1)/rclk_cut/final.v) > $(SCAN_ECO1)/rclk_cut/files.f
-	cp $(SCAN_ECO1)/chains.args $(SCAN_ECO1)/rclk_cut/
-	! $(call scan_shift_run,$(SCAN_ECO1)/rclk_cut,scan_shift_top_tb)
-	grep -F -f tests/cases/scan_rclk_cut/fail.txt $(SCAN_ECO1)/rclk_cut/sim.log
-	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v) > $(SCAN_ECO1)/files.f
-	$(call simulate_scan_shift,$(SCAN_ECO1),scan_shift_top_tb)
-	grep '^lag memory clocks:' $(SCAN_ECO1)/sim.log
-	test $$(grep -c '^lag memory clocks:' $(SCAN_ECO1)/sim.log) -eq 16
+$(1): $(call scan_files_watched,$(6)) $(4) $(2)/chains.args tests/cases/scan_rclk_cut/cut.sed
+	rm -rf $(2)/rclk_cut
+	mkdir -p $(2)/rclk_cut
+	sed -f tests/cases/scan_rclk_cut/cut.sed $(4) > $(2)/rclk_cut/final.v
+	! cmp -s $(4) $(2)/rclk_cut/final.v
+	printf '%s\n' $(abspath $(call scan_files_watched,$(6)) $(2)/rclk_cut/final.v) > $(2)/rclk_cut/files.f
+	cp $(2)/chains.args $(2)/rclk_cut/
+	! $$(call scan_shift_run,$(2)/rclk_cut,scan_shift_top_tb)
+	grep -F -f tests/cases/scan_rclk_cut/fail.txt $(2)/rclk_cut/sim.log
+	printf '%s\n' $(abspath $(call scan_files_watched,$(6)) $(4)) > $(2)/files.f
+	$$(call simulate_scan_shift,$(2),scan_shift_top_tb)
+	grep '^lag memory clocks:' $(2)/sim.log
+	test $$$$(grep -c '^lag memory clocks:' $(2)/sim.log) -eq 16
+endef
+$(eval $(call watched_scan_shift_rule,scan-shift-eco1,$(SCAN_ECO1),$(ECO1)/final.def,$(ECO1_RESULTS)/6_final.v,breezeway_acs,acs_channel))
 
 # release 1.1 hand-off: the partition's views as the release hand-off has them, and the ECO top's views from
 # sessions in the ECO's work folder, read back as for the release
