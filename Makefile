@@ -872,3 +872,67 @@ $(foreach level,$(GRADE_LEVELS),$(eval $(call grade_rules,$(level))))
 orfs_1250 = $(call orfs,$(1)_1250)
 results_1250 = $(call results,$(1)_1250)
 $(eval $(call views_rule,acs_channel,$(FLOW)/acs_channel_1250,orfs_1250,results_1250))
+
+# the own checks on the grade's layouts, as on the release's: each runs the release's target with the grade's
+# layouts, constraints and sign-off folders, and writes under a folder of its own
+GRADE_CHECKS ?= build/grade_checks
+GRADE_IR_acs_channel ?= build/signoff/acs_channel_1250/ir
+GRADE_IR_breezeway_acs ?= build/signoff/breezeway_acs_1250/ir
+grade_settings = PARTITION_LAYOUT=$(FLOW)/acs_channel_1250 PARTITION_NICKNAME=acs_channel_1250 \
+	TOP_LAYOUT=$(FLOW)/breezeway_acs_1250 TOP_NICKNAME=breezeway_acs_1250 CONSTRAINT_SUFFIX=_1250 \
+	TIMING=$(GRADE_CHECKS)/timing CURRENT=$(GRADE_CHECKS)/current_density FLAT_TIMING_CASE=flat_timing_fast_core_1250 \
+	IR_acs_channel=$(GRADE_IR_acs_channel) IR_breezeway_acs=$(GRADE_IR_breezeway_acs)
+
+OWN_CHECKS_1250 := latency-1250 vt-mix-1250 reset-x-1250 scan-shift-1250 clock-figures-1250 gray-spread-1250 \
+	flat-timing-1250 channel-widths-1250 exception-proofs-1250 current-density-1250 check-acs_channel_1250 \
+	check-breezeway_acs_1250 check-breezeway_acs_1250-final
+.PHONY: own-checks-1250 $(OWN_CHECKS_1250)
+
+own-checks-1250:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_1250)
+
+$(foreach check,latency vt-mix gray-spread flat-timing channel-widths exception-proofs, \
+	$(eval $(check)-1250: ; $$(MAKE) --no-print-directory $(check) $$(grade_settings)))
+
+# the grade's RTL is release 1.1's patched copy, so its reset simulation is release 1.1's, run again in the
+# grade's folder
+reset-x-1250:
+	$(MAKE) --no-print-directory reset-x-eco1 RESET_X_ECO1=$(GRADE_CHECKS)/reset_x SCAN=$(GRADE_CHECKS)/scan
+
+# release 1.1's runs come first, the ECO top with the release's partition, for each memory clock pin's arrival at
+# each level before the grade
+GRADE_REFERENCE = $(GRADE_CHECKS)/release_1_1
+
+clock-figures-1250:
+	$(MAKE) --no-print-directory clock-figures TOP_LAYOUT=$(ECO1) TIMING=$(GRADE_REFERENCE)
+	$(MAKE) --no-print-directory clock-figures $(grade_settings) \
+	  $(foreach run,$(LEVELS) flat,CLOCK_REFERENCE_$(run)=$(GRADE_REFERENCE)/$(run)/memory_clock_pins.txt)
+
+# the IR folders exist only after the grade's sign-off, and each missing one fails here by name
+current-density-1250:
+	status=0; for folder in $(GRADE_IR_acs_channel) $(GRADE_IR_breezeway_acs); do for net in VDD VSS; do \
+	  for file in $$folder/$$net.current.csv $$folder/$$net.tcl $$folder/$$net.log; do \
+	    test -s $$file || { echo "FAIL missing $$file, which the grade's sign-off writes"; status=1; }; \
+	  done; done; done; exit $$status
+	$(MAKE) --no-print-directory current-density $(grade_settings)
+
+# scan shift through every chain of both grade levels in the grade's scan folder, the partition's placed netlist
+# alone and the top's final netlist with the partition's inside and the lag memories' clocks watched
+SCAN_LEFS_acs_channel_1250 := $(SCAN_LEFS_acs_channel)
+SCAN_LEFS_breezeway_acs_1250 := $(filter-out %/acs_channel.lef,$(SCAN_LEFS_breezeway_acs)) \
+	$(SCAN_LAYOUTS)/acs_channel_1250/acs_channel.lef
+SCAN_PARTITION_CHAINS_breezeway_acs_1250 := PARTITION_CHAINS=$(SCAN)/acs_channel_1250/chains.args
+
+$(eval $(call scan_shift_partition_rule,acs_channel_1250))
+$(eval $(call watched_scan_shift_rule,scan-shift-breezeway_acs_1250,$(SCAN)/breezeway_acs_1250,$(FLOW)/breezeway_acs_1250/final.def,$(call results,breezeway_acs_1250)/6_final.v,breezeway_acs_1250,acs_channel_1250))
+
+scan-shift-1250:
+	$(MAKE) --no-print-directory scan-shift-acs_channel_1250 scan-shift-breezeway_acs_1250 SCAN=$(GRADE_CHECKS)/scan
+
+# the floorplan check on the placed databases of both levels, and on the routed top
+GRADE_FLOORPLAN = $(GRADE_CHECKS)/floorplan
+
+$(eval $(call floorplan_check_rule,check-acs_channel_1250,acs_channel_1250,acs_channel,$(FLOW)/acs_channel_1250/placed.odb,$(GRADE_FLOORPLAN)/acs_channel,$(call reports,acs_channel_1250)/3_3_utilization.txt))
+$(eval $(call floorplan_check_rule,check-breezeway_acs_1250,breezeway_acs_1250,breezeway_acs,$(FLOW)/breezeway_acs_1250/placed.odb,$(GRADE_FLOORPLAN)/breezeway_acs))
+$(eval $(call floorplan_check_rule,check-breezeway_acs_1250-final,breezeway_acs_1250,breezeway_acs,$(FLOW)/breezeway_acs_1250/final.odb,$(GRADE_FLOORPLAN)/breezeway_acs_final))
+

@@ -299,6 +299,19 @@ Sign-off and project scripts
        corners, and the scan shift also shows ``rclk`` and ``wclk`` of
        every lag memory rising on each shift edge
      - Sign-off of release 1.1
+   * - The project's scripts on the 1,250 MHz grade's layouts
+       (``own-checks-1250``, which runs ``OWN_CHECKS_1250``)
+     - The release's checks with the grade's partition and top, its
+       constraints and its sign-off's IR analysis: latency of the grade's
+       netlists, Vt mix, scan shift of both levels with the lag memories'
+       clocks watched, clock figures beside release 1.1's memory clock pins,
+       Gray buses, flat timing of both modes, channel widths, exception
+       proofs, current figures and the floorplan check on the placed
+       databases of both levels and on the routed top, broken cases
+       included. The reset simulation is release 1.1's, whose RTL the
+       grade implements. The flat timing's broken case for the grade is
+       ``flat_timing_fast_core_1250``
+     - Sign-off of the grade
 
 The router does not flush its output at exit, so a log alone can lack the
 FAIL line of a run that failed. The scripts that run in the router (clock

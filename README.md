@@ -195,6 +195,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `make exception-proofs` | The proof of each timing exception inside one clock on the final netlists, after three broken cases fail |
 | `make current-density` | Current per strap, via and bump from the sign-off's IR analysis of the top, after three broken inputs fail |
 | `make clock-figures-eco1` and the other targets in `OWN_CHECKS_ECO1` | The project's own target scripts on the release 1.1 ECO's layout (`build/flow/breezeway_acs_eco1`, or the folder given as `ECO1=`) with the release's partition, writing under `build/eco1_checks/` |
+| `make own-checks-1250` | The project's own target scripts on the 1,250 MHz grade's layouts of both levels (`OWN_CHECKS_1250`, each check's target with `-1250`, and the floorplan checks `check-acs_channel_1250`, `check-breezeway_acs_1250` and `check-breezeway_acs_1250-final`), with release 1.1's memory clock pins beside the grade's, writing under `build/grade_checks/`; `current-density-1250` fails until the grade's sign-off has written its IR analysis |
 | `make handoff` | The views for chip integration in `build/handoff/` with `MANIFEST.csv` (contents, SHA-256, commit): GDS (the top with its partitions merged in), LEF, Liberty at slow, fast and typical, netlist and the single SPEF of both levels, and standalone SDC of both modes, each read back by `make handoff-check` (`doc/integration.rst`) |
 
 `build/` holds every generated file and is never committed.
