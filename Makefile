@@ -936,3 +936,14 @@ $(eval $(call floorplan_check_rule,check-acs_channel_1250,acs_channel_1250,acs_c
 $(eval $(call floorplan_check_rule,check-breezeway_acs_1250,breezeway_acs_1250,breezeway_acs,$(FLOW)/breezeway_acs_1250/placed.odb,$(GRADE_FLOORPLAN)/breezeway_acs))
 $(eval $(call floorplan_check_rule,check-breezeway_acs_1250-final,breezeway_acs_1250,breezeway_acs,$(FLOW)/breezeway_acs_1250/final.odb,$(GRADE_FLOORPLAN)/breezeway_acs_final))
 
+# the grade's hand-off: both levels' views from the grade's own work folders, the SDC written standalone from the
+# grade's constraints, and the release's read-back with its three broken cases on that folder
+HANDOFF_1250 := build/handoff_1250
+HANDOFF_CHECK_1250 := build/handoff-check_1250
+GRADE_RELEASE := 1.2 (1,250 MHz grade)
+
+$(eval $(call views_rule,breezeway_acs,$(FLOW)/breezeway_acs_1250,orfs_1250,results_1250))
+$(foreach level,$(LEVELS),$(foreach mode,func shift, \
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF_1250),$(FLOW)/$(level)_1250,orfs_1250,_1250))))
+
+$(eval $(call handoff_rules,handoff-1250,handoff-check-1250,$(HANDOFF_1250),$(HANDOFF_CHECK_1250),$(FLOW)/breezeway_acs_1250,$(call results,breezeway_acs_1250),--release "$(GRADE_RELEASE)",$(FLOW)/acs_channel_1250,$(call results,acs_channel_1250)))

@@ -23,7 +23,11 @@ from the ECO layout. ``MANIFEST.csv`` names each file, what it holds, its
 SHA-256, the commit it came from and the release (1.1), and every view is then
 read back (``make handoff-check-eco1``). ``make handoff`` writes release
 1.0.1's views to ``build/handoff`` in the same form, without the release
-column.
+column. ``make handoff-1250`` writes the views of the 1,250 MHz grade to
+``build/handoff_1250``, both levels from the grade's own layouts and the SDC
+from the grade's constraints, with the release column reading
+``1.2 (1,250 MHz grade)``, and reads them back (``make handoff-check-1250``).
+The files, pins and outlines are those of the release.
 
 .. list-table::
    :header-rows: 1

@@ -192,6 +192,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the release 1.1 ECO on the top, the hand-offs, then `signoff run` on each configuration and the project's own target scripts on both tops (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make eco1-layout`, `eco1-synth`, `eco1-equivalence`, `eco1-changes` | Release 1.1: the ECO stage on the released top in `build/flow/breezeway_acs_eco1/`, the patched RTL copy synthesized with the release's settings and proved equal to the patched RTL, and the list of cells and nets that the ECO changed |
 | `make handoff-eco1` | The release 1.1 views in `build/handoff_eco1/`, with the partition's as released and the ECO top's, read back as for release 1.0.1 |
+| `make handoff-1250` | The 1,250 MHz grade's views in `build/handoff_1250/`, both levels from the grade's layouts and the SDC from its constraints, read back as for release 1.0.1 |
 | `make exception-proofs` | The proof of each timing exception inside one clock on the final netlists, after three broken cases fail |
 | `make current-density` | Current per strap, via and bump from the sign-off's IR analysis of the top, after three broken inputs fail |
 | `make clock-figures-eco1` and the other targets in `OWN_CHECKS_ECO1` | The project's own target scripts on the release 1.1 ECO's layout (`build/flow/breezeway_acs_eco1`, or the folder given as `ECO1=`) with the release's partition, writing under `build/eco1_checks/` |
