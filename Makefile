@@ -24,10 +24,17 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(FLOW)/$(1)/results/asap7/$(1)/base
 reports = $(FLOW)/$(1)/reports/asap7/$(1)/base
 
-# the layout that the project's own checks take for each level: the release's, or for the top an ECO's
+# the layout that the project's own checks take for each level, the flow's name for its results, and the suffix
+# of its constraints' file names: the release's, an ECO's top, or another grade's
 TOP_LAYOUT ?= $(FLOW)/breezeway_acs
-layout = $(if $(filter breezeway_acs,$(1)),$(TOP_LAYOUT),$(FLOW)/$(1))
-layout_results = $(call layout,$(1))/results/asap7/$(1)/base
+PARTITION_LAYOUT ?= $(FLOW)/acs_channel
+TOP_NICKNAME ?= breezeway_acs
+PARTITION_NICKNAME ?= acs_channel
+CONSTRAINT_SUFFIX ?=
+layout = $(if $(filter breezeway_acs,$(1)),$(TOP_LAYOUT),$(if $(filter acs_channel,$(1)),$(PARTITION_LAYOUT),$(FLOW)/$(1)))
+nickname = $(if $(filter breezeway_acs,$(1)),$(TOP_NICKNAME),$(if $(filter acs_channel,$(1)),$(PARTITION_NICKNAME),$(1)))
+layout_results = $(call layout,$(1))/results/asap7/$(call nickname,$(1))/base
+layout_sdc = $(CONSTRAINTS)/$(1)$(CONSTRAINT_SUFFIX).$(2).sdc
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define stamp
@@ -200,13 +207,14 @@ cp $(3)/6_final.spef $(4)/$(1).spef
 endef
 
 # the constraints, written standalone in a session of the final layout, where the port budgets find their
-# reference pins: level, mode, hand-off folder, work folder and the function that gives the flow's make there
+# reference pins: level, mode, hand-off folder, work folder, the function that gives the flow's make there, and the
+# suffix of the constraints' file name
 define handoff_sdc_rule
-$(3)/$(1).$(2).sdc: $(4)/final.gds $(CONSTRAINTS)/$(1).$(2).sdc scripts/handoff_sdc.tcl
+$(3)/$(1).$(2).sdc: $(4)/final.gds $(CONSTRAINTS)/$(1)$(6).$(2).sdc scripts/handoff_sdc.tcl
 	mkdir -p $(3)
 	rm -f $(4)/handoff_$(2).txt
 	$$(call $(5),$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
-	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
+	  HANDOFF_SDC_SOURCE=$(abspath $(CONSTRAINTS)/$(1)$(6).$(2).sdc) HANDOFF_SDC_OUTPUT=$(abspath $$@) \
 	  HANDOFF_SDC_REPORT=$(abspath $(4)/handoff_$(2).txt) > $(4)/handoff_$(2).log 2>&1 \
 	  || { cat $(4)/handoff_$(2).txt 2>/dev/null || tail -n 20 $(4)/handoff_$(2).log; exit 1; }
 	cat $(4)/handoff_$(2).txt
@@ -218,15 +226,15 @@ handoff_check = HANDOFF=$(abspath $(1)) LEVEL=$(2) MODE=$(3) FLOW_HOME=$(FLOW_HO
 	$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/handoff_check.tcl > $(4).log 2>&1
 handoff_layout = klayout -b -r scripts/handoff_gds.py -rd block=$(1)/breezeway_acs.gds -rd partition=$(1)/acs_channel.gds
 
-# the hand-off and its read-back: target names, hand-off and check folders, the top's work and results folders,
-# and the manifest's options. The read-back must first fail on three broken views: an SDC on a missing port, the
+# the hand-off and its read-back: target names, hand-off and check folders, the top's work and results folders, the
+# manifest's options, and the partition's work and results folders if not the release's. The read-back must first fail on three broken views: an SDC on a missing port, the
 # partition's abstract without a pin, and the block's GDS with the partition's cell left empty. A case folder
 # links to the hand-off but for its broken view.
 define handoff_rules
 .PHONY: $(1) $(2)
-$(1): $(FLOW)/acs_channel/acs_channel.lef $(3)/acs_channel.func.sdc $(3)/acs_channel.shift.sdc \
+$(1): $(or $(8),$(FLOW)/acs_channel)/acs_channel.lef $(3)/acs_channel.func.sdc $(3)/acs_channel.shift.sdc \
 		$(5)/breezeway_acs.lef $(3)/breezeway_acs.func.sdc $(3)/breezeway_acs.shift.sdc
-	$$(call handoff_views,acs_channel,$(FLOW)/acs_channel,$(call results,acs_channel),$(3))
+	$$(call handoff_views,acs_channel,$(or $(8),$(FLOW)/acs_channel),$(or $(9),$(call results,acs_channel)),$(3))
 	$$(call handoff_views,breezeway_acs,$(5),$(6),$(3))
 	python3 scripts/handoff_manifest.py $(strip $(3) $(7))
 	$$(MAKE) --no-print-directory $(2)
@@ -369,7 +377,7 @@ clean-flow:
 
 .PHONY: latency vt-mix vt-mix-synth reset-x
 
-latency: $(FLOW)/acs_channel/synth.v $(FLOW)/breezeway_acs/synth.v
+latency: $(call layout,acs_channel)/synth.v $(call layout,breezeway_acs)/synth.v
 	! python3 scripts/check_latency.py tests/cases/latency_extra_stage/acs_channel.v tests/cases/latency_extra_stage/breezeway_acs.v
 	python3 scripts/check_latency.py $^
 
@@ -431,10 +439,14 @@ $(SCAN)/models/asap7_%.v: $(ASAP7_CELL_MODELS)
 
 SCAN_CELL_MODELS := $(ASAP7_CELL_MODELS) $(SCAN)/models/asap7_L.v $(SCAN)/models/asap7_SL.v
 
-scan-shift-acs_channel: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv $(SCAN)/acs_channel/placed.v \
-		tests/scan/scan_flush.sv tests/scan/scan_shift_tb.sv $(SCAN)/acs_channel/chains.args
-	printf '%s\n' $(abspath $(filter-out %.args,$^)) > $(SCAN)/acs_channel/files.f
-	$(call simulate_scan_shift,$(SCAN)/acs_channel,scan_shift_tb)
+# a partition's placed netlist alone, by its folder under the scan folder
+define scan_shift_partition_rule
+scan-shift-$(1): $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv $(SCAN)/$(1)/placed.v \
+		tests/scan/scan_flush.sv tests/scan/scan_shift_tb.sv $(SCAN)/$(1)/chains.args
+	printf '%s\n' $$(abspath $$(filter-out %.args,$$^)) > $(SCAN)/$(1)/files.f
+	$$(call simulate_scan_shift,$(SCAN)/$(1),scan_shift_tb)
+endef
+$(eval $(call scan_shift_partition_rule,acs_channel))
 
 scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
 		$(SCAN)/acs_channel/placed.v $(SCAN)/breezeway_acs/placed.v tests/scan/scan_flush.sv \
@@ -449,8 +461,10 @@ scan-shift-breezeway_acs: $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/
 
 TIMING := build/timing
 TIMING_THREADS ?= 4
-timing_run = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TOP_LAYOUT=$(TOP_LAYOUT) TIMING_DIR=$(TIMING) \
-	CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS)
+timing_settings = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TOP_LAYOUT=$(TOP_LAYOUT) PARTITION_LAYOUT=$(PARTITION_LAYOUT) \
+	CONSTRAINT_SUFFIX=$(CONSTRAINT_SUFFIX)
+timing_run = $(timing_settings) TIMING_DIR=$(TIMING) CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) -exit -no_init \
+	-threads $(TIMING_THREADS)
 
 # the flow's netlist and extraction of a final database, taken only from the run that wrote that database
 define final_extraction_rule
@@ -499,7 +513,7 @@ gray-spread-case-%: $(TIMING_INPUTS_flat)
 	mkdir -p $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
 	for file in final.v final.spef; do sed -f tests/cases/$*/rename.sed $(TIMING)/acs_channel/$$file > $(TIMING)/$*/acs_channel/$$file; \
 		ln -sf $(abspath $(TIMING))/breezeway_acs/$$file $(TIMING)/$*/breezeway_acs/$$file; done
-	! LEVEL=flat FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) \
+	! LEVEL=flat $(timing_settings) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(CONSTRAINTS) $(PLACE_ROUTE_EXE) \
 		-exit -no_init -threads $(TIMING_THREADS) scripts/gray_spread.tcl > $(TIMING)/$*/gray_spread.log 2>&1
 	grep -xF -f tests/cases/$*/fail.txt $(TIMING)/$*/gray_spread.log
 
@@ -513,20 +527,23 @@ flat-timing-case-%: $(TIMING_INPUTS_flat)
 	mkdir -p $(TIMING)/$*/constraints $(TIMING)/$*/acs_channel $(TIMING)/$*/breezeway_acs
 	for file in $(CONSTRAINTS)/*.sdc; do sed -f tests/cases/$*/constraints.sed $$file > $(TIMING)/$*/constraints/$$(basename $$file); done
 	! diff -r $(CONSTRAINTS) $(TIMING)/$*/constraints
+	! cmp -s $(call layout_sdc,breezeway_acs,func) $(TIMING)/$*/constraints/$(notdir $(call layout_sdc,breezeway_acs,func))
 	for level in $(LEVELS); do for file in final.v final.spef; do \
 		ln -s $(abspath $(TIMING))/$$level/$$file $(TIMING)/$*/$$level/$$file; done; done
-	! LEVEL=flat MODE=func FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(TIMING)/$*/constraints \
+	! LEVEL=flat MODE=func $(timing_settings) TIMING_DIR=$(TIMING)/$* CONSTRAINTS=$(TIMING)/$*/constraints \
 		$(PLACE_ROUTE_EXE) -exit -no_init -threads $(TIMING_THREADS) scripts/flat_timing.tcl > $(TIMING)/$*/flat_timing.log 2>&1
 	cat $(TIMING)/$*/flat/flat_timing_func.txt
 	while read -r pattern; do grep -E "$$pattern" $(TIMING)/$*/flat_timing.log > /dev/null \
 		|| { echo "no line of $(TIMING)/$*/flat_timing.log matches $$pattern"; exit 1; }; done < tests/cases/$*/fail.txt
 
-flat-timing: flat-timing-case-flat_timing_fast_core
+FLAT_TIMING_CASE ?= flat_timing_fast_core
+
+flat-timing: flat-timing-case-$(FLAT_TIMING_CASE)
 	status=0; for mode in func shift; do $(MAKE) --no-print-directory flat-timing-$$mode || status=1; done; exit $$status
 
 channel-widths:
 	python3 scripts/channel_widths.py $(or $(wildcard $(TOP_LAYOUT)/final.def),$(TOP_LAYOUT)/placed.def) \
-		$(FLOW)/acs_channel/acs_channel.lef
+		$(call layout,acs_channel)/acs_channel.lef
 
 # current in the supply grids from the sign-off's IR analysis: straps, via arrays and bumps. Three broken inputs
 # must fail first: current tables cut short, a bump plan that lost a bump, and a table in which the segments
@@ -556,7 +573,7 @@ current-density:
 	grep '^FAIL VDD bumps carry .* mA, the rail draws' $(CURRENT)/lost_current.log
 	status=0; \
 	$(current_density) --ir $(IR_breezeway_acs) --bumps signoff/breezeway_acs.bumps.toml > $(CURRENT)/breezeway_acs.txt || status=1; \
-	python3 scripts/current_density.py --ir $(IR_acs_channel) --def $(FLOW)/acs_channel/final.def --straps M5 \
+	python3 scripts/current_density.py --ir $(IR_acs_channel) --def $(call layout,acs_channel)/final.def --straps M5 \
 	  > $(CURRENT)/acs_channel.txt || status=1; \
 	grep -hv ' bump (' $(CURRENT)/breezeway_acs.txt $(CURRENT)/acs_channel.txt; exit $$status
 
@@ -565,7 +582,7 @@ current-density:
 
 .PHONY: exception-proofs
 
-check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc
+check_exceptions = python3 scripts/check_exceptions.py $(1) $(2) $(call layout_sdc,$(1),func) $(call layout_sdc,$(1),shift)
 exception_case = ! python3 scripts/check_exceptions.py $(2) tests/cases/$(1)/$(2).v $(wildcard tests/cases/$(1)/$(2).*.sdc) \
 	> $(TIMING)/exceptions/$(1).log
 exception_case_lines = grep '^FAIL' $(TIMING)/exceptions/$(1).log | diff - tests/cases/$(1)/fail.txt
@@ -648,9 +665,11 @@ eco1-equivalence: $(ECO1)/synth.v
 
 # four-state reset simulation of the patched RTL. The kit models the R cells alone, so the gates' L cell comes
 # from the renamed copies that the scan simulation uses.
+RESET_X_ECO1 ?= build/reset_x_eco1
+
 reset-x-eco1: $(RTL_breezeway_acs_eco1) $(sort $(filter $(ECO1)/rtl/models/%.sv,$(ECO1_COPY))) tests/reset_x/reset_x_tb.sv \
 		| $(SCAN)/models/asap7_L.v
-	$(call simulate_reset_x,build/reset_x_eco1,$(SCAN)/models/asap7_L.v)
+	$(call simulate_reset_x,$(RESET_X_ECO1),$(SCAN)/models/asap7_L.v)
 
 # the partial-sum latency with the synthesized ECO top, after the case that must fail
 latency-eco1: $(FLOW)/acs_channel/synth.v $(ECO1)/synth.v
@@ -746,41 +765,51 @@ clock-figures-eco1:
 # of its own where that name stands for the ECO's final database.
 ECO1_FLOORPLAN = $(ECO1_CHECKS)/floorplan
 
-check-breezeway_acs-eco1: $(ECO1)/final.odb
-	rm -rf $(ECO1_FLOORPLAN)
-	mkdir -p $(ECO1_FLOORPLAN)
-	ln -s $(abspath $<) $(ECO1_FLOORPLAN)/3_place.odb
-	$(call orfs,breezeway_acs) run RUN_SCRIPT=$(CURDIR)/flow/breezeway_acs/check.tcl RUN_LOG_NAME_STEM=check \
-	  RESULTS_DIR=$(abspath $(ECO1_FLOORPLAN)) REPORTS_DIR=$(abspath $(ECO1_FLOORPLAN)) \
-	  LOG_DIR=$(abspath $(ECO1_FLOORPLAN)) OBJECTS_DIR=$(abspath $(ECO1_FLOORPLAN)) > $(ECO1_FLOORPLAN)/check.log 2>&1 \
-	  || { cat $(ECO1_FLOORPLAN)/check.txt 2>/dev/null || tail -n 20 $(ECO1_FLOORPLAN)/check.log; exit 1; }
-	cat $(ECO1_FLOORPLAN)/check.txt
+# target, the flow's settings, the level of the check script, the database, the folder, and reports that the check
+# reads beside the database
+define floorplan_check_rule
+$(1): $(4)
+	rm -rf $(5)
+	mkdir -p $(5)
+	ln -s $$(abspath $$<) $(5)/3_place.odb$(foreach report,$(6), && ln -s $(abspath $(report)) $(5)/)
+	$$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/$(3)/check.tcl RUN_LOG_NAME_STEM=check \
+	  RESULTS_DIR=$(abspath $(5)) REPORTS_DIR=$(abspath $(5)) \
+	  LOG_DIR=$(abspath $(5)) OBJECTS_DIR=$(abspath $(5)) > $(5)/check.log 2>&1 \
+	  || { cat $(5)/check.txt 2>/dev/null || tail -n 20 $(5)/check.log; exit 1; }
+	cat $(5)/check.txt
+endef
+$(eval $(call floorplan_check_rule,check-breezeway_acs-eco1,breezeway_acs,breezeway_acs,$(ECO1)/final.odb,$(ECO1_FLOORPLAN)))
 
 # scan shift through every chain of the ECO's final netlist, with the release's partition netlists inside. The ECO
 # keeps the chains, so they are traced on its DEF against the release's swap and stitch reports. A watcher bound to
 # each lag memory fails the run unless rclk and wclk follow every shift edge, which the memory's clock gates pass while
 # scan_en is 1. The watcher must first fail on a copy of the netlist with one rclk cut.
 SCAN_ECO1 = $(ECO1_CHECKS)/scan
-SCAN_FILES_ECO1 = $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
-	$(SCAN)/acs_channel/placed.v tests/scan/scan_flush.sv tests/scan/scan_shift_top_tb.sv tests/scan/lag_memory_clocks.sv
+scan_files_watched = $(SCAN_CELL_MODELS) rtl/models/fakeram7_128x64.sv rtl/models/fakeregfile_128x64.sv \
+	$(SCAN)/$(1)/placed.v tests/scan/scan_flush.sv tests/scan/scan_shift_top_tb.sv tests/scan/lag_memory_clocks.sv
+SCAN_FILES_ECO1 = $(call scan_files_watched,acs_channel)
 
-$(SCAN_ECO1)/chains.args: $(ECO1)/final.def tests/scan/trace_chains.tcl $(SCAN)/acs_channel/chains.args \
-		$(SCAN_LAYOUTS)/acs_channel/acs_channel.lef
-	$(call trace_chains,breezeway_acs)
+# target, folder, the top's final DEF and netlist, the name of the scan settings that trace its chains, and the
+# partition's folder under the scan folder
+define watched_scan_shift_rule
+$(2)/chains.args: $(3) tests/scan/trace_chains.tcl $(SCAN)/$(6)/chains.args $(lastword $(SCAN_LEFS_$(5)))
+	$$(call trace_chains,$(5))
 
-scan-shift-eco1: $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/chains.args tests/cases/scan_rclk_cut/cut.sed
-	rm -rf $(SCAN_ECO1)/rclk_cut
-	mkdir -p $(SCAN_ECO1)/rclk_cut
-	sed -f tests/cases/scan_rclk_cut/cut.sed $(ECO1_RESULTS)/6_final.v > $(SCAN_ECO1)/rclk_cut/final.v
-	! cmp -s $(ECO1_RESULTS)/6_final.v $(SCAN_ECO1)/rclk_cut/final.v
-	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(SCAN_ECO1)/rclk_cut/final.v) > $(SCAN_ECO1)/rclk_cut/files.f
-	cp $(SCAN_ECO1)/chains.args $(SCAN_ECO1)/rclk_cut/
-	! $(call scan_shift_run,$(SCAN_ECO1)/rclk_cut,scan_shift_top_tb)
-	grep -F -f tests/cases/scan_rclk_cut/fail.txt $(SCAN_ECO1)/rclk_cut/sim.log
-	printf '%s\n' $(abspath $(SCAN_FILES_ECO1) $(ECO1_RESULTS)/6_final.v) > $(SCAN_ECO1)/files.f
-	$(call simulate_scan_shift,$(SCAN_ECO1),scan_shift_top_tb)
-	grep '^lag memory clocks:' $(SCAN_ECO1)/sim.log
-	test $$(grep -c '^lag memory clocks:' $(SCAN_ECO1)/sim.log) -eq 16
+$(1): $(call scan_files_watched,$(6)) $(4) $(2)/chains.args tests/cases/scan_rclk_cut/cut.sed
+	rm -rf $(2)/rclk_cut
+	mkdir -p $(2)/rclk_cut
+	sed -f tests/cases/scan_rclk_cut/cut.sed $(4) > $(2)/rclk_cut/final.v
+	! cmp -s $(4) $(2)/rclk_cut/final.v
+	printf '%s\n' $(abspath $(call scan_files_watched,$(6)) $(2)/rclk_cut/final.v) > $(2)/rclk_cut/files.f
+	cp $(2)/chains.args $(2)/rclk_cut/
+	! $$(call scan_shift_run,$(2)/rclk_cut,scan_shift_top_tb)
+	grep -F -f tests/cases/scan_rclk_cut/fail.txt $(2)/rclk_cut/sim.log
+	printf '%s\n' $(abspath $(call scan_files_watched,$(6)) $(4)) > $(2)/files.f
+	$$(call simulate_scan_shift,$(2),scan_shift_top_tb)
+	grep '^lag memory clocks:' $(2)/sim.log
+	test $$$$(grep -c '^lag memory clocks:' $(2)/sim.log) -eq 16
+endef
+$(eval $(call watched_scan_shift_rule,scan-shift-eco1,$(SCAN_ECO1),$(ECO1)/final.def,$(ECO1_RESULTS)/6_final.v,breezeway_acs,acs_channel))
 
 # release 1.1 hand-off: the partition's views as the release hand-off has them, and the ECO top's views from
 # sessions in the ECO's work folder, read back as for the release
@@ -875,3 +904,78 @@ equivalence-1250: $(FLOW)/acs_channel_1250/placed.odb $(FLOW)/breezeway_acs_1250
 	$(call prove_equivalent,acs_channel_1250,$(call results,acs_channel_1250)/3_place.v,$(FLOW)/acs_channel_1250/equivalence)
 	$(call orfs,breezeway_acs_1250) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist
 	$(call prove_equivalent,breezeway_acs_1250,$(call results,breezeway_acs_1250)/3_place.v,$(FLOW)/breezeway_acs_1250/equivalence)
+
+# the own checks on the grade's layouts, as on the release's: each runs the release's target with the grade's
+# layouts, constraints and sign-off folders, and writes under a folder of its own
+GRADE_CHECKS ?= build/grade_checks
+GRADE_IR_acs_channel ?= build/signoff/acs_channel_1250/ir
+GRADE_IR_breezeway_acs ?= build/signoff/breezeway_acs_1250/ir
+grade_settings = PARTITION_LAYOUT=$(FLOW)/acs_channel_1250 PARTITION_NICKNAME=acs_channel_1250 \
+	TOP_LAYOUT=$(FLOW)/breezeway_acs_1250 TOP_NICKNAME=breezeway_acs_1250 CONSTRAINT_SUFFIX=_1250 \
+	TIMING=$(GRADE_CHECKS)/timing CURRENT=$(GRADE_CHECKS)/current_density FLAT_TIMING_CASE=flat_timing_fast_core_1250 \
+	IR_acs_channel=$(GRADE_IR_acs_channel) IR_breezeway_acs=$(GRADE_IR_breezeway_acs)
+
+OWN_CHECKS_1250 := latency-1250 vt-mix-1250 reset-x-1250 scan-shift-1250 clock-figures-1250 gray-spread-1250 \
+	flat-timing-1250 channel-widths-1250 exception-proofs-1250 current-density-1250 check-acs_channel_1250 \
+	check-breezeway_acs_1250 check-breezeway_acs_1250-final
+.PHONY: own-checks-1250 $(OWN_CHECKS_1250)
+
+own-checks-1250:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_1250)
+
+$(foreach check,latency vt-mix gray-spread flat-timing channel-widths exception-proofs, \
+	$(eval $(check)-1250: ; $$(MAKE) --no-print-directory $(check) $$(grade_settings)))
+
+# the grade's RTL is release 1.1's patched copy, so its reset simulation is release 1.1's, run again in the
+# grade's folder
+reset-x-1250:
+	$(MAKE) --no-print-directory reset-x-eco1 RESET_X_ECO1=$(GRADE_CHECKS)/reset_x SCAN=$(GRADE_CHECKS)/scan
+
+# release 1.1's runs come first, the ECO top with the release's partition, for each memory clock pin's arrival at
+# each level before the grade
+GRADE_REFERENCE = $(GRADE_CHECKS)/release_1_1
+
+clock-figures-1250:
+	$(MAKE) --no-print-directory clock-figures TOP_LAYOUT=$(ECO1) TIMING=$(GRADE_REFERENCE)
+	$(MAKE) --no-print-directory clock-figures $(grade_settings) \
+	  $(foreach run,$(LEVELS) flat,CLOCK_REFERENCE_$(run)=$(GRADE_REFERENCE)/$(run)/memory_clock_pins.txt)
+
+# the IR folders exist only after the grade's sign-off, and each missing one fails here by name
+current-density-1250:
+	status=0; for folder in $(GRADE_IR_acs_channel) $(GRADE_IR_breezeway_acs); do for net in VDD VSS; do \
+	  for file in $$folder/$$net.current.csv $$folder/$$net.tcl $$folder/$$net.log; do \
+	    test -s $$file || { echo "FAIL missing $$file, which the grade's sign-off writes"; status=1; }; \
+	  done; done; done; exit $$status
+	$(MAKE) --no-print-directory current-density $(grade_settings)
+
+# scan shift through every chain of both grade levels in the grade's scan folder, the partition's placed netlist
+# alone and the top's final netlist with the partition's inside and the lag memories' clocks watched
+SCAN_LEFS_acs_channel_1250 := $(SCAN_LEFS_acs_channel)
+SCAN_LEFS_breezeway_acs_1250 := $(filter-out %/acs_channel.lef,$(SCAN_LEFS_breezeway_acs)) \
+	$(SCAN_LAYOUTS)/acs_channel_1250/acs_channel.lef
+SCAN_PARTITION_CHAINS_breezeway_acs_1250 := PARTITION_CHAINS=$(SCAN)/acs_channel_1250/chains.args
+
+$(eval $(call scan_shift_partition_rule,acs_channel_1250))
+$(eval $(call watched_scan_shift_rule,scan-shift-breezeway_acs_1250,$(SCAN)/breezeway_acs_1250,$(FLOW)/breezeway_acs_1250/final.def,$(call results,breezeway_acs_1250)/6_final.v,breezeway_acs_1250,acs_channel_1250))
+
+scan-shift-1250:
+	$(MAKE) --no-print-directory scan-shift-acs_channel_1250 scan-shift-breezeway_acs_1250 SCAN=$(GRADE_CHECKS)/scan
+
+# the floorplan check on the placed databases of both levels, and on the routed top
+GRADE_FLOORPLAN = $(GRADE_CHECKS)/floorplan
+
+$(eval $(call floorplan_check_rule,check-acs_channel_1250,acs_channel_1250,acs_channel,$(FLOW)/acs_channel_1250/placed.odb,$(GRADE_FLOORPLAN)/acs_channel,$(call reports,acs_channel_1250)/3_3_utilization.txt))
+$(eval $(call floorplan_check_rule,check-breezeway_acs_1250,breezeway_acs_1250,breezeway_acs,$(FLOW)/breezeway_acs_1250/placed.odb,$(GRADE_FLOORPLAN)/breezeway_acs))
+$(eval $(call floorplan_check_rule,check-breezeway_acs_1250-final,breezeway_acs_1250,breezeway_acs,$(FLOW)/breezeway_acs_1250/final.odb,$(GRADE_FLOORPLAN)/breezeway_acs_final))
+
+# the grade's hand-off: both levels' views from the grade's own work folders, the SDC written standalone from the
+# grade's constraints, and the release's read-back with its three broken cases on that folder
+HANDOFF_1250 := build/handoff_1250
+HANDOFF_CHECK_1250 := build/handoff-check_1250
+GRADE_RELEASE := 1.2 (1,250 MHz grade)
+
+$(eval $(call views_rule,breezeway_acs,$(FLOW)/breezeway_acs_1250,orfs_1250,results_1250))
+$(foreach level,$(LEVELS),$(foreach mode,func shift, \
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF_1250),$(FLOW)/$(level)_1250,orfs_1250,_1250))))
+
+$(eval $(call handoff_rules,handoff-1250,handoff-check-1250,$(HANDOFF_1250),$(HANDOFF_CHECK_1250),$(FLOW)/breezeway_acs_1250,$(call results,breezeway_acs_1250),--release "$(GRADE_RELEASE)",$(FLOW)/acs_channel_1250,$(call results,acs_channel_1250)))
