@@ -353,21 +353,41 @@ OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-t
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
-# The releases' chain (partition, top, ECO) and the grade's (partition, top) build side by side, each recipe at
-# FLOW_THREADS; the grade's top waits for release 1.1's synthesized netlist, which it places.
-.PHONY: signoff-layouts-release signoff-layouts-grade
+# The releases' chain (partition, top, ECO) and the grade's (partition, top) build side by side, each at
+# FLOW_THREADS, in two makes of their own: the flow's make runs its steps in order only without a job server. The
+# release netlists that the grade places are made first, and the grade's make takes them as they stand.
+.PHONY: signoff-layouts signoff-layouts-release signoff-layouts-grade
 signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1
 signoff-layouts-grade: grade-layout equivalence-1250 handoff-1250
 
-signoff:
-	$(MAKE) -j 2 signoff-layouts-release signoff-layouts-grade
+signoff-layouts:
+	$(MAKE) --no-print-directory synth-acs_channel eco1-synth
+	mkdir -p build
+	$(MAKE) --no-print-directory signoff-layouts-release > build/layouts_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-layouts-grade -o $(FLOW)/acs_channel/synth.v -o $(ECO1)/synth.v \
+	  > build/layouts_grade.log 2>&1 & grade=$$!; \
 	status=0; \
+	wait $$release || { status=1; tail -n 40 build/layouts_release.log; }; \
+	wait $$grade || { status=1; tail -n 40 build/layouts_grade.log; }; \
+	grep -h -E '^(FAIL|SIGNOFF|latency|cells added)|views read back|MANIFEST' build/layouts_release.log build/layouts_grade.log || true; \
+	exit $$status
+
+# The own checks that read only the layouts run beside the five sign-offs, which run one at a time, and the
+# current figures, which read the sign-offs' IR analysis, after them.
+OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250
+
+signoff: signoff-layouts
+	status=0; \
+	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR),$(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250)) \
+	  > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/acs_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/acs_channel_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250) || status=1; \
+	wait $$checks || status=1; \
+	cat build/own_checks.log; \
+	$(MAKE) -k $(OWN_CHECKS_IR) || status=1; \
 	exit $$status
 
 clean-flow:
@@ -842,6 +862,10 @@ GRADE_STAGES_breezeway_acs_1250 := $(ECO1_RESULTS)/1_2_stages
 GRADE_SCRIPTS_acs_channel_1250 = $(call LAYOUT_SCRIPTS,acs_channel)
 GRADE_SCRIPTS_breezeway_acs_1250 = $(call LAYOUT_SCRIPTS,breezeway_acs)
 grade_scripts = $(call LAYOUT_SCRIPTS,$(1)) $(GRADE_SCRIPTS_$(1)) $(GRADE_VIEWS_$(1))
+
+# a level's final database comes with its GDS; with the levels built side by side, the stamp of release 1.1's
+# ECO must wait for it
+$(FLOW)/%/final.odb: $(FLOW)/%/final.gds ;
 
 ABSTRACT_breezeway_acs_1250 := $(FLOW)/acs_channel_1250/acs_channel.lef
 # the top's placement, tree and repair time the partition by its views, so every stage of the top holds them

@@ -569,6 +569,56 @@ listed. The clocks at each end above are those of the release layouts
 the same on the top's ECO layout.
 
 
+The 1,250 MHz grade
+===================
+
+The grade is a second layout of release 1.1's design, with ``core_clk`` at
+1.25 GHz (800 ps) and the lanes at 150 MHz (6,666.7 ps). Its outline, pins,
+pin order, layers, bump array and supply pins are those of the release, which
+the ``[frozen]`` tables of its sign-off configurations hold, so the chip swaps
+the views and keeps the floorplan. ``make handoff-1250`` writes the grade's
+views to ``build/handoff_1250`` in the form of the table under Views, with the
+release column of ``MANIFEST.csv`` reading ``1.2 (1,250 MHz grade)``. Its SDC
+files carry the grade's clocks. APB, the shift mode, the resets, the scan
+chains and every exception are the release's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Clock
+     - Source
+     - Insertion, SS
+     - Insertion, FF
+   * - ``core_clk``
+     - chip PLL, 1.25 GHz, east edge
+     - 520.7 ps
+     - 357.9 ps
+   * - ``lane0_clk`` to ``lane7_clk``
+     - each lane's PHY, 150 MHz, south edge
+     - 102.5 ps at most
+     - 64.2 ps at most
+   * - ``apb_clk``
+     - chip APB, 100 MHz, east edge
+     - 111.6 ps
+     - 73.2 ps
+
+The figures come as those of the release from flat timing of both grade
+levels (``make clock-figures-1250``, in ``build/grade_checks/timing/``), and
+for ``apb_clk`` from the top's final report. The core clock's skew over the
+whole block is 89.2 ps at SS and 70.6 ps at FF. The lane inputs keep their
+2.8 ns after the lane clock, the readout its 400 ps and APB its 4.5 ns.
+
+The grade's top takes 173.5 mW on its workload run, against 161.2 mW for
+release 1.1 and the goal of 205 mW, and each partition 31.4 mW. At 0.7 V each
+rail carries 247.79 mA. The static drop reads 1.81% at the top (1.66%
+in release 1.1) and 0.48% in the partition (0.53%), 2.29% in all of the 3%.
+The worst bump carries 12.7 mA on VDD and 14.7 mA on VSS, with a mean of
+8.85 mA (``make current-density-1250``, from the grade's sign-off). The worst
+strap segment carries 0.83 mA (1.73 mA/µm) on M9 and 0.63 mA (1.30 mA/µm) on
+M8. As for the release, no current limit is judged, since the kit gives none.
+
+
 Status
 ======
 

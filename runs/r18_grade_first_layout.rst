@@ -59,7 +59,12 @@ With the new budgets the grade was built again (``make grade-layout
 FLOW_THREADS=12`` at ``9a47839``, 3 min 42 s for both levels). The partition's
 ports then read +17.1 ps (``psum_pair[5]``), +21.4 ps (``status_busy``) and
 +18.5 ps (``u_deskew.enable``), and the flat boundary paths +24.7, +43.9 and
-+59.4 ps.
++59.4 ps. The top's stage stamps at that commit held the partition's abstract
+but not its timing views, and the abstract had not changed, so the top kept
+the first layout's placement, tree and routes and only its final report and
+GDS were made again with the new views. A clean checkout later placed the top
+anew, with another result (``r19_grade_signoff.rst``), so the top's second
+column below is the first layout with the new partition.
 
 ================================  ==============  ==============  ==============  ==============
 Figure (flow, SS setup, FF hold)  Partition, 1st  Partition, 2nd  Top, 1st        Top, 2nd

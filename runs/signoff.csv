@@ -27,20 +27,6 @@ acs_channel_1250,setup_slack_ns,0.015556
 acs_channel_1250,synth_cells,24804
 acs_channel_1250,timed_endpoints,25347
 acs_channel_1250,wire_length_um,131414
-acs_channel_1250,bench_block_cycles,8192
-acs_channel_1250,cell_area_um2,4414.46
-acs_channel_1250,core_area_um2,10916.7
-acs_channel_1250,die_area_um2,11376.8
-acs_channel_1250,excepted_endpoints,194
-acs_channel_1250,exceptions,23
-acs_channel_1250,hold_slack_ns,0.009547
-acs_channel_1250,max_delays_ns,0.8
-acs_channel_1250,period_ns,0.8
-acs_channel_1250,power_mw,31.4055
-acs_channel_1250,setup_slack_ns,0.015556
-acs_channel_1250,synth_cells,24804
-acs_channel_1250,timed_endpoints,25347
-acs_channel_1250,wire_length_um,131414
 breezeway_acs,bench_block_cycles,8192
 breezeway_acs,cell_area_um2,2499.96
 breezeway_acs,core_area_um2,95996.2
@@ -55,6 +41,20 @@ breezeway_acs,setup_slack_ns,0.032978
 breezeway_acs,synth_cells,9860
 breezeway_acs,timed_endpoints,10548
 breezeway_acs,wire_length_um,309219
+breezeway_acs_1250,bench_block_cycles,8192
+breezeway_acs_1250,cell_area_um2,2486.94
+breezeway_acs_1250,core_area_um2,95996.2
+breezeway_acs_1250,die_area_um2,97804.1
+breezeway_acs_1250,excepted_endpoints,362
+breezeway_acs_1250,exceptions,38
+breezeway_acs_1250,hold_slack_ns,0.008552
+breezeway_acs_1250,max_delays_ns,0.8
+breezeway_acs_1250,period_ns,0.8
+breezeway_acs_1250,power_mw,173.451
+breezeway_acs_1250,setup_slack_ns,0.029355
+breezeway_acs_1250,synth_cells,9996
+breezeway_acs_1250,timed_endpoints,10612
+breezeway_acs_1250,wire_length_um,318018
 breezeway_acs_eco1,bench_block_cycles,8192
 breezeway_acs_eco1,cell_area_um2,2522.35
 breezeway_acs_eco1,core_area_um2,95996.2
