@@ -1316,10 +1316,14 @@ built by the release's script to the release's latency at each partition pin
 
 The lag memories' gates are in the grade's netlist. Their clock pins come off
 the clock while the tree is built, as the macro clock pins do in the release.
-Each memory's two gates then take their clock from a strong buffer of their
-own, placed beside the nearest register leaf and fed one level above it
+Each gate then takes its clock from a strong buffer of its own, placed beside
+the nearest register leaf and fed one level above it
 (``flow/common/clock_leaves.tcl``), and the gates stand beside the macro clock
-pins and drive them, as in release 1.1's ECO layout. The trees are judged on
+pins and drive them, as in release 1.1's ECO layout. The tree builder would
+spend skew on setup across the top region's registers, which at 800 ps
+spread them over 165 ps, so its skew is bounded at 45 ps there, which with the
+partitions' 20 ps and the offset of their mean stays within the block's
+100 ps. The trees are judged on
 propagated clocks once they are built, and by the project's clock figures at
 both corners beside release 1.1's.
 

@@ -337,6 +337,13 @@ are known to be open in the verification itself:
 - The full-scale bound of the lag sums at 16,383 blocks is derived in the
   specification and not simulated, because such a run would take about
   0.12 s of design time and far longer to simulate.
+- The 1,250 MHz grade runs a copy of each of the twelve runs at its own
+  clocks (``tests/cases/grade_1250``). The testbench selects the register
+  checks of ``regmap`` and the counter check of ``skew_range`` by the run's
+  name, so the copies, named ``grade_1250/regmap`` and
+  ``grade_1250/skew_range``, compare frames but skip those checks. Two
+  mutants that the release's bench catches only there survive in the grade's
+  draws (``runs/mutants.rst``).
 - A ring overrun cannot be reached at the bench's clock ratio, so only the
   ring protocol model covers it.
 - Only the reset_marker run places a reset against a marker, and only at
