@@ -49,7 +49,7 @@ that decided something are beside this file.
      - -81.3 (ideal clocks)
      - n/a
      - n/a
-     - 10,917 core
+     - 10,916.7 core
    * - r02
      - ``6537abf``
      - acs_channel
@@ -59,7 +59,7 @@ that decided something are beside this file.
      - -81.3 (ideal clocks)
      - n/a
      - n/a
-     - 10,917 core
+     - 10,916.7 core
    * - r02
      - working tree of ``9b0ffd9``
      - breezeway_acs
@@ -210,6 +210,66 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r18
+     - ``21f6ce7``
+     - acs_channel_1250
+     - GDS (first layout, flow figures)
+     - +14.7
+     - 0
+     - +7.7
+     - n/a
+     - 0
+     - 5,893.5 (flow, with the ring banks)
+   * - r18
+     - ``21f6ce7``
+     - breezeway_acs_1250
+     - GDS (first layout, flow figures)
+     - +20.7
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - 52,482.0 (flow)
+   * - r18
+     - ``9a47839``
+     - acs_channel_1250
+     - GDS (budgets from the flat paths, flow figures)
+     - +11.7
+     - 0
+     - +9.9
+     - 165 tracks, 1 edge short
+     - 0
+     - 10,916.7 core
+   * - r19
+     - ``0ddf547``
+     - breezeway_acs_1250
+     - tree in a clean clone (flow figures)
+     - -11.6
+     - -116.5
+     - n/a
+     - n/a
+     - n/a
+     - skew 173.1 ps
+   * - r19
+     - ``9a47839``
+     - acs_channel_1250
+     - GDS and sign-off with --record
+     - +15.6 (all modes and corners)
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 4,414.5 cells
+   * - r19
+     - ``7b49a7b``
+     - breezeway_acs_1250
+     - GDS and sign-off with --record
+     - +29.4 (all modes and corners)
+     - 0
+     - +8.6
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -248,4 +308,9 @@ Records
   buffers, which was kept.
 - ``r17_release_1_1.rst``: release 1.1, the ECO's sign-off with
   ``--record`` and the release run, with the figures before and after.
+- ``r18_grade_first_layout.rst``: the 1,250 MHz grade's first layout, which
+  met 800 ps at both levels, and the port budgets taken from its flat paths.
+- ``r19_grade_signoff.rst``: the grade's top in a clean clone, the bound on
+  its tree's skew, the grade's sign-off with ``--record``, and release 1.1
+  against the grade.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

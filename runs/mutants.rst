@@ -378,3 +378,40 @@ comparing netlists with the check's own. Its effect with ``scan_en`` high
 was reasoned from the gate and the macro model and not simulated, since the
 bench keeps ``scan_en`` low. Mutant 102 changes neither only power nor only
 the test enable, and stays a survivor for the reason given above.
+
+1,250 MHz grade results
+-----------------------
+
+The grade's sign-offs draw the mutants of the same RTL as release 1.0.1's
+partition and release 1.1's top, and run them on the grade's twelve bench runs.
+The draws are those of the releases, number for number. Each keeps the
+release's survivors and adds mutant 105 of its control draw, which the
+release's bench catches only with a check that the testbench selects by run
+name (``doc/verification.rst``, Open items). The figures come from the runs of
+``r19_grade_signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release
+     - Grade
+     - Survivor added in the grade
+   * - Partition, all modules and control
+     - 26 of 30, 20 of 20
+     - 26 of 30, 19 of 20
+     - 105, ``u_odd_buffer.full`` held at 0 in the push term. At the
+       release's clocks the release's draw records it as caught by
+       ``skew_range``, whose counter check the copy ``grade_1250/skew_range``
+       does not run.
+   * - Top, all modules and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 18 of 20
+     - 105, ``u_deskew.enable`` of channel 0 held at 1. At the release's
+       clocks the release's draw records it as caught by ``regmap``, whose
+       checks selected by name the copy ``grade_1250/regmap`` does not run.
+
+Both survivors were matched to the releases' reports by number and
+expression. They were not applied by hand at the grade's clocks. No bench
+change is made, because the testbench is locked, so both stay survivors of the
+grade.
