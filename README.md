@@ -8,7 +8,9 @@ block four times through 16 lag engines, and accumulates 512 lags in 32-bit
 sums. The block is one hardened channel partition (`acs_channel`, four
 single-port ring banks), placed four times, and a top level (`breezeway_acs`)
 with the lag memories (16 two-port regfiles), dump control, an APB register
-file and a 64-bit valid/ready readout.
+file and a 64-bit valid/ready readout. A second grade of the same design runs
+the core at 1.25 GHz and the lanes at 150 MHz, for a 300 MS/s ADC, in the same
+outlines and with the same pins.
 
 ![Layout of breezeway_acs](doc/images/breezeway_acs.png)
 
@@ -18,6 +20,17 @@ pins) is in `doc/integration.rst`, and the design review is kept in
 `doc/design_review.rst`.
 
 ## Status
+
+Release 1.2 adds the 1,250 MHz grade (`doc/plan.rst`, Release 1.2): release
+1.1's mapped netlists placed and routed again at `core_clk` 800 ps and lanes
+of 6,666.7 ps, at both levels, in the released outlines and pins, with the
+sign-off configurations `signoff/acs_channel_1250.toml` and
+`signoff/breezeway_acs_1250.toml`. Both gave SIGNOFF PASS with `--record` on
+the layouts of the working tree (`runs/r19_grade_signoff.rst`), the top with
+173.5 mW on the grade's workload run against the goal of 205 mW, and every
+own target script passed on them (`make own-checks-1250`). Release 1.1 stays
+the product at 1.125 GHz and is rebuilt as released. The release run of
+Release 1.2 is under way and not yet recorded.
 
 Release 1.1 is commit `ba85c70` and is signed off at its own commit. It gates
 the clock pins of the sixteen lag memories with their read and write enables,
@@ -46,6 +59,11 @@ this scale.
 |---|---|---|---|---|
 | Top power, workload run (release 1.0.1) | none | 246.7 mW | measured | r15 |
 | Top power, workload run (release 1.1) | 185 mW | 161.2 mW | met | r17 |
+| Top power, workload run (1,250 MHz grade) | 205 mW | 173.5 mW (partition 31.4 mW) | met | r19 |
+| Core clock, setup and hold, 1,250 MHz grade, all modes and corners | 800 ps | partition: setup +15.6 ps, hold +9.5 ps; top: setup +29.4 ps, hold +8.6 ps; flat: setup +11.7 ps, hold +8.6 ps | met | r19 |
+| Core insertion and block-wide skew, 1,250 MHz grade | 595 ps, 100 ps | 520.7 ps SS, 357.9 ps FF; block-wide 89.2 ps SS, 70.6 ps FF (flat) | met | r19 |
+| Lane insertion, skew; Gray buses, 1,250 MHz grade | 350 ps, 80 ps; 300 ps, 800 ps | 102.5 ps, 5.8 ps; spread 23.6 ps and bit delay 173.3 ps at SS | met | r19 |
+| SLVT share, static IR drop, 1,250 MHz grade | 25%; 1% partition, 2% top | partition 6.6%, top 16.2%; 0.48% and 1.81% | met | r19 |
 | Core clock, setup and hold, release 1.1, all modes and corners | 888.89 ps | top: setup +33.0 ps, hold +4.9 ps (FF, a lag memory's write data); flat: setup +15.1 ps, hold +5.6 ps | met | r17 |
 | Core insertion and block-wide skew, release 1.1 | 595 ps, 100 ps | 513.5 ps SS, 349.7 ps FF; block-wide 76.6 ps SS, 58.8 ps FF (flat) | met | r17 |
 | Core clock, setup and hold, `func` and `shift`, SS and FF with 5% OCV | 888.89 ps | partition: setup +20.3 ps, hold +9.9 ps; top: setup +33.0 ps, hold +8.6 ps; flat: setup +15.1 ps, hold +8.8 ps | met | r08 |
@@ -85,11 +103,22 @@ Open items and known weaknesses:
   test enable, survives with that reason (`runs/mutants.rst`). The hand-off
   read-back of release 1.1 does not itself tell the ECO top's views from
   release 1.0.1's.
-- `make signoff` at `ba85c70` does not call the latency and reset checks of
-  the patched design (`latency-eco1`, `reset-x-eco1`); they were run by hand
-  in the release clone and run in `make ci`. The ECO stage's script
-  (`flow/breezeway_acs_eco1/gates.tcl`) still holds a procedure,
-  `clock_sinks`, that only the dropped form of `runs/r16_eco1_gates.rst` used.
+- The grade's copies of the `regmap` and `skew_range` runs compare frames
+  but skip the register and counter checks that the locked testbench selects
+  by run name, so mutant 105 of each grade draw, which the release's bench
+  catches only there, survives (partition 26 of 30 and 19 of 20, top 27 of 30
+  and 18 of 20; `runs/mutants.rst`). No ring overrun is reached at either
+  grade's clocks.
+- The grade's block-wide core skew is 89.2 ps of 100 ps at SS, its top uses
+  16.2% SLVT cells of the 25% allowed, and its flat hold at FF is +8.6 ps. The
+  top region's tree is built with its skew bounded at 45 ps, since unbounded
+  the tree builder spread it over 165 ps (`runs/r19_grade_signoff.rst`).
+- The grade's top places release 1.1's synthesized netlist, whose area it
+  keeps, so its cells are those of a synthesis at 888.89 ps with repair and
+  the Vt swap at 800 ps; no synthesis at 800 ps was tried.
+- The top's stage stamps of release 1.0.1 hold the partition's abstract but
+  not its timing views, which a clean build does not need; the grade's hold
+  both.
 - The top's clock reaches the partition pins at 295.1 ps of its 300 ps share.
 - Eight mutants survive with written reasons (`runs/mutants.rst`): three in
   release 1.0.1's top draw (power only, `scan_en` in mission traffic, a
@@ -116,6 +145,26 @@ Open items and known weaknesses:
 - The setup false path to `scan_out` also rests on the chip not sampling
   `scan_out` in `func`, which no netlist can show, and the exception proofs
   read cell behaviour from pin names (`runs/r13_exception_proofs.rst`).
+
+## Release 1.2
+
+Release 1.2 is the 1,250 MHz grade beside release 1.1, built and signed off
+by the same `make signoff`. Its candidate is commit `537dd7b`, whose release
+run (`make signoff FLOW_THREADS=6 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`
+on a fresh clone with an empty `build/`) is under way and not yet recorded, so
+Release 1.2 is not yet signed off at its own commit.
+
+What it holds: the grade's constraints (`constraints/*_1250.*.sdc`, with the
+partition's port budgets taken from the whole paths timed flat,
+`runs/r18_grade_first_layout.rst`), its flow settings, which place release
+1.1's mapped netlists with the release's scripts, the grade's twelve bench runs
+(`tests/cases/grade_1250`), its sign-off configurations with `[frozen]` tables
+from the released routed databases, its own checks and its hand-off
+(`make handoff-1250`). The plan and its review are in `doc/plan.rst` and
+`doc/design_review.rst` (G1 to G8). Two gaps of release 1.1 are closed:
+`make signoff` runs `latency-eco1` and `reset-x-eco1`, and the unused
+procedure `clock_sinks` left the ECO's gate script, with the ECO layout
+rebuilt to the same DEF, database, netlist and extraction.
 
 ## Release 1.1
 
@@ -186,10 +235,11 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: model unit tests, the bench of both levels, the reset simulation, synthesis of both levels, the partition through placement with its equivalence, floorplan, latency and scan checks, the early sign-off of both levels, and for release 1.1 the bench with its mutants on the patched RTL, its synthesis, equivalence, latency and reset checks |
+| `make ci` | The test command that CI runs: model unit tests, the bench of both levels, the reset simulation, synthesis of both levels, the partition through placement with its equivalence, floorplan, latency and scan checks, the early sign-off of both levels, for release 1.1 the bench with its mutants on the patched RTL, its synthesis, equivalence, latency and reset checks, and for the 1,250 MHz grade the lock, designs and bench. The grade's mutants run in `make signoff` alone |
 | `make model` | The two protocol models in Murphi |
 | `make layout` | Both levels to GDS |
-| `make signoff` | Both levels from a clean checkout to GDS with their ECO stages, the release 1.1 ECO on the top, the hand-offs, then `signoff run` on each configuration and the project's own target scripts on both tops (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Release 1.0.1's levels with their ECO stages, release 1.1's ECO on the top and the 1,250 MHz grade's two levels from a clean checkout to GDS, the releases' chain and the grade's side by side, the hand-offs of all three, then `signoff run` on the five configurations one at a time and the project's own target scripts on every layout (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make grade-layout`, `equivalence-1250` | The 1,250 MHz grade's two levels to GDS in `build/flow/acs_channel_1250/` and `build/flow/breezeway_acs_1250/`, and both placed netlists proved equal to their RTL |
 | `make eco1-layout`, `eco1-synth`, `eco1-equivalence`, `eco1-changes` | Release 1.1: the ECO stage on the released top in `build/flow/breezeway_acs_eco1/`, the patched RTL copy synthesized with the release's settings and proved equal to the patched RTL, and the list of cells and nets that the ECO changed |
 | `make handoff-eco1` | The release 1.1 views in `build/handoff_eco1/`, with the partition's as released and the ECO top's, read back as for release 1.0.1 |
 | `make handoff-1250` | The 1,250 MHz grade's views in `build/handoff_1250/`, both levels from the grade's layouts and the SDC from its constraints, read back as for release 1.0.1 |
@@ -208,12 +258,12 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `rtl/` | SystemVerilog of both levels, the wrappers in `rtl/common/` and the macro models in `rtl/models/` |
 | `tb/`, `tests/` | The top-level testbench, its cases (`tests/cases/`, made by `tests/gen_cases.py`), the model's unit tests, the reset and scan benches |
 | `model/` | The bit-exact reference model and the protocol models |
-| `constraints/` | SDC of each level in the `func` and `shift` modes |
-| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level, and the release 1.1 ECO stage (`flow/breezeway_acs_eco1/`) |
+| `constraints/` | SDC of each level in the `func` and `shift` modes, for the release and for the 1,250 MHz grade (`*_1250.*.sdc`) |
+| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level, the release 1.1 ECO stage (`flow/breezeway_acs_eco1/`), and the 1,250 MHz grade's settings (`flow/acs_channel_1250/`, `flow/breezeway_acs_1250/`) |
 | `eco/` | The release 1.1 RTL change as a patch, which make applies to a copy of `rtl/` |
 | `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths, exception proofs) and the bump plan |
 | `signoff/` | Sign-off configurations, the locked limits and the bump feed points |
-| `designs/` | Design descriptions of both levels and of the release 1.1 top for the sign-off |
+| `designs/` | Design descriptions of both levels, of the release 1.1 top and of the 1,250 MHz grade's levels for the sign-off |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `doc/` | Specification, interface, integration notes, design review, protocol models, verification plan |
