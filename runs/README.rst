@@ -270,6 +270,26 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r20
+     - ``537dd7b``
+     - acs_channel_1250
+     - GDS and sign-off (release 1.2)
+     - +15.6 (all modes and corners)
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 4,414.5 cells
+   * - r20
+     - ``537dd7b``
+     - breezeway_acs_1250
+     - GDS and sign-off (release 1.2)
+     - +29.4 (all modes and corners)
+     - 0
+     - +8.6
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -313,4 +333,7 @@ Records
 - ``r19_grade_signoff.rst``: the grade's top in a clean clone, the bound on
   its tree's skew, the grade's sign-off with ``--record``, and release 1.1
   against the grade.
+- ``r20_release_1_2.rst``: release 1.2, the release run that rebuilt
+  release 1.0.1, release 1.1 and the grade and signed off all five
+  configurations.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.
