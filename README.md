@@ -21,16 +21,21 @@ pins) is in `doc/integration.rst`, and the design review is kept in
 
 ## Status
 
-Release 1.2 adds the 1,250 MHz grade (`doc/plan.rst`, Release 1.2): release
-1.1's mapped netlists placed and routed again at `core_clk` 800 ps and lanes
-of 6,666.7 ps, at both levels, in the released outlines and pins, with the
-sign-off configurations `signoff/acs_channel_1250.toml` and
-`signoff/breezeway_acs_1250.toml`. Both gave SIGNOFF PASS with `--record` on
-the layouts of the working tree (`runs/r19_grade_signoff.rst`), the top with
-173.5 mW on the grade's workload run against the goal of 205 mW, and every
-own target script passed on them (`make own-checks-1250`). Release 1.1 stays
-the product at 1.125 GHz and is rebuilt as released. The release run of
-Release 1.2 is under way and not yet recorded.
+Release 1.2 is commit `537dd7b` and is signed off at its own commit. It adds
+the 1,250 MHz grade (`doc/plan.rst`, Release 1.2): release 1.1's mapped
+netlists placed and routed again at `core_clk` 800 ps and lanes of 6,666.7 ps,
+at both levels, in the released outlines and pins, with the sign-off
+configurations `signoff/acs_channel_1250.toml` and
+`signoff/breezeway_acs_1250.toml`. One `make signoff FLOW_THREADS=6
+SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release` on a fresh clone of `537dd7b` with
+an empty `build/` rebuilt release 1.0.1 and release 1.1 as released and both
+levels of the grade, wrote and read back the three hand-offs, and gave SIGNOFF
+PASS for `acs_channel`, `breezeway_acs`, `breezeway_acs_eco1`,
+`acs_channel_1250` and `breezeway_acs_1250`, each record check finding the
+figures of `runs/signoff.csv` again. Every own target script passed on the
+releases' and the grade's layouts (`runs/r20_release_1_2.rst`, 132 minutes,
+exit status 0). The grade's top takes 173.5 mW on its workload run against
+the goal of 205 mW. Release 1.1 stays the product at 1.125 GHz.
 
 Release 1.1 is commit `ba85c70` and is signed off at its own commit. It gates
 the clock pins of the sixteen lag memories with their read and write enables,
@@ -148,11 +153,26 @@ Open items and known weaknesses:
 
 ## Release 1.2
 
-Release 1.2 is the 1,250 MHz grade beside release 1.1, built and signed off
-by the same `make signoff`. Its candidate is commit `537dd7b`, whose release
-run (`make signoff FLOW_THREADS=6 SIGNOFF_THREADS=10 SIGNOFF_FLAGS=--release`
-on a fresh clone with an empty `build/`) is under way and not yet recorded, so
-Release 1.2 is not yet signed off at its own commit.
+Release 1.2 is commit `537dd7b`, the 1,250 MHz grade beside release 1.1,
+built and signed off by the same `make signoff`. Its release run, on a fresh
+clone with an empty `build/`, ran from 13:17 to 15:29 UTC (132 minutes, exit
+status 0, `runs/r20_release_1_2.rst`):
+
+```
+SIGNOFF PASS acs_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS breezeway_acs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS breezeway_acs_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS acs_channel_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS breezeway_acs_1250: 31 passed; not applicable: antenna, rebuilt, faults
+build/handoff_1250/MANIFEST.csv: 18 files, commit 537dd7bd183a4cccea340fea4673bb97f98263e0, release 1.2 (1,250 MHz grade)
+```
+
+Synthesis and the two layout chains, side by side at 6 threads each, took 8
+minutes, the five sign-offs then ran one at a time, and the own checks that read only the
+layouts ran beside the first sign-off. The grade's rows of the target table
+come from `r19` on the working tree's layouts, whose `final.def` files are
+byte for byte those of this run. The commits after `537dd7b` change only
+`README.md` and `runs/`.
 
 What it holds: the grade's constraints (`constraints/*_1250.*.sdc`, with the
 partition's port budgets taken from the whole paths timed flat,
