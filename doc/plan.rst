@@ -708,7 +708,8 @@ top has eight chains, each made of one partition chain and one eighth of the
 flip-flops of the top level, which makes the chains about equal in length. A
 chain passes from one clock tree to another only through a lockup latch
 (``DLLx1``).
-The reset synchronizer flip-flops are not scanned. Until stitching,
+The reset synchronizer flip-flops are not scanned, nor, from release 1.3, are
+the spare flip-flops, whose ``SE`` is tied low. Until stitching,
 ``scan_out`` is tied low in the RTL.
 
 
@@ -1401,3 +1402,173 @@ the grade's partition views and adds a goal of ``power_mw`` at most 205. The
 project's own target scripts run on the grade's layouts as on the release's.
 The grade is signed off when its two configurations give SIGNOFF PASS and
 those scripts pass in the same ``make signoff`` as the release.
+
+
+Release 1.3: spare cells
+========================
+
+Release 1.1 (release 1.0.1's partition and the gated top) is the 1.125 GHz
+product, and neither of its levels has a spare cell. Once the base layers of a
+chip are made from a release, a later change can be wired only in metal and
+only with cells that are already there. Release 1.3 puts groups of spare cells
+into both levels of release 1.1 by a scripted ECO on each level's released
+routed database. The function, the RTL, the outlines, the pins and the place of
+every existing cell stay those of release 1.1. The 1,250 MHz grade is not
+changed.
+
+Spare group
+-----------
+
+A group holds the cells that small logic fixes use, in the common threshold
+of the design (RVT) and at the drive of the surrounding logic. The flip-flop
+is the design's own scan flip-flop, so that a fix can add a register or a
+pipeline stage of the kind that the design already has.
+
+=================  =====  ===============================================
+Cell               Count  Use in a fix
+=================  =====  ===============================================
+``INVx2``          2      inversion, polarity of an enable
+``BUFx2``          1      delay on a short hold path, a split load
+``NAND2x1``        2      gating, decode, with an inverter AND
+``NOR2x1``         2      gating, decode, with an inverter OR
+``AOI22x1``        1      a two-way multiplexer with an inverter
+``OAI22x1``        1      a two-way select of low-active terms
+``XNOR2x1``        1      a parity bit, a compare of two bits
+``SDFHx1``         1      a register or a retiming stage
+``TIELOx1``        3      holds every data input of the group at 0
+=================  =====  ===============================================
+
+A group thus has 11 logic cells, 24 data inputs and one clock pin, and 14 cells
+with the tie cells. Its cells stand in three rows of about 2 µm each. Each row
+starts with its own tie cell, which drives the data inputs of the cells of that
+row (7, 8 and 9 pins), so that every tie net stays within about 3 µm. No
+output of a spare drives a net.
+
+The spare flip-flop's ``D``, ``SI`` and ``SE`` are tied low. Its clock pin is
+connected to the nearest ungated leaf net of ``core_clk`` at that level
+(nearest by the leaf's own register clock pins), because a flip-flop with a tied
+clock is an unclocked register, which the sign-off's constraint check fails.
+Each spare flip-flop is therefore a sink of the core tree, with about 0.6 fF
+of pin load on its leaf. The spare flip-flops are not in any scan chain, since
+``SE`` is tied low, and the scan section lists them beside the reset
+synchronizers as registers outside the chains.
+
+Every spare carries a name that starts with ``spare_``, followed by the group
+and the cell (``spare_3_2_nand2_0``, ``spare_top_5_1_flop``,
+``spare_north_4_tie_1``), and is ``dont_touch``, so that timing repair does
+not use, size or remove it. A tie net is named after its group and row
+(``spare_3_2_low_1``), because a net may not share its name with a cell in the
+netlist.
+
+Count and placement
+-------------------
+
+The groups stand on a grid whose tiles are derived from the rows by query: the
+box of each area comes from the core and the macros of the database, and the
+grid is the smallest one whose tile's half width plus half height stays 0.5 µm
+inside the reach, the spread of a group's own cells. A logic cell then lies
+within the reach of the centre of its tile's group.
+
+.. math::
+
+   \frac{W}{2 n_x} + \frac{H}{2 n_y} \le R - 0.5\,\mu m
+
+The reach ``R`` is 20 µm in the partition, where the logic is dense. It is
+40 µm at the top, whose logic is about a tenth as dense. A tile whose centre
+falls on a macro takes the nearest free point beside the macro, at least 3 µm
+from its halo, unless another group already stands within 10 µm of that point.
+The cells of a group then move to the nearest free sites by the legalizer,
+with every other cell locked, so that they take sites of fill only.
+
+The north channel of the top holds the channel pipeline registers of the
+partial-sum path, where the worst flat setup path ends, and lies up to 390 µm
+from the top region. It therefore gets groups of its own on its centre line, at
+the largest pitch not above 68 µm over the length whose rows hold logic. A
+metal fix on a channel pipeline register is then at most 34 µm of wire along the
+channel and 5 µm across it from a group. The south channel holds only the lane
+port buffers and the gaps between the partitions only clock and port buffers,
+so neither gets groups, and the reach is not judged there.
+
+=========================  ======================  ============  =======  ======
+Area                       Box                     Grid or line  Groups   Reach
+=========================  ======================  ============  =======  ======
+Partition core             91.48 by 119.34 µm      5 by 6        27       20 µm
+Top region                 306.36 by 121.50 µm     8 by 3        24       40 µm
+North channel              648.9 µm of logic       pitch 64.9    10       40 µm
+=========================  ======================  ============  =======  ======
+
+In the partition three tiles of the west column fall on ring banks whose free
+sides hold the groups of their neighbours, so 27 of the 30 tiles get a group:
+378 cells, 1.5% of the partition's 25,949 cells and 0.4% of its core area. The
+top gets 34 groups, 476 cells. The figures of the release run are in the
+record of that run.
+
+ECO steps
+---------
+
+Each level has a stage of its own (``flow/acs_channel_eco2``,
+``flow/breezeway_acs_eco2``, with the shared procedures in
+``flow/spare_cells``) in a work folder of its own. The partition's stage starts
+from release 1.0.1's routed partition, and the top's from release 1.1's routed
+top, with the spared partition's views, GDS and timing models in place of the
+release's (its abstract and pins are unchanged).
+
+1. The fill is taken out, the groups are created at their points, their inputs
+   are tied and each spare flip-flop's clock pin joins its leaf.
+2. The spares are legalized with every other cell locked, and set
+   ``dont_touch``.
+3. The changed nets are routed in a scratch session read from the DEF. There,
+   every other net keeps its wires as special wiring, which the router neither
+   moves nor rips up. A held net with a shape on M1 or M2 over a spare's input
+   pin or its own M2 (within one wire spacing), or on M1 over an unused output,
+   would leave the router no way into the pin, so those nets are routed again
+   as well. Every net routed again is listed in the stage's report.
+4. The new wires are written into the database path by path, and the wiring is
+   checked for opens.
+5. Both modes are timed at SS and FF on extracted parasitics, and repaired
+   where a mode misses (the release's repair rounds, func first, then shift).
+   A repair cell is placed with every other cell locked and listed by the
+   changes report. Both modes are then timed without repair, and the flat
+   hierarchy is timed in both modes with the other level (release 1.1's top for
+   the partition, the spared partition for the top). A miss in any of them stops
+   the stage.
+6. Fill goes back, antennas are checked and repaired if broken, and the final
+   report, the GDS and, for the partition, the abstract and the timing views
+   (one corner a session) follow.
+
+Sign-off
+--------
+
+Each level has its own configuration (``signoff/acs_channel_eco2.toml``,
+``signoff/breezeway_acs_eco2.toml``) that includes the level's locked limits
+(the top also the bump feed points) and has the modes, constraints,
+crossings, allowances and port budgets of release 1.1's configuration for that
+level. Its design names the RTL of release 1.1's level and the locked
+testbench. Its ``[frozen]`` table starts from the released routed database of
+the level, as make rebuilds it, and keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``placement`` and ``clock_tree``. The exceptions name the spare
+flip-flops, which are new sinks of the tree, and any repair cell on a clock
+net, each with its reason. The top's goal stays ``power_mw`` at most 185 mW.
+The equivalence check proves each netlist with spares equal to its RTL, and
+the bench runs on it.
+
+The project's spare check reads each level's final database and reports the
+groups, their cells by type, the reach of every logic cell (in the top region
+and the north channel at the top), that every spare data input is on a tie
+cell of its own group and every spare clock pin on a ``core_clk`` leaf, that no
+spare output drives a net, that no spare is in a scan chain and that every
+spare is ``dont_touch``.
+
+=======================================  ===============  ===============================
+Figure                                   Release 1.1      Release 1.3
+=======================================  ===============  ===============================
+Spare groups                             none             27 in the partition, 34 at the
+                                                          top (24 in the top region, 10
+                                                          in the north channel)
+Reach                                    none             at most 20 µm (partition) and
+                                                          40 µm (top) from a group
+Existing cells moved or removed          none             none (fill only)
+Timing, power, IR drop, clocks           as signed off    every limit met, with the changes
+                                                          reported against release 1.1
+Top power, workload run                  161.2 mW         at most 185 mW
+=======================================  ===============  ===============================
