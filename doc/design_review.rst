@@ -447,3 +447,143 @@ crossing bounds, the area of the Vt swap, the gates' delays, power (173.8 to
        generator stops unless the back-pressure run drops exactly the dumps
        of its table at the grade's clocks (one in each channel).
      - The grade's back-pressure run; the generator's drop check.
+
+
+Release 1.3: spare cells
+========================
+
+The plan of release 1.3, which adds spare-cell groups to both levels of
+release 1.1 by an ECO on each level's released routed database, was reviewed
+in two rounds. Rows H1 to H4 come from a review of an earlier form of the plan,
+given the requirements, the plan and the sign-off command's notes on frozen
+checks and ECOs. Rows H5 to H12 come from one further review, given only the
+requirements and the changed plan, which worked the counts and reach, the tie
+scheme, the spare flip-flops' clocks, the held routing, the timing and repair
+steps, the frozen table, equivalence, power and the spare check. It found the
+group (11 logic cells, 24 data inputs, 1.50 µm²), the tie loads (at most nine
+pins, about 10 fF), the grids (5 by 6 at 19.09 µm, 8 by 3 at 39.40 µm, ten
+north-channel groups at a 64.9 µm pitch), the relocation of a tile off its
+macro, the equivalence of spares with tied inputs and open outputs, power
+(under 3 mW added) and the drop sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - H1
+     - Each group ties about 25 input pins on former fill sites, whose M2 and
+       M3 tracks carry signed-off nets. The router reroutes those and moves
+       neighbours and clock wires whatever their wire type. With every cell
+       locked and no repair, a few picoseconds on a rerouted clock leaf fail
+       hold at FF, where the top has +4.9 ps.
+     - serious
+     - The spares' nets are routed in a scratch session in which every other
+       net is held as special wiring. Only the nets over spare pins are
+       routed again, and they are listed. Both levels and the flat hierarchy
+       are timed at SS and FF before fill, with the release's repair rounds
+       where a mode misses.
+     - The stage's reports (nets routed again, slack before fill); sign-off
+       ``frozen`` and slack of both spare levels; flat timing.
+   * - H2
+     - The plan gave the channels no spares, but the north channel carries
+       the partial-sum path, on which the worst flat setup path ends, more
+       than 100 µm from the top region.
+     - serious
+     - Groups on the north channel's centre line at a pitch of at most
+       68 µm over the length whose rows hold logic (ten).
+     - The spare check's reach at the top, north channel included.
+   * - H3
+     - A spare flip-flop with a tied clock pin is an unclocked register,
+       which the sign-off's constraint check fails, and CI's flow check never
+       sees spares.
+     - serious
+     - Each spare flip-flop joins the leaf of its nearest register. The
+       added sinks are listed under the clock-tree exception and counted in
+       the clock figures. The scan section lists them as registers outside
+       the chains.
+     - Sign-off ``constrained``, ``clocks`` and ``frozen``; the clock
+       figures; scan shift; the spare check.
+   * - H4
+     - A 10 by 4 grid over the top region leaves tile corners 30.25 µm from
+       the group, and 40 groups of 12 cells are 4.8% of the top.
+     - minor
+     - Grids derived from the rows by query: 5 by 6 in the partition
+       (27 groups placed), 8 by 3 over the top region and ten groups on the
+       north channel.
+     - The spare check (count by type, reach).
+   * - H5
+     - The repair of step 5 came after the only routing step, so repair
+       cells would stay unrouted, and a resized cell that must move would
+       break the frozen placement with no exception for it.
+     - serious
+     - The release's repair rounds route the nets of new and resized cells
+       with the router's incremental mode and extract again, which the plan
+       now says. A moved cell is listed under the ``[frozen]`` exceptions with
+       its reason.
+     - The stage's repair reports; ``make eco2-changes``; sign-off
+       ``frozen``.
+   * - H6
+     - Nothing bounded the spare flip-flop's clock wire. Ungated leaves are
+       far from the engine array, and the north channel has no register, so
+       a stub of 80 to 150 µm would add 12 to 28 fF to a leaf.
+     - serious
+     - The flip-flop joins the leaf of its nearest register, gated or not,
+       which shortens the partition's stubs. The north channel over the
+       partitions still has only repeaters and lockup latches, so no limit is
+       set. Each stub is reported, and the timing of both levels and flat at
+       SS and FF before fill and the clock figures judge its cost.
+     - The stage's report of each stub; slack before fill; the clock
+       figures; sign-off ``clocks``.
+   * - H7
+     - The 0.5 µm margin is smaller than a group, whose cells lie up to
+       1.5 µm from its centre, so a corner cell may be over the reach.
+     - minor
+     - The reach is defined to the centre of the group's box and measured on
+       the legalized layout. The margin stands for the group's position. The
+       group's own extent is given beside the reach.
+     - The spare check's measured reach.
+   * - H8
+     - In the partition's west column the banks cover four tile centres, and
+       rows below the lowest bank and above the highest could be out of reach.
+     - minor
+     - A halo counts as part of its macro. Tiles are taken in a fixed order.
+       Every logic cell is measured, and a cell out of reach fails the check.
+     - The spare check's reach (27 groups, every logic cell within 20 µm).
+   * - H9
+     - The top-region box and the north-channel length did not follow the
+       floorplan's drawing, and rows south of the top region fall in no
+       judged area.
+     - minor
+     - Both areas come from the database: the top region between the
+       partitions' edges east of them, and the north channel as the rows
+       above the partitions' edge over the whole length. The rows south of
+       the top region hold no cell, and any cell there is judged.
+     - The spare check's reach.
+   * - H10
+     - Held wires over a tie cell's output were not released, so a tie net
+       could be left open.
+     - minor
+     - Nets over every connected spare pin are released (data inputs, clock
+       pins and tie outputs).
+     - The stage's check of the imported wiring (no opens); sign-off
+       ``routing``.
+   * - H11
+     - The spare flip-flop is RVT, while the plan's threshold section says
+       flip-flops come from LVT.
+     - minor
+     - No change. The scan swap leaves the design's flip-flops mostly RVT
+       (5,820 of 6,155 in the partition, 1,666 of 1,911 at the top), so the
+       spare matches them.
+     - None needed.
+   * - H12
+     - The frozen placement did not say that fill is left out, and the fill
+       after the ECO differs from the release's.
+     - minor
+     - The sign-off's placement key judges only the start database's cells
+       other than fill, as for release 1.1, which the plan now says.
+     - Sign-off ``frozen`` (placement).

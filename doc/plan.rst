@@ -1421,8 +1421,10 @@ Spare group
 
 A group holds the cells that small logic fixes use, in the common threshold
 of the design (RVT) and at the drive of the surrounding logic. The flip-flop
-is the design's own scan flip-flop, so that a fix can add a register or a
-pipeline stage of the kind that the design already has.
+is the design's own scan flip-flop in its common threshold (``SDFHx1`` in RVT,
+as 5,820 of the partition's 6,155 flip-flops and 1,666 of the top's 1,911), so
+that a fix can add a register or a pipeline stage of the kind that the design
+already has.
 
 =================  =====  ===============================================
 Cell               Count  Use in a fix
@@ -1445,11 +1447,18 @@ row (7, 8 and 9 pins), so that every tie net stays within about 3 µm. No
 output of a spare drives a net.
 
 The spare flip-flop's ``D``, ``SI`` and ``SE`` are tied low. Its clock pin is
-connected to the nearest ungated leaf net of ``core_clk`` at that level
-(nearest by the leaf's own register clock pins), because a flip-flop with a tied
-clock is an unclocked register, which the sign-off's constraint check fails.
-Each spare flip-flop is therefore a sink of the core tree, with about 0.6 fF
-of pin load on its leaf. The spare flip-flops are not in any scan chain, since
+connected to the leaf net of ``core_clk`` that clocks the nearest register of
+that level, gated or not (an engine's gated leaf is a leaf of the same tree),
+because a flip-flop with a tied clock is an unclocked register, which the
+sign-off's constraint check fails. Each spare flip-flop is therefore a sink of
+the core tree, with about 0.6 fF of pin load and a clock wire to its leaf. The
+stage reports each spare flip-flop's distance to the nearest register clock
+pin on its leaf. In the partition and the top region the registers are close,
+but the north channel above the partitions holds only repeaters and lockup
+latches, so its spare flip-flops reach their leaves over longer wires. No
+limit is set on that wire. Its cost is measured instead, by the timing of both
+levels and flat at SS and FF before fill, and by the insertion and skew
+figures, which count the spare flip-flops among the registers. The spare flip-flops are not in any scan chain, since
 ``SE`` is tied low, and the scan section lists them beside the reset
 synchronizers as registers outside the chains.
 
@@ -1466,8 +1475,12 @@ Count and placement
 The groups stand on a grid whose tiles are derived from the rows by query: the
 box of each area comes from the core and the macros of the database, and the
 grid is the smallest one whose tile's half width plus half height stays 0.5 µm
-inside the reach, the spread of a group's own cells. A logic cell then lies
-within the reach of the centre of its tile's group.
+inside the reach. The reach of a logic cell (a standard cell that is not a
+spare, tap, tie, filler or decap) is the Manhattan distance from its centre to
+the centre of the nearest group's box, measured on the legalized layout by the
+spare check. The 0.5 µm is a margin for the group's own position, not its
+size: a group's cells lie within about 2.6 µm of its centre, so a fix reaches
+a spare cell within the reach plus that.
 
 .. math::
 
@@ -1475,8 +1488,10 @@ within the reach of the centre of its tile's group.
 
 The reach ``R`` is 20 µm in the partition, where the logic is dense. It is
 40 µm at the top, whose logic is about a tenth as dense. A tile whose centre
-falls on a macro takes the nearest free point beside the macro, at least 3 µm
-from its halo, unless another group already stands within 10 µm of that point.
+falls on a macro or its halo (the rows' 1.08 µm) takes the nearest free point
+beside it, 3 µm outside the halo, unless another group already stands within
+10 µm of that point. The tiles with a free centre are placed first and the
+others after them, each in grid order, so the result repeats exactly.
 The cells of a group then move to the nearest free sites by the legalizer,
 with every other cell locked, so that they take sites of fill only.
 
@@ -1487,7 +1502,11 @@ the largest pitch not above 68 µm over the length whose rows hold logic. A
 metal fix on a channel pipeline register is then at most 34 µm of wire along the
 channel and 5 µm across it from a group. The south channel holds only the lane
 port buffers and the gaps between the partitions only clock and port buffers,
-so neither gets groups, and the reach is not judged there.
+so neither gets groups, and the reach is not judged there. The spare check
+fails if a cell other than a buffer or an inverter stands there. The top
+region's box spans the partitions' height east of them, and the rows north of
+it belong to the north channel's line. The rows south of it hold no cell today,
+and a cell placed there later is judged against the top region's groups.
 
 =========================  ======================  ============  =======  ======
 Area                       Box                     Grid or line  Groups   Reach
@@ -1519,16 +1538,21 @@ release's (its abstract and pins are unchanged).
    ``dont_touch``.
 3. The changed nets are routed in a scratch session read from the DEF. There,
    every other net keeps its wires as special wiring, which the router neither
-   moves nor rips up. A held net with a shape on M1 or M2 over a spare's input
-   pin or its own M2 (within one wire spacing), or on M1 over an unused output,
-   would leave the router no way into the pin, so those nets are routed again
-   as well. Every net routed again is listed in the stage's report.
+   moves nor rips up. A held net with a shape on M1 or M2 over a connected
+   spare pin (a data input, a clock pin or a tie output) or over a spare's own
+   M2 (within one wire spacing), or on M1 over an unused output, would leave
+   the router no way into the pin, so those nets are routed again as well.
+   Every net routed again is listed in the stage's report. The held shapes are
+   the wires' own rectangles, end extensions included.
 4. The new wires are written into the database path by path, and the wiring is
    checked for opens.
 5. Both modes are timed at SS and FF on extracted parasitics, and repaired
    where a mode misses (the release's repair rounds, func first, then shift).
-   A repair cell is placed with every other cell locked and listed by the
-   changes report. Both modes are then timed without repair, and the flat
+   A repair round places its new and resized cells with every other cell
+   locked, routes the nets of those cells again with the router's incremental
+   mode and extracts again. A repair cell is listed by the changes report, and
+   an existing cell that a resize moves is listed under the ``[frozen]``
+   exceptions with its reason. Both modes are then timed without repair, and the flat
    hierarchy is timed in both modes with the other level (release 1.1's top for
    the partition, the spared partition for the top). A miss in any of them stops
    the stage.
@@ -1546,9 +1570,10 @@ crossings, allowances and port budgets of release 1.1's configuration for that
 level. Its design names the RTL of release 1.1's level and the locked
 testbench. Its ``[frozen]`` table starts from the released routed database of
 the level, as make rebuilds it, and keeps ``ports``, ``pins``, ``pin_order``,
-``outline``, ``placement`` and ``clock_tree``. The exceptions name the spare
-flip-flops, which are new sinks of the tree, and any repair cell on a clock
-net, each with its reason. The top's goal stays ``power_mw`` at most 185 mW.
+``outline``, ``placement`` and ``clock_tree``. The sign-off's placement key
+judges the existing cells and leaves fill out, as for release 1.1. The
+exceptions name the spare flip-flops, which are new sinks of the tree, and
+any repair cell on a clock net or moved cell, each with its reason. The top's goal stays ``power_mw`` at most 185 mW.
 The equivalence check proves each netlist with spares equal to its RTL, and
 the bench runs on it.
 
