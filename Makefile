@@ -330,6 +330,14 @@ ci:
 	$(MAKE) scan-shift-acs_channel
 	$(MAKE) ci-eco1
 	$(MAKE) ci-1250
+	$(MAKE) ci-eco2
+
+# release 1.3's configurations include the locked limits; their designs and benches are release 1.1's, which ci-eco1
+# runs
+.PHONY: ci-eco2
+ci-eco2:
+	signoff run signoff/acs_channel_eco2.toml --only lock --out build/signoff/ci_eco2_channel -j $(FLOW_THREADS)
+	signoff run signoff/breezeway_acs_eco2.toml --only lock --out build/signoff/ci_eco2_top -j $(FLOW_THREADS)
 
 # the 1,250 MHz grade's lock, designs and bench, on release 1.1's patched RTL
 .PHONY: ci-1250
@@ -357,7 +365,8 @@ SIGNOFF_THREADS ?= $(FLOW_THREADS)
 # FLOW_THREADS, in two makes of their own: the flow's make runs its steps in order only without a job server. The
 # release netlists that the grade places are made first, and the grade's make takes them as they stand.
 .PHONY: signoff-layouts signoff-layouts-release signoff-layouts-grade
-signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1
+signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1 \
+	handoff-cells-eco1 eco2-layout eco2-changes eco2-equivalence handoff-eco2
 signoff-layouts-grade: grade-layout equivalence-1250 handoff-1250
 
 signoff-layouts:
@@ -374,17 +383,19 @@ signoff-layouts:
 
 # The own checks that read only the layouts run beside the five sign-offs, which run one at a time, and the
 # current figures, which read the sign-offs' IR analysis, after them.
-OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250
+OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250 current-density-eco2
 
 signoff: signoff-layouts
 	status=0; \
-	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR),$(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250)) \
+	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR),$(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250) $(OWN_CHECKS_ECO2)) \
 	  > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/acs_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/acs_channel_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_1250.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/acs_channel_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/own_checks.log; \
 	$(MAKE) -k $(OWN_CHECKS_IR) || status=1; \
@@ -1003,3 +1014,265 @@ $(foreach level,$(LEVELS),$(foreach mode,func shift, \
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF_1250),$(FLOW)/$(level)_1250,orfs_1250,_1250))))
 
 $(eval $(call handoff_rules,handoff-1250,handoff-check-1250,$(HANDOFF_1250),$(HANDOFF_CHECK_1250),$(FLOW)/breezeway_acs_1250,$(call results,breezeway_acs_1250),--release "$(GRADE_RELEASE)",$(FLOW)/acs_channel_1250,$(call results,acs_channel_1250)))
+
+# release 1.3: spare cells added to both levels of release 1.1 by an ECO on each level's released routed database,
+# in work folders of their own. The top's stage takes the spared partition's views in place of the release's.
+ECO2_LEVELS := acs_channel breezeway_acs
+ECO2_acs_channel := $(FLOW)/acs_channel_eco2
+ECO2_breezeway_acs := $(FLOW)/breezeway_acs_eco2
+ECO2_START_acs_channel := $(FLOW)/acs_channel/final.odb
+ECO2_START_breezeway_acs := $(ECO1)/final.odb
+ECO2_SETTINGS_breezeway_acs = PARTITION_DIR=$(CURDIR)/$(ECO2_acs_channel)
+eco2_results = $(ECO2_$(1))/results/asap7/$(1)/base
+eco2_repair = $(call eco_session,$(1),$(2),$(3),$(4),$(5)) WORK_HOME=$(CURDIR)/$(ECO2_$(1)) $(ECO2_SETTINGS_$(1)) \
+	RUN_LOG_NAME_STEM=eco2_$(2)_$(3)
+ECO2_OTHER_acs_channel := breezeway_acs
+ECO2_OTHER_breezeway_acs := acs_channel
+# the other level in flat timing ahead of fill: release 1.1's top for the partition, the spared partition for the top
+ECO2_FLAT_acs_channel = $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef
+ECO2_FLAT_breezeway_acs = $(call eco2_results,acs_channel)/6_final.v $(call eco2_results,acs_channel)/6_final.spef
+ECO2_FLAT_LAYOUTS_acs_channel = TOP_LAYOUT=$(ECO1) PARTITION_LAYOUT=$(ECO2_acs_channel)
+ECO2_FLAT_LAYOUTS_breezeway_acs = TOP_LAYOUT=$(ECO2_breezeway_acs) PARTITION_LAYOUT=$(ECO2_acs_channel)
+ECO2_GDS_breezeway_acs = $(ECO2_acs_channel)/final.gds
+eco2_reports = $(ECO2_$(1))/reports/asap7/$(1)/base
+orfs_eco2 = $(call orfs,$(1)) WORK_HOME=$(CURDIR)/$(ECO2_$(1)) $(ECO2_SETTINGS_$(1))
+eco2_session = $(call orfs_eco2,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=eco2_$(basename $(notdir $(2))) \
+	ECO_SDC=$(abspath $(CONSTRAINTS)/$(1).func.sdc) ECO_INPUT=$(abspath $(3)) ECO_OUTPUT=$(abspath $(4))
+ECO2_SCRIPTS = $(sort $(wildcard flow/$(1)_eco2/*.tcl flow/spare_cells/*.tcl flow/spare_cells/*.py))
+
+define eco2_rules
+$(ECO2_$(1))/layout.inputs: $(ECO2_START_$(1)) FORCE
+	$$(call stamp,$(ECO2_START_$(1)) $(CONSTRAINTS)/$(1).func.sdc $(CONSTRAINTS)/$(1).shift.sdc \
+	  $$(call LAYOUT_SCRIPTS,$(1)) $$(call ECO2_SCRIPTS,$(1)) $$(ECO2_INPUTS_$(1)))
+
+# the groups placed and tied, every other cell held in place
+$(ECO2_$(1))/spares_placed.odb: $(ECO2_$(1))/layout.inputs
+	mkdir -p $(call eco2_results,$(1)) $(call eco2_reports,$(1))
+	$$(call eco2_session,$(1),flow/$(1)_eco2/spares.tcl,$(ECO2_START_$(1)),) > $(ECO2_$(1))/spares.log 2>&1 \
+	  || { tail -n 30 $(ECO2_$(1))/spares.log; exit 1; }
+	cat $(call eco2_reports,$(1))/spares.txt
+	cp $(call eco2_results,$(1))/spares_placed.odb $$@
+
+# the spares' nets routed in a scratch session that holds every other net's wires, then taken into the database
+$(ECO2_$(1))/spares_routed.odb: $(ECO2_$(1))/spares_placed.odb
+	HELD_DEF_INPUT=$(abspath $(call eco2_results,$(1)))/spares_placed.def \
+	  HELD_NETS=$(abspath $(call eco2_results,$(1)))/spare_nets.txt \
+	  HELD_RELEASED=$(abspath $(call eco2_results,$(1)))/released_nets.txt \
+	  HELD_DRC=$(abspath $(call eco2_reports,$(1)))/held_drc.rpt \
+	  HELD_DEF_OUTPUT=$(abspath $(call eco2_results,$(1)))/held_routed.def \
+	  $$(call orfs_eco2,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/spare_cells/held_route.tcl RUN_LOG_NAME_STEM=eco2_held_route \
+	  > $(ECO2_$(1))/held_route.log 2>&1 || { tail -n 30 $(ECO2_$(1))/held_route.log; exit 1; }
+	grep -h '^held:' $(ECO2_$(1))/held_route.log
+	test ! -s $(call eco2_reports,$(1))/held_drc.rpt || { head -n 20 $(call eco2_reports,$(1))/held_drc.rpt; exit 1; }
+	python3 flow/spare_cells/routed_nets.py $(call eco2_results,$(1))/held_routed.def \
+	  $(call eco2_results,$(1))/spare_nets.txt,$(call eco2_results,$(1))/released_nets.txt $(call eco2_results,$(1))/spare_wires.def
+	SPARE_WIRES=$(abspath $(call eco2_results,$(1)))/spare_wires.def \
+	  $$(call eco2_session,$(1),flow/spare_cells/routed.tcl,$$<,$$@) > $(ECO2_$(1))/spares_routed.log 2>&1 \
+	  || { tail -n 30 $(ECO2_$(1))/spares_routed.log; exit 1; }
+	cat $(call eco2_reports,$(1))/spares_routed.txt
+
+# setup and hold repair where a mode misses, func first, in the release's ECO sessions, then both modes timed
+# without repair, all ahead of fill
+$(ECO2_$(1))/repaired.odb: $(ECO2_$(1))/spares_routed.odb
+	rm -f $(call eco2_reports,$(1))/eco_*_repair.txt $(call eco2_reports,$(1))/eco_*_final.txt
+	$$(call eco2_repair,$(1),func,repair,$$<,$(ECO2_$(1))/func.odb) > $(ECO2_$(1))/func_repair.log 2>&1 \
+	  || { tail -n 30 $(ECO2_$(1))/func_repair.log; exit 1; }
+	$$(call eco2_repair,$(1),shift,repair,$(ECO2_$(1))/func.odb,$(ECO2_$(1))/shift.odb) > $(ECO2_$(1))/shift_repair.log 2>&1 \
+	  || { tail -n 30 $(ECO2_$(1))/shift_repair.log; exit 1; }
+	$$(call eco2_repair,$(1),func,final,$(ECO2_$(1))/shift.odb,) > $(ECO2_$(1))/func_final.log 2>&1 \
+	  || { cat $(call eco2_reports,$(1))/eco_func_final.txt; exit 1; }
+	$$(call eco2_repair,$(1),shift,final,$(ECO2_$(1))/shift.odb,) > $(ECO2_$(1))/shift_final.log 2>&1 \
+	  || { cat $(call eco2_reports,$(1))/eco_shift_final.txt; exit 1; }
+	cat $(call eco2_reports,$(1))/eco_*_repair.txt $(call eco2_reports,$(1))/eco_*_final.txt
+	$$(call eco2_session,$(1),flow/spare_cells/netlist.tcl,$(ECO2_$(1))/shift.odb,$(ECO2_$(1))/repaired.v) \
+	  > $(ECO2_$(1))/netlist.log 2>&1 || { tail -n 30 $(ECO2_$(1))/netlist.log; exit 1; }
+	cp $(ECO2_$(1))/shift.odb $$@
+
+# flat timing of both modes ahead of fill, with the other level as its stage gives it
+$(ECO2_$(1))/flat_before_fill.txt: $(ECO2_$(1))/repaired.odb $(ECO2_FLAT_$(1))
+	rm -rf $(ECO2_$(1))/flat_before_fill
+	mkdir -p $(ECO2_$(1))/flat_before_fill/$(1) $(ECO2_$(1))/flat_before_fill/$(ECO2_OTHER_$(1))
+	cp $(ECO2_$(1))/repaired.v $(ECO2_$(1))/flat_before_fill/$(1)/final.v
+	cp $(call eco2_results,$(1))/eco_func.spef $(ECO2_$(1))/flat_before_fill/$(1)/final.spef
+	cp $(filter %.v,$(ECO2_FLAT_$(1))) $(ECO2_$(1))/flat_before_fill/$(ECO2_OTHER_$(1))/final.v
+	cp $(filter %.spef,$(ECO2_FLAT_$(1))) $(ECO2_$(1))/flat_before_fill/$(ECO2_OTHER_$(1))/final.spef
+	status=0; for mode in func shift; do \
+	  LEVEL=flat MODE=$$$$mode $$(timing_settings) $(ECO2_FLAT_LAYOUTS_$(1)) TIMING_DIR=$(ECO2_$(1))/flat_before_fill \
+	    CONSTRAINTS=$(CONSTRAINTS) $$(PLACE_ROUTE_EXE) -exit -no_init -threads $$(TIMING_THREADS) scripts/flat_timing.tcl \
+	    > $(ECO2_$(1))/flat_before_fill/flat_timing_$$$$mode.log 2>&1 || status=1; \
+	  cat $(ECO2_$(1))/flat_before_fill/flat/flat_timing_$$$$mode.txt || status=1; \
+	done; exit $$$$status
+	cat $(ECO2_$(1))/flat_before_fill/flat/flat_timing_*.txt > $$@
+
+# fill, antennas, the final report and the GDS
+$(ECO2_$(1))/routed.odb: $(ECO2_$(1))/repaired.odb $(ECO2_$(1))/flat_before_fill.txt
+	$$(call eco2_session,$(1),flow/spare_cells/fill.tcl,$$<,$(ECO2_$(1))/filled.odb) > $(ECO2_$(1))/fill.log 2>&1 \
+	  || { tail -n 30 $(ECO2_$(1))/fill.log; exit 1; }
+	$$(call eco2_session,$(1),flow/breezeway_acs_eco1/antenna.tcl,$(ECO2_$(1))/filled.odb,$$@) > $(ECO2_$(1))/antenna.log 2>&1 \
+	  || { cat $(call eco2_reports,$(1))/eco1_antenna.txt || tail -n 30 $(ECO2_$(1))/antenna.log; exit 1; }
+	cat $(call eco2_reports,$(1))/eco1_antenna.txt
+
+$(ECO2_$(1))/final.gds: $(ECO2_$(1))/routed.odb $(ECO2_GDS_$(1))
+	cp $$< $(call eco2_results,$(1))/5_route.odb
+	cp $(call results,$(1))/5_route.sdc $(call eco2_results,$(1))/5_route.sdc
+	$$(call orfs_eco2,$(1)) do-finish > $(ECO2_$(1))/finish.log 2>&1 || { tail -n 30 $(ECO2_$(1))/finish.log; exit 1; }
+	$$(call orfs_eco2,$(1)) do-gds > $(ECO2_$(1))/gds.log 2>&1 || { tail -n 30 $(ECO2_$(1))/gds.log; exit 1; }
+	cp $(call eco2_results,$(1))/6_final.odb $(ECO2_$(1))/final.odb
+	cp $(call eco2_results,$(1))/6_final.def $(ECO2_$(1))/final.def
+	cp $(call eco2_results,$(1))/6_final.gds $$@
+
+$(ECO2_$(1))/final.def $(ECO2_$(1))/final.odb: $(ECO2_$(1))/final.gds ;
+endef
+$(foreach level,$(ECO2_LEVELS),$(eval $(call eco2_rules,$(level))))
+
+# the spared partition's abstract and timing views, one session a corner, which the top's stage times it by
+ECO2_VIEWS := $(ECO2_acs_channel)/acs_channel.lef $(foreach corner,slow fast typical,$(ECO2_acs_channel)/acs_channel_$(corner).lib)
+$(eval $(call views_rule,acs_channel,$(ECO2_acs_channel),orfs_eco2,eco2_results))
+$(filter %.lib,$(ECO2_VIEWS)): $(ECO2_acs_channel)/acs_channel.lef ;
+$(ECO2_breezeway_acs)/layout.inputs: $(ECO2_VIEWS)
+ECO2_INPUTS_breezeway_acs = $(ECO2_VIEWS)
+
+.PHONY: eco2-layout eco2-changes eco2-equivalence
+eco2-layout: $(foreach level,$(ECO2_LEVELS),$(ECO2_$(level))/final.gds) $(ECO2_VIEWS)
+
+# the cells and wires that the spares changed against each released level, after a DEF cut off in its components
+# that must fail
+eco2-changes: $(foreach level,$(ECO2_LEVELS),$(ECO2_$(level))/final.def)
+	head -n 4000 $(ECO2_acs_channel)/final.def > $(ECO2_acs_channel)/changes_cut.def
+	! python3 scripts/eco_changes.py $(FLOW)/acs_channel/final.def $(ECO2_acs_channel)/changes_cut.def \
+	  > $(ECO2_acs_channel)/changes_cut.txt 2>&1
+	grep '^FAIL .*changes_cut.def: no COMPONENTS or NETS section' $(ECO2_acs_channel)/changes_cut.txt
+	python3 scripts/eco_changes.py $(FLOW)/acs_channel/final.def $(ECO2_acs_channel)/final.def > $(ECO2_acs_channel)/changes.txt
+	python3 scripts/eco_changes.py $(ECO1)/final.def $(ECO2_breezeway_acs)/final.def > $(ECO2_breezeway_acs)/changes.txt
+	for level in $(ECO2_LEVELS); do echo "$$level: $$(head -n 2 $(FLOW)/$${level}_eco2/changes.txt | paste -sd ' ')"; \
+	  grep -v '^added\|^rerouted\|^new net' $(FLOW)/$${level}_eco2/changes.txt | tail -n +3; done
+
+# each final netlist with spares against its RTL, taps and fill left out: the partition with its scan chains, the
+# top against release 1.1's patched RTL with the partitions as black boxes. The netlist is written by the flow's
+# script for the placed netlist, in a folder where that name stands for the final database.
+define eco2_netlist
+rm -rf $(ECO2_$(1))/equivalence_netlist
+mkdir -p $(ECO2_$(1))/equivalence_netlist
+ln -s $(abspath $(ECO2_$(1)))/final.odb $(ECO2_$(1))/equivalence_netlist/3_place.odb
+$(call orfs_eco2,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist \
+  RESULTS_DIR=$(abspath $(ECO2_$(1)))/equivalence_netlist > $(ECO2_$(1))/equivalence_netlist.log 2>&1
+grep -c '^\s*[A-Z][A-Za-z0-9]*_ASAP7_75t_[RLS]*L* *\\\?spare_' $(ECO2_$(1))/equivalence_netlist/3_place.v
+endef
+
+eco2-equivalence: $(foreach level,$(ECO2_LEVELS),$(ECO2_$(level))/final.odb) $(ECO1_COPY)
+	$(call eco2_netlist,acs_channel)
+	$(call prove_equivalent,acs_channel,$(ECO2_acs_channel)/equivalence_netlist/3_place.v,$(ECO2_acs_channel)/equivalence)
+	$(call eco2_netlist,breezeway_acs)
+	$(call prove_equivalent_sources,breezeway_acs,$(ECO2_breezeway_acs),$(RTL_breezeway_acs_eco1),$(ECO2_breezeway_acs)/equivalence_netlist/3_place.v,$(ECO2_breezeway_acs)/equivalence)
+
+# the own checks on the spare levels' layouts, as on release 1.1's, each writing under a folder of its own. The
+# latency and the reset simulation read release 1.1's synthesized netlists and patched RTL, which the spares leave
+# as they are, so latency-eco1 and reset-x-eco1 serve both releases.
+ECO2_CHECKS ?= build/eco2_checks
+ECO2_SIGNOFF_acs_channel ?= build/signoff/acs_channel_eco2
+ECO2_SIGNOFF_breezeway_acs ?= build/signoff/breezeway_acs_eco2
+eco2_settings = PARTITION_LAYOUT=$(ECO2_acs_channel) TOP_LAYOUT=$(ECO2_breezeway_acs) TIMING=$(ECO2_CHECKS)/timing \
+	CURRENT=$(ECO2_CHECKS)/current_density IR_acs_channel=$(ECO2_SIGNOFF_acs_channel)/ir \
+	IR_breezeway_acs=$(ECO2_SIGNOFF_breezeway_acs)/ir
+
+OWN_CHECKS_ECO2 := vt-mix-eco2 scan-shift-eco2 clock-figures-eco2 gray-spread-eco2 flat-timing-eco2 channel-widths-eco2 \
+	exception-proofs-eco2 current-density-eco2 check-acs_channel-eco2 check-breezeway_acs-eco2 spare-check
+.PHONY: own-checks-eco2 $(OWN_CHECKS_ECO2)
+
+own-checks-eco2:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO2)
+
+$(foreach check,vt-mix gray-spread flat-timing channel-widths exception-proofs, \
+	$(eval $(check)-eco2: ; $$(MAKE) --no-print-directory $(check) $$(eco2_settings)))
+
+# the IR folders exist only after the spare levels' sign-offs, and each missing one fails here by name
+current-density-eco2:
+	status=0; for folder in $(ECO2_SIGNOFF_acs_channel)/ir $(ECO2_SIGNOFF_breezeway_acs)/ir; do for net in VDD VSS; do \
+	  for file in $$folder/$$net.current.csv $$folder/$$net.tcl $$folder/$$net.log; do \
+	    test -s $$file || { echo "FAIL missing $$file, which the spare level's sign-off writes"; status=1; }; \
+	  done; done; done; exit $$status
+	$(MAKE) --no-print-directory current-density $(eco2_settings)
+
+# release 1.1's runs come first, its top with the release's partition, for each memory clock pin's arrival at each
+# level before the spares; the spare flip-flops count among the registers of the insertion and skew figures
+ECO2_REFERENCE = $(ECO2_CHECKS)/release_1_1
+
+clock-figures-eco2:
+	$(MAKE) --no-print-directory clock-figures TOP_LAYOUT=$(ECO1) TIMING=$(ECO2_REFERENCE)
+	$(MAKE) --no-print-directory clock-figures $(eco2_settings) \
+	  $(foreach run,$(LEVELS) flat,CLOCK_REFERENCE_$(run)=$(ECO2_REFERENCE)/$(run)/memory_clock_pins.txt)
+
+# the floorplan check on both routed databases, the partition's with the release's placement figures beside it
+$(eval $(call floorplan_check_rule,check-acs_channel-eco2,acs_channel,acs_channel,$(ECO2_acs_channel)/final.odb,$(ECO2_CHECKS)/floorplan/acs_channel,$(call reports,acs_channel)/3_3_utilization.txt))
+$(eval $(call floorplan_check_rule,check-breezeway_acs-eco2,breezeway_acs,breezeway_acs,$(ECO2_breezeway_acs)/final.odb,$(ECO2_CHECKS)/floorplan/breezeway_acs))
+
+# scan shift through every chain of the spare top's final netlist, with the release's partition netlists inside and
+# the lag memories' clocks watched, as for release 1.1. The spares join no chain, so the chains are the release's.
+$(eval $(call watched_scan_shift_rule,scan-shift-eco2,$(ECO2_CHECKS)/scan,$(ECO2_breezeway_acs)/final.def,$(call eco2_results,breezeway_acs)/6_final.v,breezeway_acs,acs_channel))
+
+# release 1.3 hand-off: both levels' views from the spare levels' work folders, read back as for the release, with
+# the spare cells counted in each netlist against its final DEF and the top's 32 memory clock gates
+HANDOFF_ECO2 := build/handoff_eco2
+HANDOFF_CHECK_ECO2 := build/handoff-check_eco2
+ECO2_RELEASE := 1.3 (spare cells)
+
+$(eval $(call views_rule,breezeway_acs,$(ECO2_breezeway_acs),orfs_eco2,eco2_results))
+$(foreach level,$(ECO2_LEVELS),$(foreach mode,func shift, \
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(HANDOFF_ECO2),$(ECO2_$(level)),orfs_eco2))))
+
+$(eval $(call handoff_rules,handoff-eco2-views,handoff-check-eco2,$(HANDOFF_ECO2),$(HANDOFF_CHECK_ECO2),$(ECO2_breezeway_acs),$(call eco2_results,breezeway_acs),--release "$(ECO2_RELEASE)",$(ECO2_acs_channel),$(call eco2_results,acs_channel)))
+
+# a hand-off read-back figure that tells one release's views from another's: a count of cells in the netlist
+handoff_cells = python3 scripts/handoff_cells.py
+
+.PHONY: handoff-eco2 handoff-cells-eco1 handoff-cells-eco2
+handoff-eco2: handoff-eco2-views
+	$(MAKE) --no-print-directory handoff-cells-eco2
+
+handoff-cells-eco2:
+	! $(handoff_cells) $(HANDOFF_ECO1)/acs_channel.v --master '.*' --name 'spare_.*' --count $(ECO2_acs_channel)/final.def
+	for level in $(ECO2_LEVELS); do \
+	  $(handoff_cells) $(HANDOFF_ECO2)/$$level.v --master '.*' --name 'spare_.*' --count $(ECO2_$$level)/final.def || exit 1; \
+	done
+	$(handoff_cells) $(HANDOFF_ECO2)/breezeway_acs.v --master ICGx8DC_ASAP7_75t_L --count 32
+
+# release 1.1's views hold the 32 memory clock gates, which release 1.0.1's lack
+handoff-cells-eco1:
+	! $(handoff_cells) $(HANDOFF)/breezeway_acs.v --master ICGx8DC_ASAP7_75t_L --count 32
+	$(handoff_cells) $(HANDOFF_ECO1)/breezeway_acs.v --master ICGx8DC_ASAP7_75t_L --count 32
+
+# spare check
+# a level's bad cases run first, and each must fail with a report line for every pattern of its fail file
+
+.PHONY: spare-check $(addprefix spare-check-,$(ECO2_LEVELS))
+
+SPARE_CHECK := build/spare_check
+SPARE_CASES := spare_output_used spare_not_dont_touch spare_group_moved spare_clock_root spare_tie_crossed spare_none
+SPARE_CASES_acs_channel := $(SPARE_CASES)
+SPARE_CASES_breezeway_acs := $(SPARE_CASES) spare_logic_in_channel
+
+# level, report folder and settings
+spare_check = LEVEL=$(1) SPARE_DB=$(ECO2_$(1))/final.odb TIMING_DIR=$(2) $(3) $(PLACE_ROUTE_EXE) -exit -no_init -threads 1 \
+	scripts/check_spares.tcl > $(2)/$(1).log 2>&1
+
+$(addprefix spare-check-,$(ECO2_LEVELS)): spare-check-%:
+	test -s $(ECO2_$*)/final.odb || { echo "FAIL missing input $(ECO2_$*)/final.odb"; exit 1; }
+	for case in $(SPARE_CASES_$*); do \
+	  test -s tests/cases/$$case/fail_$*.txt || { echo "FAIL missing input tests/cases/$$case/fail_$*.txt"; exit 1; }; \
+	  mkdir -p $(SPARE_CHECK)/$$case; rm -f $(SPARE_CHECK)/$$case/$*/spares.txt; \
+	  if $(call spare_check,$*,$(SPARE_CHECK)/$$case,SPARE_EDIT=tests/cases/$$case/edit.tcl); then \
+	    echo "FAIL the spare check of $* passes the bad case $$case"; exit 1; fi; \
+	  while read -r pattern; do \
+	    line=$$(grep -E -m 1 "$$pattern" $(SPARE_CHECK)/$$case/$*/spares.txt) \
+	      || { echo "FAIL no line of $(SPARE_CHECK)/$$case/$*/spares.txt matches $$pattern"; \
+	        tail -n 5 $(SPARE_CHECK)/$$case/$*.log; exit 1; }; \
+	    echo "$$case: $$line"; \
+	  done < tests/cases/$$case/fail_$*.txt; \
+	done
+	mkdir -p $(SPARE_CHECK)
+	rm -f $(SPARE_CHECK)/$*/spares.txt
+	$(call spare_check,$*,$(SPARE_CHECK)) || { cat $(SPARE_CHECK)/$*/spares.txt 2>/dev/null || tail -n 5 $(SPARE_CHECK)/$*.log; exit 1; }
+	cat $(SPARE_CHECK)/$*/spares.txt
+
+spare-check:
+	status=0; for level in $(ECO2_LEVELS); do $(MAKE) --no-print-directory spare-check-$$level || status=1; done; exit $$status

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] .. common clock_leaves.tcl]
-
 # one group: three rows, each led by the tie cell that holds the data inputs of the cells beside it
 set spare_rows {
   {tie_0 TIELOx1 inv_0 INVx2 inv_1 INVx2 buf BUFx2 nand2_0 NAND2x1 nand2_1 NAND2x1}
@@ -123,14 +121,32 @@ proc line_points {x0 x1 y pitch} {
   return $points
 }
 
-# the clock pins of the core clock's ungated leaves, each with its net
+# the clock pins of every register of a clock, each with its net, through the tree's buffers and clock gates, so
+# that a spare flip-flop joins the leaf of its nearest neighbours whether that leaf is gated or not
 proc leaf_sinks {port} {
   set sinks {}
-  foreach net [register_leaves $port] {
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set box [$iterm getBBox]
-        lappend sinks [list [$box xCenter] [$box yCenter] $net]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && $pin eq "A"} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+        set output [[[$iterm getInst] findITerm GCLK] getNet]
+      } else {
+        if {[string match SDFH* [$master getName]] && $pin eq "CLK"} {
+          set box [$iterm getBBox]
+          lappend sinks [list [$box xCenter] [$box yCenter] $net]
+        }
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend queue $output
       }
     }
   }

@@ -13,9 +13,9 @@ set file [open $::env(HELD_NETS)]
 set routed [split [string trim [read $file]] \n]
 close $file
 
-# Wires over a spare's input pin or its own M2 leave the router no way in, so nets with a shape on M1 or M2 that
-# reaches into one, or comes within a wire spacing of it, are routed again too, and listed. Over the unused
-# outputs only M1 and its vias would short.
+# Wires over a connected spare pin (an input, a clock or a tie output) or over a spare's own M2 leave the router no
+# way in, so nets with a shape on M1 or M2 that reaches into one, or comes within a wire spacing of it, are routed
+# again too, and listed. Over the unused outputs only M1 and its vias would short.
 set reach 36
 set pins {}
 foreach inst [$block getInsts] {
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
+    if {[$iterm getNet] ne "NULL"} {
       lappend pins [list [$iterm getBBox] {M1 M2 V1}]
     } else {
       lappend pins [list [$iterm getBBox] {M1 V1}]

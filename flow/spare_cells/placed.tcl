@@ -13,8 +13,18 @@ foreach inst $spares {
       lappend changed [$net getName]
     }
   }
+  # the clock wire that a spare flip-flop adds to its leaf: the distance to the nearest register clock pin there
   if {[string match *_flop $name]} {
-    puts $report "clock $name on [[[$inst findITerm CLK] getNet] getName]"
+    set clock [$inst findITerm CLK]
+    set box [$clock getBBox]
+    set stub Inf
+    foreach iterm [[$clock getNet] getITerms] {
+      if {$iterm ne $clock && [$iterm isInputSignal]} {
+        set other [$iterm getBBox]
+        set stub [expr {min($stub, abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter]))}]
+      }
+    }
+    puts $report [format "clock %s on %s, %.1f um from its nearest sink" $name [[$clock getNet] getName] [microns $stub]]
   }
 }
 set file [open $::env(RESULTS_DIR)/spare_nets.txt w]
