@@ -275,9 +275,9 @@ bumps-current: $(FLOW)/breezeway_acs/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< $(FLOW)/breezeway_acs/bumps.toml
 	cmp $(FLOW)/breezeway_acs/bumps.toml signoff/breezeway_acs.bumps.toml
 
-# the README's picture, the top's layout picture scaled down
+# the README's picture, the product's top as released in 1.3 with its spare groups marked, scaled down
 .PHONY: readme-picture
-readme-picture: $(FLOW)/pictures/breezeway_acs.png
+readme-picture: $(FLOW)/pictures/breezeway_acs_eco2.png
 	mkdir -p doc/images
 	convert $< -resize 1000x -strip -colors 128 doc/images/breezeway_acs.png
 
@@ -1276,3 +1276,24 @@ $(addprefix spare-check-,$(ECO2_LEVELS)): spare-check-%:
 
 spare-check:
 	status=0; for level in $(ECO2_LEVELS); do $(MAKE) --no-print-directory spare-check-$$level || status=1; done; exit $$status
+
+# pictures of the spare levels with each group marked: on the placed spares with the diamond of each group's reach,
+# to judge the grid before routing, and on the final layouts
+SPARE_REACH_acs_channel := 20
+SPARE_REACH_breezeway_acs := 40
+
+# level, DEF, picture without its extension, and the reach of the diamonds (0 for none)
+define spare_picture_rule
+$(3).png: $(2) scripts/spare_picture.tcl scripts/spare_marks.py
+	mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(2)) PICTURE_FILE=$(abspath $(3))_layout.png \
+	  PICTURE_GROUPS=$(abspath $(3)).groups $$(call orfs_eco2,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/spare_picture.tcl \
+	  RUN_LOG_NAME_STEM=spare_picture OPENROAD_EXE=$(shell command -v openroad) > $(3).log 2>&1
+	python3 scripts/spare_marks.py $(3)_layout.png $(3).groups $(4) $$@
+endef
+$(foreach level,$(ECO2_LEVELS),$(eval $(call eco2_results,$(level))/spares_placed.def: $(ECO2_$(level))/spares_placed.odb ;))
+$(foreach level,$(ECO2_LEVELS),$(eval $(call spare_picture_rule,$(level),$(call eco2_results,$(level))/spares_placed.def,$(FLOW)/pictures/$(level)_spares_placed,$(SPARE_REACH_$(level)))))
+$(foreach level,$(ECO2_LEVELS),$(eval $(call spare_picture_rule,$(level),$(ECO2_$(level))/final.def,$(FLOW)/pictures/$(level)_eco2,0)))
+
+.PHONY: spare-pictures
+spare-pictures: $(foreach level,$(ECO2_LEVELS),$(FLOW)/pictures/$(level)_spares_placed.png $(FLOW)/pictures/$(level)_eco2.png)

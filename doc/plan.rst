@@ -1502,8 +1502,10 @@ the largest pitch not above 68 µm over the length whose rows hold logic. A
 metal fix on a channel pipeline register is then at most 34 µm of wire along the
 channel and 5 µm across it from a group. The south channel holds only the lane
 port buffers and the gaps between the partitions only clock and port buffers,
-so neither gets groups, and the reach is not judged there. The spare check
-fails if a cell other than a buffer or an inverter stands there. The top
+so neither gets groups, and their buffers and inverters are left out of the
+reach. Any other cell there is judged like the rest (one channel pipeline
+register stands in a gap between partitions, 36.2 µm from a north-channel
+group). The top
 region's box spans the partitions' height east of them, and the rows north of
 it belong to the north channel's line. The rows south of it hold no cell today,
 and a cell placed there later is judged against the top region's groups.

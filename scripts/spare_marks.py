@@ -1,4 +1,4 @@
-"""Marks the spare groups on a layout picture: a box round each group and the diamond of its reach."""
+"""Marks the spare groups on a layout picture: a box round each group and, for a reach above 0, its diamond."""
 import subprocess
 import sys
 
@@ -24,9 +24,10 @@ def main():
     for name, *box in groups:
         x0, y0, x1, y1 = (float(value) for value in box)
         cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
-        corners = [point(cx - reach, cy), point(cx, cy + reach), point(cx + reach, cy), point(cx, cy - reach)]
-        draw += ['-fill', 'none', '-stroke', 'yellow', '-strokewidth', '2', '-draw',
-                 'polygon ' + ' '.join(f'{x:.0f},{y:.0f}' for x, y in corners)]
+        if reach > 0:
+            corners = [point(cx - reach, cy), point(cx, cy + reach), point(cx + reach, cy), point(cx, cy - reach)]
+            draw += ['-fill', 'none', '-stroke', 'yellow', '-strokewidth', '2', '-draw',
+                     'polygon ' + ' '.join(f'{x:.0f},{y:.0f}' for x, y in corners)]
         (px0, py0), (px1, py1) = point(x0 - 1.5, y1 + 1.5), point(x1 + 1.5, y0 - 1.5)
         draw += ['-fill', 'red', '-stroke', 'red', '-draw', f'rectangle {px0:.0f},{py0:.0f} {px1:.0f},{py1:.0f}']
     subprocess.run(['convert', picture, *draw, output], check=True)
