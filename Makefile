@@ -333,9 +333,28 @@ ci:
 
 # the 1,250 MHz grade's lock, designs and bench, on release 1.1's patched RTL
 .PHONY: ci-1250
-ci-1250: eco1-rtl
+ci-1250: eco1-rtl grade-bench
 	signoff run signoff/breezeway_acs_1250.toml --only lock,design,bench --out build/signoff/ci_1250_top -j $(FLOW_THREADS)
 	signoff run signoff/acs_channel_1250.toml --only lock,design --out build/signoff/ci_1250_channel -j $(FLOW_THREADS)
+
+# The grade's bench is a copy of tb/ patched so that a run's checks follow the case's own name, the last
+# component of +test=, and the grade's copies grade_1250/regmap and grade_1250/skew_range run the checks of the
+# runs they copy. Both grade designs name the copy; a patch that fails to apply leaves no copy behind.
+.PHONY: grade-bench
+GRADE_BENCH := build/grade_bench
+GRADE_BENCH_PATCH := eco/grade_bench_case_name.patch
+GRADE_BENCH_COPY := $(addprefix $(GRADE_BENCH)/,$(sort $(shell find tb -type f)))
+
+grade-bench: $(GRADE_BENCH_COPY)
+
+$(GRADE_BENCH)/tb.inputs: FORCE
+	$(call stamp,$(shell find tb -type f | sort) $(GRADE_BENCH_PATCH))
+
+$(GRADE_BENCH_COPY) &: $(GRADE_BENCH)/tb.inputs
+	rm -rf $(GRADE_BENCH)/tb
+	cp -R tb $(GRADE_BENCH)/tb
+	patch -p1 -d $(GRADE_BENCH) --batch --fuzz=0 --no-backup-if-mismatch < $(GRADE_BENCH_PATCH) \
+	  || { rm -rf $(GRADE_BENCH)/tb; exit 1; }
 
 # release 1.1 on the patched RTL: its own bench and mutants, synthesis and equivalence, reset and latency
 .PHONY: ci-eco1
@@ -358,7 +377,7 @@ SIGNOFF_THREADS ?= $(FLOW_THREADS)
 # release netlists that the grade places are made first, and the grade's make takes them as they stand.
 .PHONY: signoff-layouts signoff-layouts-release signoff-layouts-grade
 signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1
-signoff-layouts-grade: grade-layout equivalence-1250 handoff-1250
+signoff-layouts-grade: grade-bench grade-layout equivalence-1250 handoff-1250
 
 signoff-layouts:
 	$(MAKE) --no-print-directory synth-acs_channel eco1-synth

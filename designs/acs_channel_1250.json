@@ -66,7 +66,7 @@
       "build/flow/breezeway_acs_eco1/rtl/top/acs_register_file.sv",
       "build/flow/breezeway_acs_eco1/rtl/top/breezeway_acs.sv",
       "tb/acs_tb_lane_driver.sv",
-      "tb/breezeway_acs_tb.sv"
+      "build/grade_bench/tb/breezeway_acs_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -136,7 +136,7 @@
     "top": "breezeway_acs_tb",
     "files": [
       "tb/acs_tb_lane_driver.sv",
-      "tb/breezeway_acs_tb.sv"
+      "build/grade_bench/tb/breezeway_acs_tb.sv"
     ],
     "inc": [],
     "data": [
