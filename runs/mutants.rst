@@ -412,6 +412,98 @@ name (``doc/verification.rst``, Open items). The figures come from the runs of
        checks selected by name the copy ``grade_1250/regmap`` does not run.
 
 Both survivors were matched to the releases' reports by number and
-expression. They were not applied by hand at the grade's clocks. No bench
-change is made, because the testbench is locked, so both stay survivors of the
-grade.
+expression. They were not applied by hand at the grade's clocks. The testbench
+is locked, so at ``537dd7b`` both stayed survivors of the grade; the grade's
+patched bench below catches them.
+
+1,250 MHz grade's patched bench
+-------------------------------
+
+The testbench chose its checks by the whole ``+test=`` value, so the grade's
+copies skipped these checks:
+
+- ``grade_1250/regmap`` skipped the register reset values and access rules
+  before traffic, and at the end ran the closing lane resets in place of the
+  channel disable check (``CTRL`` clearing one channel's enable, ``STATUS``
+  dropping its aligned bit and ``CH_BLOCKS`` counting one more drop).
+- ``grade_1250/skew_range`` skipped the check of ``CH_BLOCKS`` and
+  ``CH_ERRORS`` of each channel against ``counters.hex``, which the copy
+  holds.
+
+``eco/grade_bench_case_name.patch`` makes both choices follow the case's own
+name, the last component of the ``+test=`` path. These are the only two places
+where the testbench compares the name. ``make grade-bench`` copies ``tb/`` into
+``build/grade_bench/tb/`` and applies the patch, and the bench of both grade
+designs names the patched copy. The released designs keep ``tb/`` as it is.
+
+For plain names the patched copy behaves as the testbench does. Built outside
+the repository in the sign-off's Verilator command on release 1.1's patched
+RTL, the testbench as it is and the patched copy printed the same lines in all
+twelve released runs at 888.89 ps, except for the source line of ``$finish``.
+On the same builds at 800 ps, ``grade_1250/regmap`` ended at 53 µs of simulated
+time on the patched copy and at 45 us on the testbench as it is, and
+``grade_1250/skew_range`` at 132 µs and 131 µs.
+
+At ``2f5d16d`` both grade configurations passed the lock, design and bench
+checks on the patched copy, with all twelve runs passing (``make grade-bench
+eco1-rtl``, then ``signoff run signoff/breezeway_acs_1250.toml --only
+lock,design,bench --out build/signoff/grade_bench_top -j 4`` and the same for
+``signoff/acs_channel_1250.toml``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        24 of 24 items passed, 29 s
+
+The partition's configuration gave ``17 of 17 items`` in the same time.
+
+Each mutant 105 was then applied by hand in ``u_channel0`` alone, in a copy of
+``build/flow/breezeway_acs_eco1/rtl`` outside the repository, and the grade's
+run that catches it was built and run as above, from the default start and
+from all ones (``+verilator+rand+reset+1``). On the patched copy each failed
+from both starts::
+
+    BENCH FAIL STATUS aligned bits are 1111 after disabling channel 0, expected 1110 (at 48433.780 ns)
+    BENCH FAIL channel 0 counts 5 correlated, 4 dropped, 4 marker errors, 0 overruns, expected 5, 5, 4, 0 (at 126785.665 ns)
+
+The first line is the top's mutant (``u_deskew.enable`` held at 1) in
+``grade_1250/regmap``, the second the partition's (``u_odd_buffer.full`` held
+at 0 in ``push``) in ``grade_1250/skew_range``. On the testbench as it is both
+runs passed with each mutant, which is how they survived the grade's draws.
+
+The mutant draws of both grade levels ran at ``2f5d16d``, one after the other
+(``signoff run signoff/acs_channel_1250.toml --only design,bench,mutants --out
+build/signoff/grade_mutants_channel -j 6``, 358 s for the mutant check, and the
+same for ``signoff/breezeway_acs_1250.toml`` into
+``build/signoff/grade_mutants_top``, 517 s). Each drew the same mutants as the
+release run of ``537dd7b`` (``r20_release_1_2.rst``), number for number and
+expression for expression, and the verdicts differ only at 105::
+
+    acs_channel_1250
+    all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    breezeway_acs_1250
+    all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The check's own runs of 105 failed with the two lines above, the top's in
+``grade_1250/regmap`` and the partition's in ``grade_1250/skew_range``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``537dd7b``, release run
+     - ``2f5d16d``, patched bench
+     - Survivors at ``2f5d16d``
+   * - Partition, all modules and control
+     - 26 of 30, 19 of 20
+     - 26 of 30, 20 of 20
+     - 4, 10, 11 and 15, for the reasons of the partition draw above
+   * - Top, all modules and control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+     - 16, 22, 26 and 102, for the reasons of the release 1.1 draw above
+
+The grade's draws now have the survivors of the releases' draws, and mutant
+100 of the top's control draw is proved equivalent as in the release run.
+No survivor is left whose only reason is the grade's bench.
