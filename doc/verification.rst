@@ -50,6 +50,25 @@ both orders with both orders of the two lanes' clock phases
 (``tests/cases/offsets.csv``). Verilator builds and runs the bench as the sign-off command
 does.
 
+The 1,250 MHz grade runs a copy of each of the twelve runs at its own clocks
+(``tests/cases/grade_1250``), as ``+test=grade_1250/NAME``. The testbench
+selects the register checks of ``regmap`` and the counter check of
+``skew_range`` by the whole ``+test=`` value, so with the testbench as it is
+the copies compare frames but skip those checks. The grade's designs
+(``designs/*_1250.json``) therefore run a copy of the testbench that ``make
+grade-bench`` writes into ``build/grade_bench/tb/`` and patches with
+``eco/grade_bench_case_name.patch``, in which the checks follow the case's own
+name, the last component of the ``+test=`` path. For a plain name that is the
+name itself: the twelve released runs on release 1.1's RTL printed the same
+lines on the patched copy as on the testbench as it is. ``ci-1250`` and the
+grade's sign-off make the copy first. On the patched copy both copies run
+their checks, and the grade's mutant draws at ``2f5d16d`` (``signoff run
+CONFIG --only design,bench,mutants -j 6`` for
+``signoff/acs_channel_1250.toml`` and ``signoff/breezeway_acs_1250.toml``)
+catch mutant 105 of each level, which had survived on the testbench as it is:
+26 of 30 and 20 of 20 in the partition, 27 of 30 and 19 of 20 in the top
+(``runs/mutants.rst``).
+
 =========================  ===================================================================
 Case file                  Content
 =========================  ===================================================================
@@ -103,7 +122,8 @@ Checks of the bench
   must then return the reset value after a core reset and the last value
   written after an APB reset.
 - The other APB accesses are checked for ``apb_pslverr`` and read data.
-- In the skew_range run, ``CH_BLOCKS`` and ``CH_ERRORS`` of each channel
+- In the skew_range run (and, on the grade's patched testbench, its copy
+  ``grade_1250/skew_range``), ``CH_BLOCKS`` and ``CH_ERRORS`` of each channel
   must equal the counts in ``counters.hex`` once the frames are in.
 - A watchdog ends a run that stops making progress with ``BENCH FAIL``.
 - The last line of a passing run is ``BENCH PASS``. The line before it
@@ -337,13 +357,12 @@ are known to be open in the verification itself:
 - The full-scale bound of the lag sums at 16,383 blocks is derived in the
   specification and not simulated, because such a run would take about
   0.12 s of design time and far longer to simulate.
-- The 1,250 MHz grade runs a copy of each of the twelve runs at its own
-  clocks (``tests/cases/grade_1250``). The testbench selects the register
-  checks of ``regmap`` and the counter check of ``skew_range`` by the run's
-  name, so the copies, named ``grade_1250/regmap`` and
-  ``grade_1250/skew_range``, compare frames but skip those checks. Two
-  mutants that the release's bench catches only there survive in the grade's
-  draws (``runs/mutants.rst``).
+- The grade's copies ``grade_1250/regmap`` and ``grade_1250/skew_range``
+  run the register and counter checks only on the patched copy of the
+  testbench (``eco/grade_bench_case_name.patch``), because the testbench
+  itself is locked and selects those checks by the whole run name. The patch
+  must be carried, and applied without fuzz, for as long as the testbench
+  stays locked.
 - A ring overrun cannot be reached at the bench's clock ratio, so only the
   ring protocol model covers it.
 - Only the reset_marker run places a reset against a marker, and only at
