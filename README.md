@@ -108,12 +108,15 @@ Open items and known weaknesses:
   test enable, survives with that reason (`runs/mutants.rst`). The hand-off
   read-back of release 1.1 does not itself tell the ECO top's views from
   release 1.0.1's.
-- The grade's copies of the `regmap` and `skew_range` runs compare frames
-  but skip the register and counter checks that the locked testbench selects
-  by run name, so mutant 105 of each grade draw, which the release's bench
-  catches only there, survives (partition 26 of 30 and 19 of 20, top 27 of 30
-  and 18 of 20; `runs/mutants.rst`). No ring overrun is reached at either
-  grade's clocks.
+- At `537dd7b` the grade's copies of the `regmap` and `skew_range` runs
+  compared frames but skipped the register and counter checks that the
+  locked testbench selects by run name, so mutant 105 of each grade draw
+  survived (partition 26 of 30 and 19 of 20, top 27 of 30 and 18 of 20). The
+  grade's designs now run a patched copy of the testbench
+  (`eco/grade_bench_case_name.patch`, `make grade-bench`) whose checks follow
+  the case's own name, and at `2f5d16d` the grade's draws caught 105 in both
+  (partition 26 of 30 and 20 of 20, top 27 of 30 and 19 of 20;
+  `runs/mutants.rst`). No ring overrun is reached at either grade's clocks.
 - The grade's block-wide core skew is 89.2 ps of 100 ps at SS, its top uses
   16.2% SLVT cells of the 25% allowed, and its flat hold at FF is +8.6 ps. The
   top region's tree is built with its skew bounded at 45 ps, since unbounded
@@ -259,6 +262,7 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `make model` | The two protocol models in Murphi |
 | `make layout` | Both levels to GDS |
 | `make signoff` | Release 1.0.1's levels with their ECO stages, release 1.1's ECO on the top and the 1,250 MHz grade's two levels from a clean checkout to GDS, the releases' chain and the grade's side by side, the hand-offs of all three, then `signoff run` on the five configurations one at a time and the project's own target scripts on every layout (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make grade-bench` | The grade's testbench: a copy of `tb/` in `build/grade_bench/tb/` with `eco/grade_bench_case_name.patch` applied, so that the checks follow the case's own name and the grade's copies of `regmap` and `skew_range` run them; `ci-1250` and `make signoff` make it first |
 | `make grade-layout`, `equivalence-1250` | The 1,250 MHz grade's two levels to GDS in `build/flow/acs_channel_1250/` and `build/flow/breezeway_acs_1250/`, and both placed netlists proved equal to their RTL |
 | `make eco1-layout`, `eco1-synth`, `eco1-equivalence`, `eco1-changes` | Release 1.1: the ECO stage on the released top in `build/flow/breezeway_acs_eco1/`, the patched RTL copy synthesized with the release's settings and proved equal to the patched RTL, and the list of cells and nets that the ECO changed |
 | `make handoff-eco1` | The release 1.1 views in `build/handoff_eco1/`, with the partition's as released and the ECO top's, read back as for release 1.0.1 |
