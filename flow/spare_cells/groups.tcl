@@ -153,6 +153,7 @@ proc leaf_sinks {port} {
   return $sinks
 }
 
+# the leaf of the nearest register clock pin and that pin's distance
 proc nearest_leaf {x y} {
   set best NULL
   set best_distance Inf
@@ -164,8 +165,13 @@ proc nearest_leaf {x y} {
       set best_distance $distance
     }
   }
-  return $best
+  return [list $best $best_distance]
 }
+
+# A spare flip-flop joins a leaf only where a register clock pin lies within this distance of the group. Farther
+# out, its wire would add over 4 fF to a leaf of 20 to 40 fF and stand late in the tree, and a spare flip-flop
+# clocked there would be later than every register it could serve, so such a group holds no flip-flop.
+set spare_clock_reach 20.0
 
 # the group's cells start in three rows around the point; the legalizer then takes each to the nearest free sites
 proc place_group {name x y} {
@@ -183,6 +189,12 @@ proc place_group {name x y} {
     set tie NULL
     foreach {suffix cell} $row {
       set master [spare_master $cell]
+      if {$cell eq "SDFHx1"} {
+        lassign [nearest_leaf $x $y] leaf distance
+        if {$distance > [dbu $::spare_clock_reach]} {
+          continue
+        }
+      }
       set inst [odb::dbInst_create $block $master ${name}_$suffix]
       $inst setLocation $cx $cy
       $inst setPlacementStatus PLACED
@@ -198,7 +210,7 @@ proc place_group {name x y} {
           continue
         }
         if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect [nearest_leaf $cx $cy]
+          $iterm connect $leaf
         } else {
           $iterm connect $tie
         }

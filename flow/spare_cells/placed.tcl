@@ -13,13 +13,13 @@ foreach inst $spares {
       lappend changed [$net getName]
     }
   }
-  # the clock wire that a spare flip-flop adds to its leaf: the distance to the nearest register clock pin there
+  # the clock wire that a spare flip-flop adds to its leaf: the distance to the nearest other register there
   if {[string match *_flop $name]} {
     set clock [$inst findITerm CLK]
     set box [$clock getBBox]
     set stub Inf
     foreach iterm [[$clock getNet] getITerms] {
-      if {$iterm ne $clock && [$iterm isInputSignal]} {
+      if {$iterm ne $clock && [$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
         set other [$iterm getBBox]
         set stub [expr {min($stub, abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter]))}]
       }
