@@ -82,13 +82,17 @@ proc spare_group {inst} {
   return ""
 }
 
-# cells, masters and the centre of each group's box
+# cells, masters and the centre of each group's box; a group holds no flip-flop only where no register clock pin
+# lies within the clock reach, which is judged below
+set flopless {}
 set masters [dict create]
 set boxes [dict create]
 foreach group $group_names {
   set cells [dict get $groups $group]
   dict for {suffix cell} $planned {
-    if {![dict exists $cells $suffix]} {
+    if {$suffix eq "flop" && ![dict exists $cells $suffix]} {
+      lappend flopless $group
+    } elseif {![dict exists $cells $suffix]} {
       breach groups "group $group lacks its $suffix ($cell$library_suffix)"
     }
   }
@@ -247,6 +251,58 @@ foreach group $group_names {
   incr clocked
 }
 
+# The stage gives a group its flip-flop where a register clock pin of core_clk lies within 20 um of the group's
+# point. Legalization moves a group's cells up to about 3 um from that point, so a group without one fails here if
+# such a pin lies within 17 um of its centre, and a spare flip-flop fails if no other register on its leaf lies
+# within 23 um of it.
+set clock_reach 20.0
+set clock_spread 3.0
+set register_pins {}
+foreach net_name [dict keys $tree] {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]] &&
+        [spare_group $inst] eq ""} {
+      set box [$iterm getBBox]
+      lappend register_pins [list [$box xCenter] [$box yCenter] $net_name [$inst getName]]
+    }
+  }
+}
+proc nearest_register {x y {net_name ""}} {
+  set best Inf
+  set name ""
+  foreach pin $::register_pins {
+    lassign $pin px py net inst
+    if {$net_name ne "" && $net ne $net_name} {
+      continue
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set name $inst
+    }
+  }
+  list [expr {double($best) / $::dbu}] $name
+}
+set worst_stub 0.0
+foreach group $group_names {
+  if {[dict exists $clock_nets $group]} {
+    set box [[[dict get $groups $group flop] findITerm CLK] getBBox]
+    lassign [nearest_register [$box xCenter] [$box yCenter] [dict get $clock_nets $group]] stub register
+    set worst_stub [expr {max($worst_stub, $stub)}]
+    if {$stub > $clock_reach + $clock_spread} {
+      breach clocks [format "%s_flop is %.3f um from %s, the nearest register on its leaf" $group $stub $register]
+    }
+  }
+}
+foreach group $flopless {
+  lassign [dict get $boxes $group] x y
+  lassign [nearest_register $x $y] distance register
+  if {$distance <= $clock_reach - $clock_spread} {
+    breach clocks [format "group %s holds no flip-flop, but register %s is %.3f um from its centre" $group $register $distance]
+  }
+}
+
 # group table
 report ""
 report "groups: [dict size $groups] with [dict size $group_of] spare cells"
@@ -257,7 +313,6 @@ foreach group $group_names {
   report [format "%-16s %-14s %5d %9s %9s %7s %7s  %s" $group [area_of $x $y] [dict size [dict get $groups $group]] \
     [microns $x] [microns $y] [microns $width] [microns $height] $leaf]
 }
-report_breaches groups
 
 report ""
 report [format "%-22s %9s %6s %8s" master "per group" cells planned]
@@ -267,8 +322,16 @@ dict for {suffix cell} $planned {
 }
 foreach master [lsort -dictionary [dict keys [dict merge $planned_cells $masters]]] {
   set per_group [count $planned_cells $master]
-  report [format "%-22s %9d %6d %8d" $master $per_group [count $masters $master] [expr {$per_group * [dict size $groups]}]]
+  set groups_with [dict size $groups]
+  if {$master eq "SDFHx1$library_suffix"} {
+    set groups_with [expr {$groups_with - [llength $flopless]}]
+  }
+  report [format "%-22s %9d %6d %8d" $master $per_group [count $masters $master] [expr {$per_group * $groups_with}]]
+  if {[count $masters $master] != $per_group * $groups_with} {
+    breach groups "[count $masters $master] cells of $master, [expr {$per_group * $groups_with}] planned"
+  }
 }
+report_breaches groups
 
 # reach of every logic cell
 proc cell_kind {inst} {
@@ -480,7 +543,8 @@ foreach name [lsort -dictionary [dict keys $group_of]] {
 report ""
 report "ties: $tied of $data_inputs data inputs on a tie net of their own group, [dict size $tie_nets] tie nets"
 report_breaches ties
-report "clocks: $clocked of [dict size $groups] spare flip-flops on [dict size $leaves] core_clk leaves that clock other registers"
+report [format "clocks: %d spare flip-flops on %d core_clk leaves that clock other registers, each within %.3f um of the nearest register on its leaf; %d groups without a flip-flop, no register within %.1f um" \
+  $clocked [dict size $leaves] $worst_stub [llength $flopless] [expr {$clock_reach - $clock_spread}]]
 report_breaches clocks
 report "outputs: $open of $outputs spare outputs open"
 report_breaches outputs
