@@ -1167,8 +1167,9 @@ eco2-changes: $(foreach level,$(ECO2_LEVELS),$(ECO2_$(level))/final.def)
 	  grep -v '^added\|^rerouted\|^new net' $(FLOW)/$${level}_eco2/changes.txt | tail -n +3; done
 
 # each final netlist with spares against its RTL, taps and fill left out: the partition with its scan chains, the
-# top against release 1.1's patched RTL with the partitions as black boxes. The netlist is written by the flow's
-# script for the placed netlist, in a folder where that name stands for the final database.
+# top against release 1.1's patched RTL with the partitions as black boxes, in release 1.1's work folder, whose
+# synthesis stages the proof reads. The netlist is written by the flow's script for the placed netlist, in a folder
+# where that name stands for the final database.
 define eco2_netlist
 rm -rf $(ECO2_$(1))/equivalence_netlist
 mkdir -p $(ECO2_$(1))/equivalence_netlist
@@ -1182,7 +1183,7 @@ eco2-equivalence: $(foreach level,$(ECO2_LEVELS),$(ECO2_$(level))/final.odb) $(E
 	$(call eco2_netlist,acs_channel)
 	$(call prove_equivalent,acs_channel,$(ECO2_acs_channel)/equivalence_netlist/3_place.v,$(ECO2_acs_channel)/equivalence)
 	$(call eco2_netlist,breezeway_acs)
-	$(call prove_equivalent_sources,breezeway_acs,$(ECO2_breezeway_acs),$(RTL_breezeway_acs_eco1),$(ECO2_breezeway_acs)/equivalence_netlist/3_place.v,$(ECO2_breezeway_acs)/equivalence)
+	$(call prove_equivalent_sources,breezeway_acs,$(ECO1),$(RTL_breezeway_acs_eco1),$(ECO2_breezeway_acs)/equivalence_netlist/3_place.v,$(ECO2_breezeway_acs)/equivalence)
 
 # the own checks on the spare levels' layouts, as on release 1.1's, each writing under a folder of its own. The
 # latency and the reset simulation read release 1.1's synthesized netlists and patched RTL, which the spares leave
@@ -1221,13 +1222,23 @@ clock-figures-eco2:
 	$(MAKE) --no-print-directory clock-figures $(eco2_settings) \
 	  $(foreach run,$(LEVELS) flat,CLOCK_REFERENCE_$(run)=$(ECO2_REFERENCE)/$(run)/memory_clock_pins.txt)
 
-# the floorplan check on both routed databases, the partition's with the release's placement figures beside it
-$(eval $(call floorplan_check_rule,check-acs_channel-eco2,acs_channel,acs_channel,$(ECO2_acs_channel)/final.odb,$(ECO2_CHECKS)/floorplan/acs_channel,$(call reports,acs_channel)/3_3_utilization.txt))
-$(eval $(call floorplan_check_rule,check-breezeway_acs-eco2,breezeway_acs,breezeway_acs,$(ECO2_breezeway_acs)/final.odb,$(ECO2_CHECKS)/floorplan/breezeway_acs))
+# the floorplan check on both routed databases, the partition's with the release's placement figures beside it.
+# It counts every scan flip-flop outside a chain as a fault, so it reads a copy without the spares, which the spare
+# check judges.
+$(ECO2_CHECKS)/floorplan/%_without_spares.def: $(ECO2_CHECKS)/floorplan/%_without_spares.odb ;
+$(ECO2_CHECKS)/floorplan/%_without_spares.odb: $(FLOW)/%_eco2/final.odb scripts/without_spares.tcl
+	mkdir -p $(@D)
+	SPARE_DB=$< OUTPUT_DB=$@ $(PLACE_ROUTE_EXE) -exit -no_init -threads 1 scripts/without_spares.tcl > $@.log 2>&1 \
+	  || { tail -n 5 $@.log; exit 1; }
+	grep 'spare cells taken out' $@.log
+
+$(eval $(call floorplan_check_rule,check-acs_channel-eco2,acs_channel,acs_channel,$(ECO2_CHECKS)/floorplan/acs_channel_without_spares.odb,$(ECO2_CHECKS)/floorplan/acs_channel,$(call reports,acs_channel)/3_3_utilization.txt))
+$(eval $(call floorplan_check_rule,check-breezeway_acs-eco2,breezeway_acs,breezeway_acs,$(ECO2_CHECKS)/floorplan/breezeway_acs_without_spares.odb,$(ECO2_CHECKS)/floorplan/breezeway_acs))
 
 # scan shift through every chain of the spare top's final netlist, with the release's partition netlists inside and
-# the lag memories' clocks watched, as for release 1.1. The spares join no chain, so the chains are the release's.
-$(eval $(call watched_scan_shift_rule,scan-shift-eco2,$(ECO2_CHECKS)/scan,$(ECO2_breezeway_acs)/final.def,$(call eco2_results,breezeway_acs)/6_final.v,breezeway_acs,acs_channel))
+# the lag memories' clocks watched, as for release 1.1. The chains are traced on the copy of the top without its
+# spares, whose flip-flops join no chain.
+$(eval $(call watched_scan_shift_rule,scan-shift-eco2,$(ECO2_CHECKS)/scan,$(ECO2_CHECKS)/floorplan/breezeway_acs_without_spares.def,$(call eco2_results,breezeway_acs)/6_final.v,breezeway_acs,acs_channel))
 
 # release 1.3 hand-off: both levels' views from the spare levels' work folders, read back as for the release, with
 # the spare cells counted in each netlist against its final DEF and the top's 32 memory clock gates
@@ -1250,9 +1261,8 @@ handoff-eco2: handoff-eco2-views
 
 handoff-cells-eco2:
 	! $(handoff_cells) $(HANDOFF_ECO1)/acs_channel.v --master '.*' --name 'spare_.*' --count $(ECO2_acs_channel)/final.def
-	for level in $(ECO2_LEVELS); do \
-	  $(handoff_cells) $(HANDOFF_ECO2)/$$level.v --master '.*' --name 'spare_.*' --count $(ECO2_$$level)/final.def || exit 1; \
-	done
+	$(handoff_cells) $(HANDOFF_ECO2)/acs_channel.v --master '.*' --name 'spare_.*' --count $(ECO2_acs_channel)/final.def
+	$(handoff_cells) $(HANDOFF_ECO2)/breezeway_acs.v --master '.*' --name 'spare_.*' --count $(ECO2_breezeway_acs)/final.def
 	$(handoff_cells) $(HANDOFF_ECO2)/breezeway_acs.v --master ICGx8DC_ASAP7_75t_L --count 32
 
 # release 1.1's views hold the 32 memory clock gates, which release 1.0.1's lack

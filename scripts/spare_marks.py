@@ -29,7 +29,7 @@ def main():
             draw += ['-fill', 'none', '-stroke', 'yellow', '-strokewidth', '2', '-draw',
                      'polygon ' + ' '.join(f'{x:.0f},{y:.0f}' for x, y in corners)]
         (px0, py0), (px1, py1) = point(x0 - 1.5, y1 + 1.5), point(x1 + 1.5, y0 - 1.5)
-        draw += ['-fill', 'red', '-stroke', 'red', '-draw', f'rectangle {px0:.0f},{py0:.0f} {px1:.0f},{py1:.0f}']
+        draw += ['-fill', 'white', '-stroke', 'black', '-strokewidth', '2', '-draw', f'rectangle {px0:.0f},{py0:.0f} {px1:.0f},{py1:.0f}']
     subprocess.run(['convert', picture, *draw, output], check=True)
     print(f'{len(groups)} groups marked on {output}')
 
