@@ -533,12 +533,13 @@ macro, the equivalence of spares with tied inputs and open outputs, power
        a stub of 80 to 150 µm would add 12 to 28 fF to a leaf.
      - serious
      - The flip-flop joins the leaf of its nearest register, gated or not,
-       which shortens the partition's stubs. The north channel over the
-       partitions still has only repeaters and lockup latches, so no limit is
-       set. Each stub is reported, and the timing of both levels and flat at
-       SS and FF before fill and the clock figures judge its cost.
-     - The stage's report of each stub; slack before fill; the clock
-       figures; sign-off ``clocks``.
+       which brought the partition's stubs from up to 22.8 µm to 9.1 µm. A
+       first build with a flip-flop in every group then put five on one
+       leaf across 300 µm of the north channel, and the top's insertion read
+       626.7 ps and its skew 170.2 ps at SS. A group now holds its
+       flip-flop only where a register clock pin lies within 20 µm of it.
+     - The stage's report of each stub; the spare check (flip-flop and
+       group distances); the clock figures; sign-off ``clocks``.
    * - H7
      - The 0.5 µm margin is smaller than a group, whose cells lie up to
        1.5 µm from its centre, so a corner cell may be over the reach.

@@ -619,6 +619,58 @@ strap segment carries 0.83 mA (1.73 mA/µm) on M9 and 0.63 mA (1.30 mA/µm) on
 M8. As for the release, no current limit is judged, since the kit gives none.
 
 
+Spare cells
+===========
+
+Release 1.3 is release 1.1 with groups of spare cells in both levels, added by
+an ECO on each released routed database, so that a later change can be made in
+the metal layers alone. The outline, pins, pin order, layers, bump array and
+supply pins are release 1.1's, and so is the place of every existing cell, so
+the chip swaps the views and keeps the floorplan. ``make handoff-eco2`` writes
+release 1.3's views to ``build/handoff_eco2`` in the form of the table under
+Views, with the release column reading ``1.3 (spare cells)``, reads them back,
+and counts the spare cells in each netlist against its final DEF
+(``make handoff-cells-eco2``).
+
+Each group holds two ``INVx2``, one ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1`` and one ``XNOR2x1``, all RVT, and,
+where a register's clock pin lies within 20 µm, one ``SDFHx1``. The cells stand
+in three rows, each led by a ``TIELOx1`` that holds the data inputs of its row
+low. Every spare output is open. The spare flip-flop's clock pin is on the
+``core_clk`` leaf of its nearest register, and its ``SE`` and ``SI`` are tied
+low, so it is in no scan chain. A group's cells are named
+``spare_GROUP_CELL`` (``spare_2_3_nand2_0``, ``spare_top_4_1_flop``,
+``spare_north_6_aoi22``), and its tie nets ``spare_GROUP_low_ROW``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Area
+     - Groups
+     - Placement
+   * - Each partition
+     - 27
+     - A 5 by 6 grid over the core, less three tiles on the ring banks, so
+       that every logic cell lies within 20 µm of a group's centre
+   * - Top region
+     - 24
+     - An 8 by 3 grid east of the partitions, every logic cell within 40 µm
+   * - North channel
+     - 10
+     - On the channel's centre line, at a pitch of 64.9 µm from the first to
+       the last row that holds logic, every logic cell within 40 µm
+
+A metal-only change uses the group nearest to the logic it changes. A spare
+input is freed by cutting its wire from the tie net in the group and the new
+net is routed to it. A spare flip-flop keeps its clock, and its ``SE`` stays
+tied low unless the change also joins it to a scan chain, with the chain's
+lockup rules kept. The spare check (``make spare-check``) lists every group
+with its place, its cells and the leaf of its flip-flop, which is where a
+change is planned from. The change is then timed and signed off like release
+1.3, with the used spares named in its ``[frozen]`` exceptions.
+
+
 Status
 ======
 

@@ -1440,8 +1440,8 @@ Cell               Count  Use in a fix
 ``TIELOx1``        3      holds every data input of the group at 0
 =================  =====  ===============================================
 
-A group thus has 11 logic cells, 24 data inputs and one clock pin, and 14 cells
-with the tie cells. Its cells stand in three rows of about 2 µm each. Each row
+A full group thus has 11 logic cells, 24 data inputs and one clock pin, and 14
+cells with the tie cells. Its cells stand in three rows of about 2 µm each. Each row
 starts with its own tie cell, which drives the data inputs of the cells of that
 row (7, 8 and 9 pins), so that every tie net stays within about 3 µm. No
 output of a spare drives a net.
@@ -1451,14 +1451,22 @@ connected to the leaf net of ``core_clk`` that clocks the nearest register of
 that level, gated or not (an engine's gated leaf is a leaf of the same tree),
 because a flip-flop with a tied clock is an unclocked register, which the
 sign-off's constraint check fails. Each spare flip-flop is therefore a sink of
-the core tree, with about 0.6 fF of pin load and a clock wire to its leaf. The
-stage reports each spare flip-flop's distance to the nearest register clock
-pin on its leaf. In the partition and the top region the registers are close,
-but the north channel above the partitions holds only repeaters and lockup
-latches, so its spare flip-flops reach their leaves over longer wires. No
-limit is set on that wire. Its cost is measured instead, by the timing of both
-levels and flat at SS and FF before fill, and by the insertion and skew
-figures, which count the spare flip-flops among the registers. The spare flip-flops are not in any scan chain, since
+the core tree, with about 0.6 fF of pin load and a clock wire to its leaf, and
+it counts among the registers of the insertion and skew figures.
+
+A group holds its flip-flop only where a register clock pin lies within
+20 µm of the group's point. Its wire then adds at most about 4 fF to a leaf of
+20 to 40 fF. Farther out, a spare flip-flop would stand at the end of a long
+wire, later than every register it could serve. The north channel above the
+partitions holds only repeaters and lockup latches, and parts of the top
+region near the lag memories hold few registers, so some groups there have no
+flip-flop (13 cells). A first build that gave every group its flip-flop put
+five of them on one leaf over 300 µm of the north channel, and the top's
+insertion read 626.7 ps and its skew 170.2 ps at SS, over the 595 ps and
+100 ps limits. The stage reports each spare flip-flop's distance to the
+nearest other register on its leaf, and the spare check fails a group without
+one if a register stands within 17 µm of its centre (the 20 µm less the
+group's spread). The spare flip-flops are not in any scan chain, since
 ``SE`` is tied low, and the scan section lists them beside the reset
 synchronizers as registers outside the chains.
 

@@ -332,6 +332,34 @@ Sign-off and project scripts
        grade implements. The flat timing's broken case for the grade is
        ``flat_timing_fast_core_1250``
      - Sign-off of the grade
+   * - The project's scripts on release 1.3's layouts (``own-checks-eco2``,
+       which runs ``OWN_CHECKS_ECO2``)
+     - The release's checks with both spare levels and their sign-offs' IR
+       analysis: Vt mix, scan shift of the spare top with the lag memories'
+       clocks watched, clock figures beside release 1.1's with the spare
+       flip-flops counted among the registers, Gray buses, flat timing of
+       both modes, channel widths, exception proofs, current figures and the
+       floorplan check on both routed databases, broken cases included. The
+       latency and the reset simulation read release 1.1's netlists and
+       RTL, which the spares leave as they are, so ``latency-eco1`` and
+       ``reset-x-eco1`` stand for both releases
+     - Sign-off of release 1.3
+   * - Spare check (``make spare-check``)
+     - On each spare level's final database: the groups and their cells by
+       type, the reach of every logic cell (20 µm in the partition, 40 µm at
+       the top, the buffers and inverters of the south channel and the gaps
+       between partitions left out), every spare data input on a tie cell of
+       its own group, every spare clock pin on a ``core_clk`` leaf that
+       clocks other registers, no spare output on a net, no spare in a scan
+       chain and every spare ``dont_touch``. Seven cases in
+       ``tests/cases/spare_*`` must fail first
+     - Sign-off of release 1.3
+   * - Hand-off cell counts (``make handoff-cells-eco1``,
+       ``make handoff-cells-eco2``)
+     - Release 1.1's top netlist holds the 32 lag-memory clock gates, which
+       release 1.0.1's lacks, and each release 1.3 netlist holds exactly the
+       spares of its final DEF, which release 1.1's partition lacks
+     - ``make signoff``
 
 The router does not flush its output at exit, so a log alone can lack the
 FAIL line of a run that failed. The scripts that run in the router (clock
