@@ -1276,7 +1276,8 @@ handoff-cells-eco1:
 .PHONY: spare-check $(addprefix spare-check-,$(ECO2_LEVELS))
 
 SPARE_CHECK := build/spare_check
-SPARE_CASES := spare_output_used spare_not_dont_touch spare_group_moved spare_clock_root spare_tie_crossed spare_none
+SPARE_CASES := spare_output_used spare_not_dont_touch spare_group_moved spare_clock_root spare_tie_crossed spare_none \
+	spare_flop_missing
 SPARE_CASES_acs_channel := $(SPARE_CASES)
 SPARE_CASES_breezeway_acs := $(SPARE_CASES) spare_logic_in_channel
 
