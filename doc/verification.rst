@@ -350,8 +350,9 @@ Sign-off and project scripts
        the top, the buffers and inverters of the south channel and the gaps
        between partitions left out), every spare data input on a tie cell of
        its own group, every spare clock pin on a ``core_clk`` leaf that
-       clocks other registers, no spare output on a net, no spare in a scan
-       chain and every spare ``dont_touch``. Seven cases in
+       clocks other registers (and no group without a flip-flop that has a
+       register within 17 µm), no spare output on a net, no spare in a scan
+       chain and every spare ``dont_touch``. Eight cases in
        ``tests/cases/spare_*`` must fail first
      - Sign-off of release 1.3
    * - Hand-off cell counts (``make handoff-cells-eco1``,
