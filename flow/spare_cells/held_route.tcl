@@ -2,6 +2,9 @@
 # special wiring, which the router neither moves nor rips up, so that only the spares' nets are routed. The
 # router would otherwise move neighbours and clock wires to make way, whatever their wire type. The new wires
 # are then taken into the database from this session's DEF.
+# the router's result follows its thread count, so the count is fixed here whatever the flow's is
+set_thread_count 4
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
