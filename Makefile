@@ -1053,6 +1053,9 @@ ECO2_FLAT_breezeway_acs = $(call eco2_results,acs_channel)/6_final.v $(call eco2
 ECO2_FLAT_LAYOUTS_acs_channel = TOP_LAYOUT=$(ECO1) PARTITION_LAYOUT=$(ECO2_acs_channel)
 ECO2_FLAT_LAYOUTS_breezeway_acs = TOP_LAYOUT=$(ECO2_breezeway_acs) PARTITION_LAYOUT=$(ECO2_acs_channel)
 ECO2_GDS_breezeway_acs = $(ECO2_acs_channel)/final.gds
+# the final report's netlist and extraction come with each level's GDS
+$(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef: $(ECO1)/final.gds ;
+$(call eco2_results,acs_channel)/6_final.v $(call eco2_results,acs_channel)/6_final.spef: $(ECO2_acs_channel)/final.gds ;
 eco2_reports = $(ECO2_$(1))/reports/asap7/$(1)/base
 orfs_eco2 = $(call orfs,$(1)) WORK_HOME=$(CURDIR)/$(ECO2_$(1)) $(ECO2_SETTINGS_$(1))
 eco2_session = $(call orfs_eco2,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=eco2_$(basename $(notdir $(2))) \
