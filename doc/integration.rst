@@ -652,14 +652,19 @@ low, so it is in no scan chain. A group's cells are named
    * - Each partition
      - 27
      - A 5 by 6 grid over the core, less three tiles on the ring banks, so
-       that every logic cell lies within 20 µm of a group's centre
+       that every logic cell lies within 20 µm of a group's centre. Every
+       group holds a flip-flop
    * - Top region
      - 24
-     - An 8 by 3 grid east of the partitions, every logic cell within 40 µm
+     - An 8 by 3 grid east of the partitions, every logic cell within 40 µm.
+       14 groups hold a flip-flop
    * - North channel
      - 10
      - On the channel's centre line, at a pitch of 64.9 µm from the first to
-       the last row that holds logic, every logic cell within 40 µm
+       the last row that holds logic, every logic cell within 40 µm. The
+       two groups above the top region hold a flip-flop, and the eight above
+       the partitions, where the channel holds only repeaters and lockup
+       latches, hold none
 
 A metal-only change uses the group nearest to the logic it changes. A spare
 input is freed by cutting its wire from the tie net in the group and the new
@@ -668,7 +673,10 @@ tied low unless the change also joins it to a scan chain, with the chain's
 lockup rules kept. The spare check (``make spare-check``) lists every group
 with its place, its cells and the leaf of its flip-flop, which is where a
 change is planned from. The change is then timed and signed off like release
-1.3, with the used spares named in its ``[frozen]`` exceptions.
+1.3, with the used spares named in its ``[frozen]`` exceptions. The top's
+standalone SDC names ``spare_top_3_0_flop/CLK`` as the reference pin of the
+``core_clk`` port budgets, since that spare flip-flop's clock arrives nearest
+the mean, so a change must keep that flip-flop's clock as it is.
 
 
 Status

@@ -1529,8 +1529,8 @@ North channel              648.9 µm of logic       pitch 64.9    10       40 µ
 In the partition three tiles of the west column fall on ring banks whose free
 sides hold the groups of their neighbours, so 27 of the 30 tiles get a group:
 378 cells, 1.5% of the partition's 25,949 cells and 0.4% of its core area. The
-top gets 34 groups, 476 cells. The figures of the release run are in the
-record of that run.
+top gets 34 groups, 458 cells, of which 16 groups hold a flip-flop. The
+figures of the release run are in the record of that run.
 
 ECO steps
 ---------

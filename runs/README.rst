@@ -290,6 +290,26 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r21
+     - ``0d43ee6``
+     - acs_channel_eco2
+     - spares, GDS and sign-off with ``--record``
+     - +20.0 (all modes and corners)
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 4,414.3 cells
+   * - r21
+     - ``0d43ee6``
+     - breezeway_acs_eco2
+     - spares, GDS and sign-off with ``--record``
+     - +33.2 (all modes and corners)
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -336,4 +356,7 @@ Records
 - ``r20_release_1_2.rst``: release 1.2, the release run that rebuilt
   release 1.0.1, release 1.1 and the grade and signed off all five
   configurations.
+- ``r21_spare_cells.rst``: the spare stages of release 1.3 on both levels, the
+  held routing, the spare flip-flops' clocks, timing before fill, and the
+  sign-offs of both spare levels with ``--record``.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

@@ -27,6 +27,20 @@ acs_channel_1250,setup_slack_ns,0.015556
 acs_channel_1250,synth_cells,24804
 acs_channel_1250,timed_endpoints,25347
 acs_channel_1250,wire_length_um,131414
+acs_channel_eco2,bench_block_cycles,8192
+acs_channel_eco2,cell_area_um2,4414.3
+acs_channel_eco2,core_area_um2,10916.7
+acs_channel_eco2,die_area_um2,11376.8
+acs_channel_eco2,excepted_endpoints,194
+acs_channel_eco2,exceptions,23
+acs_channel_eco2,hold_slack_ns,0.006501
+acs_channel_eco2,max_delays_ns,0.8
+acs_channel_eco2,period_ns,0.88889
+acs_channel_eco2,power_mw,28.9299
+acs_channel_eco2,setup_slack_ns,0.019995
+acs_channel_eco2,synth_cells,24804
+acs_channel_eco2,timed_endpoints,25347
+acs_channel_eco2,wire_length_um,129211
 breezeway_acs,bench_block_cycles,8192
 breezeway_acs,cell_area_um2,2499.96
 breezeway_acs,core_area_um2,95996.2
@@ -69,3 +83,17 @@ breezeway_acs_eco1,setup_slack_ns,0.032978
 breezeway_acs_eco1,synth_cells,9996
 breezeway_acs_eco1,timed_endpoints,10612
 breezeway_acs_eco1,wire_length_um,309710
+breezeway_acs_eco2,bench_block_cycles,8192
+breezeway_acs_eco2,cell_area_um2,2566.85
+breezeway_acs_eco2,core_area_um2,95996.2
+breezeway_acs_eco2,die_area_um2,97804.1
+breezeway_acs_eco2,excepted_endpoints,362
+breezeway_acs_eco2,exceptions,38
+breezeway_acs_eco2,hold_slack_ns,0.006231
+breezeway_acs_eco2,max_delays_ns,0.8
+breezeway_acs_eco2,period_ns,0.88889
+breezeway_acs_eco2,power_mw,161.372
+breezeway_acs_eco2,setup_slack_ns,0.033177
+breezeway_acs_eco2,synth_cells,9996
+breezeway_acs_eco2,timed_endpoints,10612
+breezeway_acs_eco2,wire_length_um,309964

@@ -10,7 +10,9 @@ single-port ring banks), placed four times, and a top level (`breezeway_acs`)
 with the lag memories (16 two-port regfiles), dump control, an APB register
 file and a 64-bit valid/ready readout. A second grade of the same design runs
 the core at 1.25 GHz and the lanes at 150 MHz, for a 300 MS/s ADC, in the same
-outlines and with the same pins.
+outlines and with the same pins. Release 1.3 adds groups of spare cells to
+both levels of the 1.125 GHz product, so that a later change can be made in
+metal alone.
 
 ![Layout of breezeway_acs](doc/images/breezeway_acs.png)
 
@@ -20,6 +22,22 @@ pins) is in `doc/integration.rst`, and the design review is kept in
 `doc/design_review.rst`.
 
 ## Status
+
+Release 1.3 adds spare-cell groups to both levels of release 1.1, the
+1.125 GHz product, by a scripted ECO on each level's released routed database
+(`doc/plan.rst`, Release 1.3): 27 groups in the partition and 34 at the top
+(24 in the top region, 10 in the north channel), with every logic cell within
+20 µm (partition) or 40 µm (top) of a group. Every existing cell keeps its
+place, the spares' nets are routed with every other net's wiring held, and
+both levels are signed off with their own configurations,
+`signoff/acs_channel_eco2.toml` and `signoff/breezeway_acs_eco2.toml`:
+both gave SIGNOFF PASS with `--record` on the spare layouts of the working
+tree (`runs/r21_spare_cells.rst`), and every own target script passed on
+them, the spare check included. The top takes 161.4 mW on its workload run
+against the goal of 185 mW. The release run, one `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of the release commit, follows, and
+this section names its commit and verdicts once it has ended. Release 1.1
+stays buildable as released, and its layouts and figures are unchanged.
 
 Release 1.2 is commit `537dd7b` and is signed off at its own commit. It adds
 the 1,250 MHz grade (`doc/plan.rst`, Release 1.2): release 1.1's mapped
@@ -54,16 +72,22 @@ ran after `make signoff`). The top takes 161.2 mW on the workload run, against
 RTL of release 1.0.1 is frozen at 512 lags, and `signoff/pending` is empty
 and removed.
 
-The table gives release 1.0.1's figures from the run that each row names, and
-the figures that release 1.1 changed in the rows marked 1.1. Figures from `r08`
-were measured again in `r15` and are the same. The picture is the layout of
-release 1.0.1's top; the ECO adds 32 cells of 2.6 µm, which do not show at
-this scale.
+The table gives release 1.0.1's figures from the run that each row names, the
+figures that release 1.1 changed in the rows marked 1.1, and release 1.3's
+beside release 1.1's in the rows marked 1.3. Figures from `r08` were measured
+again in `r15` and are the same. The picture is the layout of release 1.3's
+top, with each spare group marked by a white box (`make readme-picture`); the
+partitions show as their abstracts.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Top power, workload run (release 1.0.1) | none | 246.7 mW | measured | r15 |
 | Top power, workload run (release 1.1) | 185 mW | 161.2 mW | met | r17 |
+| Top power, workload run (release 1.3) | 185 mW | 161.4 mW (release 1.1: 161.2 mW; partition 28.93 mW, release 1.1 28.90 mW) | met | r21 |
+| Core clock, setup and hold, release 1.3, all modes and corners | 888.89 ps | partition: setup +20.0 ps, hold +6.5 ps (release 1.1: +20.3, +9.9); top: setup +33.2 ps, hold +6.2 ps (release 1.1: +33.0, +4.9); flat: setup +14.7 ps, hold +6.5 ps (release 1.1: +15.1, +5.6) | met | r21 |
+| Core insertion and block-wide skew, release 1.3, spare flip-flops counted | 595 ps, 100 ps | 513.5 ps SS, 349.7 ps FF; block-wide 76.6 ps SS, 58.6 ps FF (flat); in a partition 42.5 ps SS (release 1.1: 513.5 ps SS, 349.7 ps FF; 76.6 ps SS, 58.8 ps FF) | met | r21 |
+| Spare groups and reach, release 1.3 | 20 µm partition, 40 µm top | 27 groups (378 cells) per partition, worst 19.2 µm; 34 groups (458 cells) at the top, worst 39.3 µm in the top region and 36.9 µm in the north channel | met | r21 |
+| Static IR drop, release 1.3 | 1% partition, 2% top | partition 0.53%; top 1.66% (release 1.1: 0.53%, 1.66%) | met | r21 |
 | Top power, workload run (1,250 MHz grade) | 205 mW | 173.5 mW (partition 31.4 mW) | met | r19 |
 | Core clock, setup and hold, 1,250 MHz grade, all modes and corners | 800 ps | partition: setup +15.6 ps, hold +9.5 ps; top: setup +29.4 ps, hold +8.6 ps; flat: setup +11.7 ps, hold +8.6 ps | met | r19 |
 | Core insertion and block-wide skew, 1,250 MHz grade | 595 ps, 100 ps | 520.7 ps SS, 357.9 ps FF; block-wide 89.2 ps SS, 70.6 ps FF (flat) | met | r19 |
@@ -92,6 +116,34 @@ this scale.
 
 Open items and known weaknesses:
 
+- Release 1.3's partition meets hold at FF by +6.5 ps, against +9.9 ps in
+  release 1.1, because spare flip-flops on the engines' gated leaves load
+  them; the top's rose from +4.9 to +6.2 ps and the flat hold reads +6.5 ps.
+  No repair round was needed, so none was run.
+- 18 of the top's 34 spare groups hold no flip-flop, because no register
+  clock pin lies within 20 µm of them: the eight groups of the north channel
+  above the partitions, where it holds only repeaters and lockup latches, and
+  ten near the lag memories. A first build that gave every group a
+  flip-flop broke the top's insertion and skew limits
+  (`runs/r21_spare_cells.rst`). A metal fix that needs a register above the
+  partitions takes it from the nearest group that has one, up to about 420 µm
+  away at the channel's west end.
+- The spare top's scan shift simulation runs the release's placed partition
+  netlist inside it, and no scan shift of the spared partition's own netlist
+  was run; its chains are those of the release, and the spare check shows
+  that no spare is in a chain. The floorplan check and the chain trace of the
+  spare levels read copies with the spares taken out, since both count every
+  scan flip-flop outside a chain as a fault.
+- The held route keeps the existing wires as special wiring without their
+  non-default rule, so new wires near a held clock net keep the LEF's spacing
+  and not the rule's double spacing, as the sign-off's routing note says.
+- The spare top's hand-off SDC names a spare flip-flop
+  (`spare_top_3_0_flop/CLK`) as the reference pin of the `core_clk` port
+  budgets, because the sign-off's helper takes the register clock pin nearest
+  the mean arrival; a later change must keep that flip-flop's clock.
+- The counts of rerouted nets differ by method: the DEF comparison of
+  `make eco2-changes` finds 292 in the partition and 26 at the top, the
+  sign-off's `frozen` figures 373 and 128.
 - Release 1.1 does not put the two gates of each lag memory in the place of
   its clock buffer, as the first review of its plan proposed: built that way,
   the gates' clock pins slowed the shared feed nets and moved clock arrivals
@@ -99,15 +151,16 @@ Open items and known weaknesses:
   (`runs/r16_eco1_gates.rst`, `doc/design_review.rst` E2 and E6 to E9). The
   lag memories' clock pins arrive up to 21.7 ps later at SS, and the top's
   worst hold at FF fell from +8.6 ps to +4.9 ps.
-- The ECO left the top's static drop at 1.66%, since its worst point lies at
-  the partitions' supply pins, whose current is unchanged.
+- The ECO left the top's static drop at 1.66% (1.66% in release 1.3), since
+  its worst point lies at the partitions' supply pins, whose current is
+  unchanged.
 - In release 1.1 the bench keeps `scan_en` low, and the equivalence check
   holds it at 0, so the memory gates' test enable is exercised only by the
   scan shift simulation, which checks that every lag memory clock pin rises on
   each shift edge. Mutant 16 of the release 1.1 draw, which inverts one gate's
   test enable, survives with that reason (`runs/mutants.rst`). The hand-off
-  read-back of release 1.1 does not itself tell the ECO top's views from
-  release 1.0.1's.
+  read-back of release 1.1 now tells its top's views from release 1.0.1's by
+  the 32 gates in the netlist (`make handoff-cells-eco1`).
 - At `537dd7b` the grade's copies of the `regmap` and `skew_range` runs
   compared frames but skipped the register and counter checks that the
   locked testbench selects by run name, so mutant 105 of each grade draw
@@ -153,6 +206,43 @@ Open items and known weaknesses:
 - The setup false path to `scan_out` also rests on the chip not sampling
   `scan_out` in `func`, which no netlist can show, and the exception proofs
   read cell behaviour from pin names (`runs/r13_exception_proofs.rst`).
+
+## Release 1.3
+
+Release 1.3 is release 1.1 with spare cells: the same RTL, outlines, pins
+and place of every existing cell, and 378 spare cells in each partition and
+458 at the top. Its sign-offs with `--record` in the working tree, on layouts
+built at `0d43ee6` that a second build at another thread count repeated byte
+for byte, gave:
+
+```
+SIGNOFF PASS acs_channel_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS breezeway_acs_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+```
+
+The release run on a fresh clone of the release commit has not yet been
+made. Until it has, release 1.3 is signed off in the working tree only.
+
+What it holds: the spare stages (`flow/acs_channel_eco2/`,
+`flow/breezeway_acs_eco2/` and the shared `flow/spare_cells/`), which place
+the groups on grids derived from the rows, tie their inputs, put each spare
+flip-flop on the leaf of its nearest register (only where one lies within
+20 µm), route the spares' nets in a session that holds every other net as
+special wiring, time both levels and flat at SS and FF before fill, and then
+fill and stream; the sign-off configurations with `[frozen]` tables from the
+released routed databases (ports, pins, pin order, outline, placement and
+clock tree, the spare flip-flops listed as new sinks); the spare check
+(`make spare-check`, eight cases that must fail first); the own checks on the
+spare layouts (`own-checks-eco2`); equivalence of both netlists with spares;
+the hand-off (`make handoff-eco2`) with a cell count that tells its netlists
+from release 1.1's, and the same count of the 32 memory clock gates for
+release 1.1's hand-off (`make handoff-cells-eco1`). The plan and its review
+are in `doc/plan.rst` and `doc/design_review.rst` (H1 to H12), the run record
+in `runs/r21_spare_cells.rst`, and where the spares are and how a metal-only
+change uses them in `doc/integration.rst` (Spare cells). The grade's copies of
+`regmap` and `skew_range` now run the checks that the testbench selects by
+the case's name (`eco/grade_bench_case_name.patch`), so mutant 105 is caught
+in both grade draws.
 
 ## Release 1.2
 
@@ -258,14 +348,18 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: model unit tests, the bench of both levels, the reset simulation, synthesis of both levels, the partition through placement with its equivalence, floorplan, latency and scan checks, the early sign-off of both levels, for release 1.1 the bench with its mutants on the patched RTL, its synthesis, equivalence, latency and reset checks, and for the 1,250 MHz grade the lock, designs and bench. The grade's mutants run in `make signoff` alone |
+| `make ci` | The test command that CI runs: model unit tests, the bench of both levels, the reset simulation, synthesis of both levels, the partition through placement with its equivalence, floorplan, latency and scan checks, the early sign-off of both levels, for release 1.1 the bench with its mutants on the patched RTL, its synthesis, equivalence, latency and reset checks, for the 1,250 MHz grade the lock, designs and bench, and the lock of release 1.3's configurations, whose designs and benches are release 1.1's. The grade's mutants and the spare stages run in `make signoff` alone |
 | `make model` | The two protocol models in Murphi |
 | `make layout` | Both levels to GDS |
-| `make signoff` | Release 1.0.1's levels with their ECO stages, release 1.1's ECO on the top and the 1,250 MHz grade's two levels from a clean checkout to GDS, the releases' chain and the grade's side by side, the hand-offs of all three, then `signoff run` on the five configurations one at a time and the project's own target scripts on every layout (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Release 1.0.1's levels with their ECO stages, release 1.1's ECO on the top, release 1.3's spare stages on both levels and the 1,250 MHz grade's two levels from a clean checkout to GDS, the releases' chain and the grade's side by side, the hand-offs of all four, then `signoff run` on the seven configurations one at a time and the project's own target scripts on every layout (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make grade-bench` | The grade's testbench: a copy of `tb/` in `build/grade_bench/tb/` with `eco/grade_bench_case_name.patch` applied, so that the checks follow the case's own name and the grade's copies of `regmap` and `skew_range` run them; `ci-1250` and `make signoff` make it first |
 | `make grade-layout`, `equivalence-1250` | The 1,250 MHz grade's two levels to GDS in `build/flow/acs_channel_1250/` and `build/flow/breezeway_acs_1250/`, and both placed netlists proved equal to their RTL |
 | `make eco1-layout`, `eco1-synth`, `eco1-equivalence`, `eco1-changes` | Release 1.1: the ECO stage on the released top in `build/flow/breezeway_acs_eco1/`, the patched RTL copy synthesized with the release's settings and proved equal to the patched RTL, and the list of cells and nets that the ECO changed |
 | `make handoff-eco1` | The release 1.1 views in `build/handoff_eco1/`, with the partition's as released and the ECO top's, read back as for release 1.0.1 |
+| `make eco2-layout`, `eco2-changes`, `eco2-equivalence` | Release 1.3: the spare stages on the released partition (`build/flow/acs_channel_eco2/`) and on release 1.1's top with the spared partition's views (`build/flow/breezeway_acs_eco2/`), the cells and nets that they changed, and both netlists with spares proved equal to their RTL |
+| `make spare-check`, `spare-pictures` | The spare check of both spare levels after its eight broken cases, and pictures of the placed spares with each group's reach and of the final layouts with each group marked (`build/flow/pictures/`) |
+| `make handoff-eco2` | The release 1.3 views in `build/handoff_eco2/`, read back as for release 1.0.1, with the spares of each netlist counted against its final DEF |
+| `make own-checks-eco2` | The project's own target scripts on both spare levels (`OWN_CHECKS_ECO2`), writing under `build/eco2_checks/`; `current-density-eco2` fails until both spare sign-offs have written their IR analysis |
 | `make handoff-1250` | The 1,250 MHz grade's views in `build/handoff_1250/`, both levels from the grade's layouts and the SDC from its constraints, read back as for release 1.0.1 |
 | `make exception-proofs` | The proof of each timing exception inside one clock on the final netlists, after three broken cases fail |
 | `make current-density` | Current per strap, via and bump from the sign-off's IR analysis of the top, after three broken inputs fail |
@@ -283,9 +377,9 @@ runs), OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3.
 | `tb/`, `tests/` | The top-level testbench, its cases (`tests/cases/`, made by `tests/gen_cases.py`), the model's unit tests, the reset and scan benches |
 | `model/` | The bit-exact reference model and the protocol models |
 | `constraints/` | SDC of each level in the `func` and `shift` modes, for the release and for the 1,250 MHz grade (`*_1250.*.sdc`) |
-| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level, the release 1.1 ECO stage (`flow/breezeway_acs_eco1/`), and the 1,250 MHz grade's settings (`flow/acs_channel_1250/`, `flow/breezeway_acs_1250/`) |
-| `eco/` | The release 1.1 RTL change as a patch, which make applies to a copy of `rtl/` |
-| `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths, exception proofs) and the bump plan |
+| `flow/` | Floorplan, pins, macros, power grid, scan, clock tree and check scripts of each level, the release 1.1 ECO stage (`flow/breezeway_acs_eco1/`), the 1,250 MHz grade's settings (`flow/acs_channel_1250/`, `flow/breezeway_acs_1250/`), and the release 1.3 spare stages (`flow/acs_channel_eco2/`, `flow/breezeway_acs_eco2/`, `flow/spare_cells/`) |
+| `eco/` | The release 1.1 RTL change and the grade's testbench change as patches, which make applies to copies of `rtl/` and `tb/` |
+| `scripts/` | The project's own target checks (latency, Vt mix, clocks, Gray buses, flat timing, channel widths, exception proofs, spares, hand-off cell counts) and the bump plan |
 | `signoff/` | Sign-off configurations, the locked limits and the bump feed points |
 | `designs/` | Design descriptions of both levels, of the release 1.1 top and of the 1,250 MHz grade's levels for the sign-off |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
