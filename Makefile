@@ -380,8 +380,8 @@ OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-t
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
-# The releases' chain (partition, top, ECO) and the grade's (partition, top) build side by side, each at
-# FLOW_THREADS, in two makes of their own: the flow's make runs its steps in order only without a job server. The
+# The releases' chain (partition, top, ECO, then the spare stages of both levels) and the grade's (partition, top)
+# build side by side, each at FLOW_THREADS, in two makes of their own: the flow's make runs its steps in order only without a job server. The
 # release netlists that the grade places are made first, and the grade's make takes them as they stand.
 .PHONY: signoff-layouts signoff-layouts-release signoff-layouts-grade
 signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1 \
@@ -400,7 +400,7 @@ signoff-layouts:
 	grep -h -E '^(FAIL|SIGNOFF|latency|cells added)|views read back|MANIFEST' build/layouts_release.log build/layouts_grade.log || true; \
 	exit $$status
 
-# The own checks that read only the layouts run beside the five sign-offs, which run one at a time, and the
+# The own checks that read only the layouts run beside the seven sign-offs, which run one at a time, and the
 # current figures, which read the sign-offs' IR analysis, after them.
 OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250 current-density-eco2
 
