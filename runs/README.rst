@@ -310,6 +310,26 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r22
+     - ``22b4d8f``
+     - acs_channel_eco2
+     - spares, GDS and sign-off (release 1.3)
+     - +20.0 (all modes and corners)
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 4,414.3 cells
+   * - r22
+     - ``22b4d8f``
+     - breezeway_acs_eco2
+     - spares, GDS and sign-off (release 1.3)
+     - +33.2 (all modes and corners)
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -359,4 +379,7 @@ Records
 - ``r21_spare_cells.rst``: the spare stages of release 1.3 on both levels, the
   held routing, the spare flip-flops' clocks, timing before fill, and the
   sign-offs of both spare levels with ``--record``.
+- ``r22_release_1_3.rst``: release 1.3, the release run that rebuilt releases
+  1.0.1, 1.1 and 1.2 and both spare levels and signed off all seven
+  configurations.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.

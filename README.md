@@ -30,14 +30,19 @@ Release 1.3 adds spare-cell groups to both levels of release 1.1, the
 20 µm (partition) or 40 µm (top) of a group. Every existing cell keeps its
 place, the spares' nets are routed with every other net's wiring held, and
 both levels are signed off with their own configurations,
-`signoff/acs_channel_eco2.toml` and `signoff/breezeway_acs_eco2.toml`:
-both gave SIGNOFF PASS with `--record` on the spare layouts of the working
-tree (`runs/r21_spare_cells.rst`), and every own target script passed on
-them, the spare check included. The top takes 161.4 mW on its workload run
-against the goal of 185 mW. The release run, one `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of the release commit, follows, and
-this section names its commit and verdicts once it has ended. Release 1.1
-stays buildable as released, and its layouts and figures are unchanged.
+`signoff/acs_channel_eco2.toml` and `signoff/breezeway_acs_eco2.toml`.
+Release 1.3 is commit `22b4d8f` and is signed off at its own commit. One
+`make signoff FLOW_THREADS=6 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release` on a
+fresh clone of `22b4d8f` with an empty `build/` rebuilt releases 1.0.1, 1.1
+and 1.2 as released and both spare levels, wrote and read back the four
+hand-offs, and gave SIGNOFF PASS for `acs_channel`, `breezeway_acs`,
+`breezeway_acs_eco1`, `acs_channel_1250`, `breezeway_acs_1250`,
+`acs_channel_eco2` and `breezeway_acs_eco2`, each record check finding the
+figures of `runs/signoff.csv` again, and every own target script passed on
+every layout (`runs/r22_release_1_3.rst`, 140 minutes, exit status 0). The
+spare top takes 161.4 mW on its workload run against the goal of 185 mW.
+Release 1.1's layouts and figures are unchanged, and it stays buildable as
+released.
 
 Release 1.2 is commit `537dd7b` and is signed off at its own commit. It adds
 the 1,250 MHz grade (`doc/plan.rst`, Release 1.2): release 1.1's mapped
@@ -167,9 +172,9 @@ Open items and known weaknesses:
   survived (partition 26 of 30 and 19 of 20, top 27 of 30 and 18 of 20). The
   grade's designs now run a patched copy of the testbench
   (`eco/grade_bench_case_name.patch`, `make grade-bench`) whose checks follow
-  the case's own name, and at `2f5d16d` the grade's draws caught 105 in both
-  (partition 26 of 30 and 20 of 20, top 27 of 30 and 19 of 20;
-  `runs/mutants.rst`). No ring overrun is reached at either grade's clocks.
+  the case's own name, and at `2f5d16d` and again in release 1.3's release run
+  the grade's draws caught 105 in both (partition 26 of 30 and 20 of 20, top
+  27 of 30 and 19 of 20; `runs/mutants.rst`, `runs/r22_release_1_3.rst`). No ring overrun is reached at either grade's clocks.
 - The grade's block-wide core skew is 89.2 ps of 100 ps at SS, its top uses
   16.2% SLVT cells of the 25% allowed, and its flat hold at FF is +8.6 ps. The
   top region's tree is built with its skew bounded at 45 ps, since unbounded
@@ -209,19 +214,36 @@ Open items and known weaknesses:
 
 ## Release 1.3
 
-Release 1.3 is release 1.1 with spare cells: the same RTL, outlines, pins
-and place of every existing cell, and 378 spare cells in each partition and
-458 at the top. Its sign-offs with `--record` in the working tree, on layouts
-built at `0d43ee6` that a second build at another thread count repeated byte
-for byte, gave:
+Release 1.3 is commit `22b4d8f`: release 1.1 with spare cells, the same RTL,
+outlines, pins and place of every existing cell, and 378 spare cells in each
+partition and 458 at the top. Its release run, on a fresh clone with an empty
+`build/`, ran from 18:31 to 20:51 UTC (140 minutes, exit status 0,
+`runs/r22_release_1_3.rst`):
 
 ```
-SIGNOFF PASS acs_channel_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS breezeway_acs_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+SIGNOFF PASS acs_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS breezeway_acs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS breezeway_acs_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS acs_channel_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS breezeway_acs_1250: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS acs_channel_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS breezeway_acs_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+build/handoff_eco2/MANIFEST.csv: 18 files, commit 22b4d8f9de68c8b3850c95a98d2eb4ed8358b41e, release 1.3 (spare cells)
 ```
 
-The release run on a fresh clone of the release commit has not yet been
-made. Until it has, release 1.3 is signed off in the working tree only.
+Synthesis and the two layout chains took 12 minutes, the seven sign-offs then
+ran one at a time, and the own checks that read only the layouts ran beside
+the first sign-off. The `final.def` of all seven levels equals that of the
+working tree byte for byte. Release 1.3's rows of the target table come from
+`r21` on those layouts, whose figures the run's record checks found again.
+The commits after `22b4d8f` change only `README.md` and `runs/`.
+
+Closed: spare groups in both levels of the product with every logic cell
+within reach, sign-off of both spare levels in every mode and corner with
+their frozen placement and clock tree, the review of the plan (H1 to H12), the
+hand-off of release 1.3 with a read-back figure that tells it from release
+1.1, the same figure for release 1.1 against release 1.0.1, and mutant 105 in
+both grade draws. Open: the items listed under the table.
 
 What it holds: the spare stages (`flow/acs_channel_eco2/`,
 `flow/breezeway_acs_eco2/` and the shared `flow/spare_cells/`), which place
