@@ -70,4 +70,8 @@ partition 26 of 30 and 20 of 20, top 27 of 30 and 19 of 20, as in
 ``mutants.rst``. The spare levels' draws are release 1.1's (26 of 30 and 20 of
 20, 27 of 30 and 19 of 20).
 
+``.ci/run`` on a clean clone of ``20f36ce`` (this record's first commit),
+with an empty home folder, passed in 9.1 minutes, the lock of both spare
+configurations included.
+
 The commits after ``22b4d8f`` change only ``README.md`` and ``runs/``.
