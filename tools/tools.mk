@@ -55,6 +55,16 @@ status=0; cd $(5) && $(EQCHECK) --config all.yaml > /dev/null 2>&1 || status=$$?
 python3 $(TOOLS_DIR)/differences.py $(5)/all.json > $(6)
 endef
 
+# the same listing where the diagnosis may leave points undecided: the count is printed with the list, and the
+# points given after the list file must be among those that differ
+define list_difference_points
+$(call prove_different_sources,$(1),$(2),$(3),$(4),$(5))
+sed -e "s/^report_json: .*/report_json: 'all.json'/" -e "s/^log_file: .*/log_file: 'all.log'/" $(5)/job.yaml > $(5)/all.yaml
+echo 'max_reported_differences: 4096' >> $(5)/all.yaml
+status=0; cd $(5) && $(EQCHECK) --config all.yaml > /dev/null 2>&1 || status=$$?; test $$status -eq 1
+python3 $(TOOLS_DIR)/difference_points.py $(5)/all.json $(6) $(7)
+endef
+
 .PHONY: tool-versions
 tool-versions:
 	@$(GATESYN) --version
