@@ -1677,3 +1677,6 @@ eco3-changes: $(ECO3)/final.def
 	! sed 1d $(ECO3)/listed_nets.txt | diff -q $(ECO3)/changed_nets.txt - > /dev/null
 	diff $(ECO3)/changed_nets.txt $(ECO3)/listed_nets.txt || { echo "FAIL the nets that differ are not those of the edit"; exit 1; }
 	echo "eco3: $$(wc -l < $(ECO3)/changed_nets.txt) nets differ, all of them listed by the edit"
+
+# release 1.4, in files of their own
+include $(sort $(wildcard mk/*.mk))
