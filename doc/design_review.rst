@@ -714,3 +714,198 @@ found them sound.
        partitions' enables, and the edited netlist's proof covers the read
        path. The missing read data points stay a known weakness.
      - ``eco3-differences``; ``eco3-equivalence``.
+
+Release 1.4: ring-bank clock gating in the partition
+====================================================
+
+The plan of release 1.4, which gates each ring bank's clock with its own chip
+enable by an ECO on release 1.3's routed spared partition and keeps release
+1.3.1's top, was reviewed by one independent review, given only the
+requirements, the plan and the sign-off command's notes. It recomputed 3.03 mW
+a bank from 1.345 pJ an edge at 1.125 GHz, 0.146 bank accesses a cycle (3.7%
+of cycles a bank), and a saving of 11.65 mW a partition (17.3 mW left) and
+46.6 mW for the block (114.7 mW left). With a full gate delay of 47 ps on a
+bank pin, it found the insertion near 528 ps and the block-wide skew near
+91 ps at SS. Reads, the prefetch, resets in mid-traffic, the first access
+after a reset, scan shift, the return to ``func``, the four-state start and
+ring overrun were found sound, because the gate's enable is the ``ce_in`` net
+and ``return_bank`` stays on the ungated clock. Rows P1 to P6 are the faults
+that it found. Here a fault is serious when a level could not sign off with
+it, and minor when it changes a figure or a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The top's configuration had a ``[frozen]`` table that started from
+       release 1.3.1's routed top, and the top's layout is that same file.
+       The check compares a final layout with a different start, so it
+       cannot run, and a check that cannot run fails. The top could never
+       pass.
+     - serious
+     - The top's configuration has no ``[frozen]`` table while its DEF is
+       release 1.3.1's file. The stage shows by digest that the DEF is
+       release 1.3.1's, and a comment in the configuration says that this
+       check stands for the table.
+     - The digest check of ``make eco4-top``, with a changed DEF that must
+       fail it; sign-off of ``breezeway_acs_eco4``.
+   * - P2
+     - The plan put the bank-edge check into a patched copy of the
+       testbench. The bank clock and ``ce_in`` lie inside the design, which
+       a bench may not reach, and the netlists keep no such hierarchy. The
+       bench would break its design rules in CI and at sign-off.
+     - serious
+     - The patched ``acs_ring_buffer`` asserts for each bank that its gated
+       clock rises in ``func`` after reset only with its chip enable high,
+       and the bench exercises the assertion on the RTL. The edge count and
+       duty of each bank come from the project's own script on the
+       partition netlist.
+     - The bench on the patched RTL with the assertion; the enable-high
+       mutant applied by hand (``make eco4-enable-mutant``), which must be
+       killed; ``make bank-clock-duty`` on the workload run, seen to fail
+       once on an ungated bank.
+   * - P3
+     - The ``clock_tree`` key lists each sink with its driver. Each bank's
+       driver changes from its buffer to its gate, so exceptions that named
+       only the gates left four sink entries changed, and ``frozen`` failed.
+     - minor
+     - The exceptions name the four gates, the four removed buffers and the
+       four banks, under one reason.
+     - Sign-off ``frozen`` on ``acs_channel_eco4``.
+   * - P4
+     - The bank inputs meet hold at FF by about the 10 ps repair margin
+       (release 1.3's worst is +6.5 ps). A gate behind the bank's buffer
+       adds about 18 ps at FF, less about 3 ps from the buffer's lighter
+       load, so most of the 292 bank inputs would miss hold.
+     - minor
+     - The gate takes the buffer's place on the same feed net, so the bank
+       pin keeps its arrival. The feed net's other sinks are timed before
+       and after, and a hold buffer is added, and listed, only where a
+       measured path needs one.
+     - The bank pin arrival and bank input hold at SS and FF before and
+       after in the ECO record, which ``make eco4-layout`` prints; sign-off
+       timing on ``acs_channel_eco4`` and the flat timing.
+   * - P5
+     - The plan charged the enable path one gate delay. The gate's ``ENA``
+       setup is about 85 ps at SS against 50 ps at ``ce_in``, so the loss is
+       about 70 to 85 ps, and a ``ce_in`` path with less slack would fail at
+       the gate.
+     - minor
+     - Release 1.3's ``ce_in`` slacks are listed before the edit, and an
+       enable path left short is repaired in the stage.
+     - The ``ce_in`` and gate enable slacks before and after in the ECO
+       record; sign-off timing.
+   * - P6
+     - The top's GDS holds the partitions' shapes. Taken unchanged, release
+       1.3.1's top GDS would carry release 1.3's partitions without the
+       gates, while power and IR drop read the new partition.
+     - minor
+     - The top's GDS is streamed again with release 1.4's partition GDS, and
+       the configuration names it.
+     - The hand-off read-back, which counts the ring-bank gates in the
+       partition netlist and GDS (``make handoff-eco4``); sign-off
+       ``levels`` on ``breezeway_acs_eco4``.
+
+A second independent review was given only the requirements and the changed
+plan. It recomputed the power and the access rate as above, and found the
+function, the return to ``func``, the four-state start and the clock pin
+transition sound. Rows Q1 to Q8 are the faults that it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - Q1
+     - Four banks on one feed net would each add 4.1 fF at FF, about 8.8 ps
+       on every sink of that net. Bank inputs launched from other feed nets
+       would then hold by about 3 ps, and a hold buffer would make five
+       added cells against a goal of four, with no ``[frozen]`` exception
+       for it.
+     - serious
+     - Each bank has a feed net of its own in release 1.3 (``clknet_3_1_0``,
+       ``clknet_3_2_0``, ``clknet_3_3_0``, ``clknet_3_5_0``), read from the
+       database before the edit. The goals hold the counts that the stage
+       reports, and a repair cell, if a measured path needed one, would be
+       listed in the stage's report, the ``[frozen]`` exceptions and the
+       ``cells_added`` goal.
+     - The feed nets and their other sinks in the ECO record before and
+       after; sign-off ``frozen`` and ``goals`` on ``acs_channel_eco4``.
+   * - Q2
+     - ``bank_clock_enabled`` compares the gated clock with ``chip_enable``,
+       the net that drives the gate. A mutant that holds ``chip_enable`` high,
+       or decodes ``read_hit`` without the bank select, opens a bank on
+       every cycle or every read slot. The extra reads overwrite the read
+       register only after its word was taken, so the bench passes, and the
+       partition (18.4 mW) and the top (119.5 mW) still meet their goals.
+     - serious
+     - A second assertion in each bank, ``bank_access_named``, written from
+       the ring buffer's inputs: the enable rises only for a write or a read
+       that names the bank. The edge-count script also bounds each bank's
+       accesses by the schedule.
+     - Both hand mutants (enable tied high inside the wrapper, and
+       ``chip_enable`` held high) in ``make eco4-enable-mutant``, each
+       killed by its assertion; ``make bank-clock-duty``.
+   * - Q3
+     - The gate stands where the buffer was, so the whole wire from there to
+       the bank pin lies between the gate's clock and the bank. The enable
+       loss is then 76 to 115 ps, not 70 to 85 ps.
+     - minor
+     - The loss is stated as up to about 115 ps, and the enable slacks are
+       measured at the gates on the routed edit.
+     - The ``ENA`` slacks in the ECO record (least +220.6 ps at SS).
+   * - Q4
+     - The top's own share is 161.3 - 4 x 28.9 = 45.7 mW, so a partition at
+       18.9 mW meets its 19 mW goal while the top reads 121.3 mW and fails
+       its 120 mW goal.
+     - minor
+     - No change to the goals, which the release sets. Both are judged on
+       the same workload run, and the partition is expected at 17.3 mW.
+     - Sign-off ``goals`` on both levels.
+   * - Q5
+     - The top was to be checked against release 1.3.1's digest, which no
+       file held. A check of the DEF that the same run had just built would
+       compare it with itself.
+     - minor
+     - ``eco/release_1_3_1_layouts.sha256`` holds the digest of the top DEF
+       of release 1.3.1's release run, and the stage checks against it.
+     - The digest check of ``make eco4-top``, with a changed DEF that must
+       fail it.
+   * - Q6
+     - The top's configuration has no ``[frozen]`` table, against the rule
+       that an ECO's configuration has one, and its design might still name
+       release 1.3.1's RTL, whose bench runs ungated banks.
+     - minor
+     - No ``[frozen]`` table, for the reason of P1. The configuration
+       includes the top's locked limits and names the RTL with the
+       patches of releases 1.1, 1.3.1 and 1.4.
+     - Sign-off ``lock``, ``design`` and ``bench`` on
+       ``breezeway_acs_eco4``.
+   * - Q7
+     - The list of points that differ did not stop the stage. If the
+       equivalence run did not compare the banks' clock pins, nothing of
+       the gates' wiring would be shown to differ.
+     - minor
+     - The stage stops unless the four banks' ``clk`` pins are among the
+       points that differ.
+     - ``make eco4-differences``.
+   * - Q8
+     - Release 1.3's partition is filled, and an ``ICGx8DC`` (2.592 um) is
+       wider than a ``BUFx16f`` (1.188 um). Placed without taking fill out,
+       the gate would overlap fill or move a neighbour.
+     - minor
+     - The stage takes fill out before the edit, legalizes the gates alone
+       with every other cell locked, and fills again after routing. Fill is
+       left out of the cell counts.
+     - The gates' places in the ECO record; sign-off ``placement``,
+       ``frozen`` and ``goals``.

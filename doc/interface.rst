@@ -332,6 +332,11 @@ dropped with the dump overrun bit set, so the first frame of the integration
 that software asked for can carry the overrun bit and a sequence number other
 than 0. Release 1.3.1 keeps every channel disabled until ``CTRL`` is written.
 
+Release 1.4 changes nothing that software sees. ``ID`` stays 0x4143_5302, and
+the register map, the reset values and the frames are those of release 1.3.1.
+Release 1.4 is told apart by its hand-off alone, whose read-back counts the
+four ring-bank clock gates in each partition netlist, and not by any register.
+
 .. list-table:: Access results
    :header-rows: 1
    :widths: 44 12 44

@@ -1771,3 +1771,164 @@ via failed on M6, V6 and M7. The configuration also holds the cells added,
 removed, resized and moved to 0 and the nets rerouted to the edit's count,
 and ``make eco3-changes`` compares the names of the nets that differ between
 the start and the final DEF with the edit's list.
+
+
+Release 1.4: ring-bank clock gating in the partition
+====================================================
+
+Release 1.4 gates the clock of each ring bank with the bank's own chip enable
+in the four partitions of the 1.125 GHz product, as release 1.1 did for the lag
+memories at the top. In release 1.3.1 ``acs_sram_sp`` ties the macro's ``clk``
+to ``core_clk``, so every bank takes every edge, although it is accessed in
+fewer than one cycle in twenty. The change is a functional ECO on release 1.3's
+routed spared partition, and the top keeps release 1.3.1's routed layout.
+Nothing that software sees changes (``doc/interface.rst``). The 1,250 MHz grade
+stays release 1.2's and is not gated.
+
+Power
+-----
+
+The Liberty view of ``fakeram7_128x64`` charges 1.345 pJ on each rising and
+each falling edge of ``clk``, whether ``ce_in`` is high or not. A bank
+therefore takes 2 × 1.345 pJ × 1.125 GHz = 3.03 mW, a partition 12.1 mW and
+the sixteen banks of the block 48.4 mW.
+
+Window fetch reads the reference and delayed streams in slots 0 and 5 of each
+16-cycle frame (0.125 a cycle) and the priming stream in slot 10 during the
+last 191 of the 2,048 cycles of a replay (0.0058). The writer stores one word
+every 65.5 cycles (0.0153). Each access goes to one bank, so a partition makes
+0.146 bank accesses a cycle and a bank is clocked in 3.7% of cycles. The reads
+are counted as if the correlator never idled, which overstates the accesses of
+the workload run. The four banks then keep
+0.146 × 2.69 pJ × 1.125 GHz = 0.44 mW of their 12.1 mW, which saves about
+11.65 mW a partition and 46.6 mW for the block. On the workload run the
+partition drops from 28.9 mW to about 17.3 mW, and the top from 161.3 mW to
+about 161.3 - 4 × 11.65 = 114.7 mW. These figures rest on the macro's view and
+are estimates.
+
+Bank clock gates
+----------------
+
+The RTL change is ``eco/ring_bank_clock_gating.patch``, which make applies to a
+copy of ``rtl/`` after the patches of releases 1.1 and 1.3.1. It touches the
+partition alone. In ``acs_ring_buffer`` each bank's ``clk`` comes from its own
+``acs_memory_clock_gate`` (``u_bank_gate``, release 1.1's wrapper of
+``ICGx8DC_ASAP7_75t_L``). The gate is enabled by the bank's ``chip_enable``
+(``write_hit || read_hit``), and its test enable is ``scan_en``, which
+``acs_correlator`` passes to the ring buffer as to the engines' gates.
+
+``chip_enable`` is the net that drives ``ce_in``. The gate and the macro sample
+it at the same rising edge, and the macro acts only on an edge with ``ce_in``
+high, so the read register of an idle bank holds as before and the function is
+the same cycle for cycle. ``return_bank`` stays on the ungated clock. In
+``shift`` every bank takes each edge, as in release 1.3.1. Each bank carries
+two assertions. ``bank_clock_enabled`` holds that in ``func`` after reset the
+gated clock rises only with ``chip_enable`` high, and ``bank_access_named``,
+written from the ring buffer's inputs, holds that ``chip_enable`` rises only
+for a write or a read that names the bank. The second catches an enable that
+is wrong at its source, which the first can't see.
+
+ECO steps
+---------
+
+The partition's new level, ``acs_channel_eco4``, has its own stage
+(``flow/acs_channel_eco4``) and starts from release 1.3's routed spared
+partition (``acs_channel_eco2``) as make rebuilds it.
+
+1. The rebuilt DEF is checked against release 1.3's digests
+   (``eco/release_1_3_layouts.sha256``), and the stage stops on any difference.
+2. An equivalence run of release 1.3's partition netlist against the patched
+   RTL lists the points that differ. The stage stops unless the four banks'
+   ``clk`` pins are among them. The run's diagnosis also lists the banks'
+   other pins and the registers that take their read data, and leaves some
+   points undecided, whose count is printed with the list.
+3. The edit script takes fill out, then finds each bank, its clock buffer
+   (``clock_macro_N``), the buffer's feed net, the bank's chip-enable net (the
+   net on its ``ce_in`` pin) and the ``scan_en`` net nearest the buffer by
+   query. It removes the buffer and puts the gate in its place on the same
+   feed net, and lists every cell and connection that it changes. The gate
+   (2.592 um) is wider than the buffer (1.188 um), so the gates alone are
+   legalized, with every other cell locked. No other cell is moved, and the
+   spares stay unused. A hold buffer or an enable repair is added only where a
+   measured path needs it, and is then listed in the stage's report, the
+   ``[frozen]`` exceptions and the ``cells_added`` goal.
+4. The edited netlist is proved equal to the patched RTL before any routing.
+5. The touched nets, and the nets whose M1 or M2 wires reach over a gate, are
+   routed on the partition's layers (M2 to M5, clock nets on M4 and M5, with
+   M1 pins) in a session in which every other net keeps its wires.
+6. Timing at SS and FF, fill, the GDS, the abstract, the Liberty views at the
+   three corners (each corner in a run of its own) and the SPEF follow.
+
+Each bank's 73 inputs meet hold at FF by about the flow's 10 ps margin. A gate
+behind the buffer would add about 18 ps at FF and break hold on most of them,
+whereas in the buffer's place it keeps the bank pin's release 1.3 arrival
+within a few picoseconds. Its clock pin loads the feed net with 5.75 fF at SS
+against the buffer's 2.26 fF, so the feed net's other sinks are timed before
+and after (``runs/r16_eco1_gates.rst`` shows a feed net slowed by gate loads).
+Each bank has a feed net of its own in release 1.3, so one net takes one gate
+load. The enable is now timed at the gate, whose ``ENA`` setup is about 85 ps at
+SS against 50 ps at ``ce_in``, and whose clock comes a gate delay and the whole
+wire to the bank earlier. An enable path loses up to about 115 ps, so release
+1.3's ``ce_in`` slacks are listed before the edit and the gates' ``ENA`` slacks
+after it.
+
+Top
+---
+
+The top of release 1.4, ``breezeway_acs_eco4``, is release 1.3.1's routed top
+DEF unchanged, which the stage checks against the digest of release 1.3.1's
+release run (``eco/release_1_3_1_layouts.sha256``). A copy of the DEF with one
+wire moved must fail that check first. Its GDS
+is streamed again with release 1.4's partition GDS, because it holds the
+partitions' shapes. The top is signed off as a level of its own, since its
+timing, power, IR drop and level checks read the new partition.
+
+Sign-off
+--------
+
+``signoff/acs_channel_eco4.toml`` includes the partition's locked limits and
+names the patched RTL. Its ``[frozen]`` table starts from release 1.3's routed
+spared partition and keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``clock_tree``. The ``clock_tree`` key lists each sink with
+its driver, so the exceptions name the four gates, the four removed buffers and
+the four banks. ``signoff/breezeway_acs_eco4.toml`` keeps the modes,
+constraints, crossings, allowances, port budgets and bump feed points of
+``breezeway_acs_eco3.toml`` and release 1.3.1's patched testbench copy, and
+reads release 1.4's partition views. It has no ``[frozen]`` table, because its
+DEF is release 1.3.1's file and the check needs a start that differs from it.
+The stage's digest check stands for it. The partition's goals are ``power_mw``
+at most 19, ``cells_moved`` 0 and ``cells_removed`` and ``cells_added`` at most
+4 (fill left out), and the top's goal is ``power_mw`` at most 120. The goals
+are set by the release and were not made to agree: the top's own cells take
+about 161.3 - 4 × 28.9 = 45.7 mW, so four partitions near 19 mW would put the
+top over 120 mW. Both are judged on the same workload run.
+
+Verification
+------------
+
+Release 1.3.1's bench (the locked testbench with its release 1.3.1 patch and
+cases) runs unchanged on the patched RTL and on both partition netlists. The
+bench reads only ports and can't see a gate that stays open, which the
+assertions cover on the RTL. Two mutants applied by hand must be killed: the
+gate's enable tied high inside the wrapper (by ``bank_clock_enabled``) and
+``chip_enable`` held high (by ``bank_access_named``). The partition's drawn
+mutants include the patched ring buffer and gate wrapper. The project's own
+script counts each bank's clock edges and accesses on the release 1.4
+partition netlist in the workload run and prints each bank's count and duty.
+It fails when a bank takes an edge without an access, which an ungated bank
+does, and when a channel's accesses exceed the schedule's bound.
+Scan shift is simulated on that netlist with every bank clock pin rising on
+each shift edge. The clock figures count the gated bank pins, and IR drop and
+the other own checks run as for release 1.3.1.
+
+====================================  ================  ========================================
+Figure                                Release 1.3.1     Release 1.4 target
+====================================  ================  ========================================
+Partition power, workload run         28.9 mW           at most 19 mW (about 17.3 mW estimated)
+Top power, workload run               161.3 mW          at most 120 mW (about 115 mW estimated)
+Ring-bank clock edges                 every cycle       one per access, 3.7% of cycles a bank
+Core insertion at SS                  513.5 ps          at most 595 ps, with the gated bank pins
+Core skew at SS, partition and block  42.5 ps, 76.6 ps  at most 80 ps and 100 ps, as above
+Static IR drop, partition and top     0.53%, 1.66%      at most 1% and 2%, expected lower
+Every other limit and goal            met               met, reported against release 1.3.1
+====================================  ================  ========================================
