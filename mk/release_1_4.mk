@@ -191,3 +191,21 @@ $(ECO4_TOP)/final.gds: $(ECO3)/final.def $(ECO4_TOP_DIGEST) $(ECO4)/final.gds $(
 	cp $(ECO3)/final.def $(ECO4_TOP_RESULTS)/6_final.def
 	$(orfs_eco4_top) do-gds > $(ECO4_TOP)/gds.log 2>&1 || { tail -n 30 $(ECO4_TOP)/gds.log; exit 1; }
 	cp $(ECO4_TOP_RESULTS)/6_final.gds $@
+
+# cells and nets that the edit altered, from the start and final DEF: the four gates added and the four buffers
+# removed, no cell resized or moved, and every net that differs listed by the edit or the held route, which a list
+# short of one of them must fail first
+.PHONY: eco4-changes
+eco4-changes: $(ECO4)/final.def
+	python3 scripts/eco_changes.py $(ECO4_START)/final.def $< > $(ECO4)/changes.txt
+	head -n 2 $(ECO4)/changes.txt
+	grep -q '^cells added 4, removed 4, resized 0, moved 0;' $(ECO4)/changes.txt || { echo "FAIL the edit altered other cells"; exit 1; }
+	grep '^\(added\|removed\) ' $(ECO4)/changes.txt
+	awk '/^(new net|rerouted) / { print $$NF }' $(ECO4)/changes.txt | sort > $(ECO4)/changed_nets.txt
+	cat $(ECO4_RESULTS)/routed_nets.txt $(ECO4_RESULTS)/released_nets.txt | sort -u > $(ECO4)/listed_nets.txt
+	grep -vxF "$$(head -n 1 $(ECO4)/changed_nets.txt)" $(ECO4)/listed_nets.txt > $(ECO4)/short_list.txt
+	comm -23 $(ECO4)/changed_nets.txt $(ECO4)/short_list.txt | grep -q . \
+	  || { echo "FAIL a list short of one changed net passes"; exit 1; }
+	comm -23 $(ECO4)/changed_nets.txt $(ECO4)/listed_nets.txt > $(ECO4)/unlisted_nets.txt
+	test ! -s $(ECO4)/unlisted_nets.txt || { echo "FAIL nets differ that the edit did not list:"; cat $(ECO4)/unlisted_nets.txt; exit 1; }
+	echo "eco4: $$(wc -l < $(ECO4)/changed_nets.txt) nets differ, all listed by the edit or the held route ($$(wc -l < $(ECO4)/listed_nets.txt) listed)"

@@ -41,6 +41,20 @@ acs_channel_eco2,setup_slack_ns,0.019995
 acs_channel_eco2,synth_cells,24804
 acs_channel_eco2,timed_endpoints,25347
 acs_channel_eco2,wire_length_um,129211
+acs_channel_eco4,bench_block_cycles,8192
+acs_channel_eco4,cell_area_um2,4415.82
+acs_channel_eco4,core_area_um2,10916.7
+acs_channel_eco4,die_area_um2,11376.8
+acs_channel_eco4,excepted_endpoints,194
+acs_channel_eco4,exceptions,23
+acs_channel_eco4,hold_slack_ns,0.006502
+acs_channel_eco4,max_delays_ns,0.8
+acs_channel_eco4,period_ns,0.88889
+acs_channel_eco4,power_mw,16.9153
+acs_channel_eco4,setup_slack_ns,0.020058
+acs_channel_eco4,synth_cells,24851
+acs_channel_eco4,timed_endpoints,25355
+acs_channel_eco4,wire_length_um,129362
 breezeway_acs,bench_block_cycles,8192
 breezeway_acs,cell_area_um2,2499.96
 breezeway_acs,core_area_um2,95996.2
