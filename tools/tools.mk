@@ -105,3 +105,10 @@ define simulate_scan_shift
 $(call scan_shift_run,$(1),$(2)) || { tail -n 30 $(1)/sim.log; exit 1; }
 grep -E '^(chain|SCAN-SHIFT PASS)' $(1)/sim.log
 endef
+
+# a testbench run of a top from files.f and plusargs.txt in its folder, logged to sim.log there. The caller judges
+# the log, so a run that must fail can use it alone.
+define simulate_bench
+$(POPPY) sim -f $(1)/files.f -nospecify --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 \
+	$$(cat $(1)/plusargs.txt) > $(1)/sim.log 2>&1
+endef
