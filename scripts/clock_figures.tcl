@@ -136,6 +136,81 @@ foreach pin $memory_pins {
 close $table
 report "core_clk reaches $timed of [llength $memory_pins] memory clock pins"
 
+# the cell that drives a clock pin, past buffers and inverters: {gate name master}, {cell name master} or {port name}
+proc clock_source {pin} {
+  set current $pin
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $current]
+    if {[llength $net] != 1} {
+      return [list open [get_full_name $current]]
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+      set ports [get_ports -quiet -of_objects $net]
+      return [list port [expr {[llength $ports] == 1 ? [get_full_name $ports] : [get_full_name $net]}]]
+    }
+    if {[llength $drivers] != 1} {
+      return [list open [get_full_name $net]]
+    }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[regexp {^ICG} $master]} {
+      return [list gate [get_full_name $cell] $master]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [list cell [get_full_name $cell] $master]
+    }
+    set current [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return [list open [get_full_name $current]]
+}
+
+# memory clock pins that a clock gate of their own must drive, such as the ring banks' from release 1.4 on, with
+# the number of them that the level holds
+set verdict "figures over their limits"
+set gated_pattern [setting GATED_PINS ""]
+if {$gated_pattern ne ""} {
+  set gated_count [setting GATED_COUNT ""]
+  if {![string is digit -strict $gated_count]} {
+    fail "GATED_PINS needs GATED_COUNT, the number of such pins, not '$gated_count'"
+  }
+  set gated_pins {}
+  foreach pin [memory_clock_pins] {
+    if {[string match $gated_pattern [get_full_name $pin]]} {
+      dict set gated_pins [get_full_name $pin] $pin
+    }
+  }
+  report "clock gate of each memory clock pin named $gated_pattern"
+  set gated 0
+  foreach name [lsort -dictionary [dict keys $gated_pins]] {
+    set source [clock_source [dict get $gated_pins $name]]
+    lassign $source kind driver master
+    switch $kind {
+      gate {
+        report [format "%-58s %s (%s)" $name $driver $master]
+        incr gated
+      }
+      cell {
+        report "FAIL $name is clocked through $driver ($master), not through a clock gate"
+      }
+      port {
+        report "FAIL $name is clocked from $driver through buffers and inverters alone, not through a clock gate"
+      }
+      default {
+        report "FAIL $name is clocked from $driver, which no single cell drives"
+      }
+    }
+  }
+  report "$gated of [dict size $gated_pins] memory clock pins named $gated_pattern are driven through a clock gate,\
+    $gated_count expected"
+  if {[dict size $gated_pins] != $gated_count} {
+    report "FAIL [dict size $gated_pins] memory clock pins named $gated_pattern, not $gated_count"
+    incr misses
+  }
+  incr misses [expr {[dict size $gated_pins] - $gated}]
+  set verdict "figures over their limits or memory clock pins without their gate"
+}
+
 # each memory clock pin's arrival beside that of another run, such as the release before an ECO
 set reference [setting REFERENCE ""]
 if {$reference ne ""} {
@@ -185,4 +260,4 @@ if {$reference ne ""} {
   report [format "largest change %+.1f ps at the slow corner and %+.1f ps at the fast one" {*}$largest]
 }
 
-finish_report $misses
+finish_report $misses $verdict
