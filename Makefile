@@ -332,6 +332,7 @@ ci:
 	$(MAKE) ci-1250
 	$(MAKE) ci-eco2
 	$(MAKE) ci-eco3
+	$(MAKE) ci-eco4
 
 # release 1.3's configurations include the locked limits; their designs and benches are release 1.1's, which ci-eco1
 # runs
@@ -370,12 +371,12 @@ $(GRADE_BENCH_COPY) &: $(GRADE_BENCH)/tb.inputs
 	patch -p1 -d $(GRADE_BENCH) --batch --fuzz=0 --no-backup-if-mismatch < $(GRADE_BENCH_PATCH) \
 	  || { rm -rf $(GRADE_BENCH)/tb; exit 1; }
 
-# release 1.1 on the patched RTL: its own bench and mutants, synthesis and equivalence, reset and latency
+# release 1.1 on the patched RTL: its own bench, synthesis and equivalence, reset and latency. Its mutants run in
+# make signoff alone, within the whole sign-off of breezeway_acs_eco1, because release 1.3.1's draw in ci-eco3 holds
+# the same 51 mutants on the same lines and CI keeps to about 20 minutes with release 1.4's draw.
 .PHONY: ci-eco1
-# The top's mutants run on the patched RTL only: the released RTL and bench are locked, and the patched draw
-# holds all but one of the released draw's mutants.
 ci-eco1: eco1-rtl
-	signoff run signoff/breezeway_acs_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci_eco1 -j $(FLOW_THREADS)
+	signoff run signoff/breezeway_acs_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j $(FLOW_THREADS)
 	$(MAKE) eco1-synth eco1-equivalence latency-eco1 reset-x-eco1
 
 # both levels to the GDS and the release 1.1 ECO on the top, then one whole sign-off at a time, the partition
@@ -386,14 +387,15 @@ OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-t
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
-# The releases' chain (partition, top, ECO, the spare stages of both levels, then the metal change on the spare top)
-# and the grade's (partition, top) build side by side, each at FLOW_THREADS, in two makes of their own: the flow's
-# make runs its steps in order only without a job server. The release netlists that the grade places are made
-# first, and the grade's make takes them as they stand.
+# The releases' chain (partition, top, ECO, the spare stages of both levels, the metal change on the spare top, then
+# the gated partition and its top) and the grade's (partition, top) build side by side, each at FLOW_THREADS, in two
+# makes of their own: the flow's make runs its steps in order only without a job server. The release netlists that the
+# grade places are made first, and the grade's make takes them as they stand.
 .PHONY: signoff-layouts signoff-layouts-release signoff-layouts-grade
 signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1 \
 	handoff-cells-eco1 eco2-layout eco2-changes eco2-equivalence handoff-eco2 eco3-synth eco3-differences \
-	eco3-bench eco3-equivalence eco3-layout eco3-changes handoff-eco3
+	eco3-bench eco3-equivalence eco3-layout eco3-changes handoff-eco3 eco4-synth eco4-differences eco4-equivalence \
+	eco4-layout eco4-changes eco4-top handoff-eco4
 signoff-layouts-grade: grade-bench grade-layout equivalence-1250 handoff-1250
 
 signoff-layouts:
@@ -408,13 +410,15 @@ signoff-layouts:
 	grep -h -E '^(FAIL|SIGNOFF|latency|cells added)|views read back|MANIFEST' build/layouts_release.log build/layouts_grade.log || true; \
 	exit $$status
 
-# The own checks that read only the layouts run beside the eight sign-offs, which run one at a time, and the
+# The own checks that read only the layouts run beside the ten sign-offs, which run one at a time, and the
 # current figures, which read the sign-offs' IR analysis, after them.
-OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250 current-density-eco2 current-density-eco3
+OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250 current-density-eco2 current-density-eco3 \
+	current-density-eco4
 
 signoff: signoff-layouts
 	status=0; \
-	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR),$(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250) $(OWN_CHECKS_ECO2) $(OWN_CHECKS_ECO3)) \
+	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR),$(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250) $(OWN_CHECKS_ECO2) $(OWN_CHECKS_ECO3) \
+	  $(OWN_CHECKS_ECO4) eco4-enable-mutant bank-clock-duty) \
 	  > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/acs_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -424,6 +428,8 @@ signoff: signoff-layouts
 	signoff run signoff/acs_channel_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco3.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/acs_channel_eco4.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs_eco4.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat build/own_checks.log; \
 	$(MAKE) -k $(OWN_CHECKS_IR) || status=1; \
