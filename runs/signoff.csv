@@ -125,3 +125,17 @@ breezeway_acs_eco3,setup_slack_ns,0.033279
 breezeway_acs_eco3,synth_cells,9993
 breezeway_acs_eco3,timed_endpoints,10612
 breezeway_acs_eco3,wire_length_um,310475
+breezeway_acs_eco4,bench_block_cycles,8192
+breezeway_acs_eco4,cell_area_um2,2566.85
+breezeway_acs_eco4,core_area_um2,95996.2
+breezeway_acs_eco4,die_area_um2,97804.1
+breezeway_acs_eco4,excepted_endpoints,362
+breezeway_acs_eco4,exceptions,38
+breezeway_acs_eco4,hold_slack_ns,0.006231
+breezeway_acs_eco4,max_delays_ns,0.8
+breezeway_acs_eco4,period_ns,0.88889
+breezeway_acs_eco4,power_mw,113.233
+breezeway_acs_eco4,setup_slack_ns,0.023249
+breezeway_acs_eco4,synth_cells,9993
+breezeway_acs_eco4,timed_endpoints,10612
+breezeway_acs_eco4,wire_length_um,310475
