@@ -360,6 +360,46 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r25
+     - before ``a1f9278``
+     - acs_channel_eco4
+     - ring-bank gates, held route with touched nets only (seven M2 violations at three gates)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 7
+     - 11,377 die
+   * - r25
+     - ``a1f9278``
+     - acs_channel_eco4
+     - ring-bank gates, held route with the nets over the gates, GDS and views
+     - +14.9 (func, stage's extraction)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 11,377 die
+   * - r25
+     - ``3fa7b32``
+     - acs_channel_eco4
+     - ring-bank gates, sign-off with ``--record``
+     - +20.1 (all modes and corners)
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 11,377 die
+   * - r25
+     - ``498ca8d``
+     - breezeway_acs_eco4
+     - release 1.3.1's top with the gated partitions, GDS and sign-off with ``--record``
+     - +23.2 (all modes and corners)
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -420,3 +460,6 @@ Records
   releases 1.0.1, 1.1, 1.2 and 1.3 and the metal change and signed off all
   eight configurations, with release 1.3 against release 1.3.1.
 - ``mutants.rst``: the surviving mutants and the tests that answer them.
+- ``r25_ring_bank_gates.rst``: the ring-bank clock gates of release 1.4 on
+  release 1.3's partition, the points that differ, the held route, the bank
+  pins before and after, and the sign-off of both release 1.4 levels.
