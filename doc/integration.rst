@@ -754,11 +754,107 @@ cells other than ties whose output drives a net in the top's netlist, which
 must be 12 and is 0 in release 1.3's views (``make handoff-cells-eco3``).
 
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3.1 with the clock of each ring bank gated by the
+bank's own chip enable, in all four partitions. In each partition the four
+clock buffers of the banks (``BUFx16f_ASAP7_75t_L``) give their places to
+four clock gates (``ICGx8DC_ASAP7_75t_L``, ``g_bank[k].u_bank_gate.u_icg``),
+fed from the same clock nets. The top is release 1.3.1's routed top, whose DEF
+the stage checks against the digest of release 1.3.1's release run. The
+outline, pins, pin order, layers, bump array and supply pins of both levels
+are release 1.3.1's, so the chip swaps the partition's views and the top's GDS
+and keeps the floorplan.
+
+Masks
+-----
+
+The masks that change are the partition's. Its base layers change where four
+cells are added and four removed and where 26 fill and decap cells around the
+gates changed, and its metal changes on the 26 nets that were routed
+again on M2 to M5, with their vias. No other cell is resized or moved
+(``runs/r25_ring_bank_gates.rst``). The top's own shapes are release 1.3.1's,
+and its GDS is streamed again from the same DEF with release 1.4's partition
+GDS merged in, so it differs from release 1.3.1's only inside the four
+partitions. That last point follows from the stream and was not checked by a
+comparison of the two GDS files.
+
+Power and currents
+------------------
+
+On the workload run each partition takes 16.92 mW (release 1.3.1: 28.93 mW)
+and the top 113.23 mW (161.29 mW), from the sign-offs of both levels
+(``runs/r25_ring_bank_gates.rst``). The top's IR analysis solves each rail at
+113.23 mW and 0.7 V, so each rail carries 161.8 mA (230.4 mA in release
+1.3.1), and the 28 bumps of a rail carry 5.78 mA on average (8.23 mA).
+``make current-density-eco4`` on both sign-offs' IR analysis, run in the
+working tree before the release run, gives the worst bump at 10.04 mA on VDD
+and 10.49 mA on VSS (12.7 mA and 14.7 mA in release 1.3.1), and 24.16 mA per
+rail in a partition at 16.92 mW.
+
+The static drop reads 1.00% at the top (0.97% on VDD, 1.00% on VSS) and 0.26%
+in the partition (0.25% on VDD, 0.26% on VSS), against 1.66% and 0.53% in
+release 1.3.1. The sum, 1.26%, is an upper bound and leaves at least 1.74% of
+the 3%. Power, currents and drop rest on the typical-only views of the ring
+banks and lag memories and are estimates.
+
+Clocks, scan and software
+-------------------------
+
+Each bank's ``clk`` pin arrives 2 to 7 ps later at FF and 8 to 15 ps later at
+SS than in release 1.3. The block's core insertion stays at 513.6 ps at SS and
+349.7 ps at FF, and the core skew over the whole block reads 66.2 ps at SS and
+58.6 ps at FF, from flat timing of release 1.4's partition inside release
+1.3.1's top on the working tree before the release run
+(``make clock-figures-eco4``). In ``shift``, ``scan_en`` opens every bank's
+gate, so each bank's ``clk`` rises on each shift edge, and the project's scan
+shift simulation (``make scan-shift-eco4``) checks that on all 16 banks.
+
+Software sees no change. ``ID`` reads 0x4143_5302, and the register map,
+the reset values and the frames are release 1.3.1's (*Breezeway-ACS
+Interfaces*, Register port), so no register tells release 1.4 from release
+1.3.1.
+
+Hand-off
+--------
+
+``make handoff-eco4`` writes release 1.4's views to ``build/handoff_eco4`` in
+the form of the table under Views, with the release column reading
+``1.4 (ring-bank clock gating)``. The partition's views come from its release
+1.4 layout. The top's LEF, Liberty views, netlist and SPEF are release
+1.3.1's files, and its GDS is the one streamed again. The read-back is
+release 1.3.1's, and it also counts the ring-bank gates in the partition's
+netlist, four ``ICGx8DC_ASAP7_75t_L`` named ``*u_ring*g_bank*u_bank_gate*``,
+which must be 4 and is 0 in release 1.3.1's views (``make
+handoff-cells-eco4``). This count is how a release 1.4 hand-off is told apart.
+
+The top's SDC files are release 1.3.1's, line for line. The partition's
+standalone SDC of both modes differs from release 1.3.1's (and release 1.3's)
+in one thing, the reference pin of its ``core_clk`` port budgets, which the
+sign-off's helper takes as the register clock pin nearest the mean arrival of
+the final tree. Every budget's value and the lane clocks' reference pins are
+unchanged.
+
+=====================  =====================================================================
+Release                ``core_clk`` reference pin of ``acs_channel.func.sdc`` and ``.shift.sdc``
+=====================  =====================================================================
+1.3 and 1.3.1          ``u_correlator.g_engine[13].u_engine.tap[1][10][1]$_DFFE_PP_/CLK``
+1.4                    ``u_correlator.g_engine[11].u_engine.g_pair[1].g_lane[1].operand[0]$_DFF_P_/CLK``
+=====================  =====================================================================
+
+In ``func`` the pin is named by the budgets of ``psum_*``, ``status_*``,
+``cfg_enable`` and ``scan_in*``, and in ``shift`` by the budgets of every
+``core_clk`` port. Chip integration must take the partition's SDC with its
+other views of release 1.4.
+
+
 Status
 ======
 
 Both levels are signed off. The README names the release, the run that signed
-it off and its record in ``runs/``. Some figures rest on views that are
+it off and its record in ``runs/``. Release 1.4's levels passed their sign-off
+on the working tree before its release run. Some figures rest on views that are
 estimates. The lag memories (``fakeregfile_128x64``) and ring banks
 (``fakeram7_128x64``) have a typical view only, which serves at every corner
 with twice the cells' derate, and their power is that view's plus the 1.5 mW

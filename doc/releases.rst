@@ -33,13 +33,19 @@ at" column, with an empty ``build/``.
      - Signed off at
      - Release run
      - What it is
-   * - 1.3.1
-     - given in ``runs/r24_release_1_3_1.rst``
+   * - 1.4
+     - named in its release run
      - the same commit
+     - ``runs/r26_release_1_4.rst``
+     - Release 1.3.1 with each ring bank's clock gated by its own chip
+       enable, an ECO on release 1.3's routed partition, the 1.125 GHz
+       product
+   * - 1.3.1
+     - ``e1478ba``
+     - ``e1478ba``
      - ``runs/r24_release_1_3_1.rst``
      - Release 1.3 with ``CTRL`` resetting to 0x0 and ``ID`` 0x4143_5302, a
-       metal-only change on release 1.3's spares at the top, the 1.125 GHz
-       product
+       metal-only change on release 1.3's spares at the top
    * - 1.3
      - ``22b4d8f``
      - ``22b4d8f``
@@ -71,9 +77,172 @@ at" column, with an empty ``build/``.
 
 Each release's figures are given in its section: release 1.0.1's for every
 target, from the run that each row names; release 1.1's for the figures that
-it changed; the 1,250 MHz grade's in release 1.2; and release 1.3's beside
-release 1.1's. A status of "met" means the figure is within its limit, and
+it changed; the 1,250 MHz grade's in release 1.2; release 1.3's beside
+release 1.1's; and those of releases 1.3.1 and 1.4 beside the release before
+each. A status of "met" means the figure is within its limit, and
 "measured" that the target has no limit.
+
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3.1 with the clock of each ring bank gated by the
+bank's own chip enable, in the four partitions of the 1.125 GHz product. The
+gates take the places of the banks' clock buffers in release 1.3's routed
+spared partition, and the top is release 1.3.1's routed top, as it stands.
+Nothing that software sees changes, and ``ID`` still reads 0x4143_5302. The
+1,250 MHz grade stays release 1.2's and is not gated. The release commit and
+the figures of its release run are in ``runs/r26_release_1_4.rst``. The
+figures below marked *checks* come from release 1.4's own target scripts, and
+those marked *sign-off* from the reports of the sign-offs recorded in ``r25``
+that ``runs/signoff.csv`` does not hold, all run on the working tree before
+the release run.
+
+What it changed
+---------------
+
+The RTL change (``eco/ring_bank_clock_gating.patch``) applies after the
+patches of releases 1.1 and 1.3.1 to a copy of ``rtl/`` (``make eco4-rtl``).
+In ``acs_ring_buffer`` each bank's ``clk`` comes from its own
+``acs_memory_clock_gate`` (``g_bank[k].u_bank_gate``, an
+``ICGx8DC_ASAP7_75t_L``), enabled by the net on the bank's ``ce_in`` and
+opened by ``scan_en`` in test. Each bank carries the assertions
+``bank_clock_enabled`` and ``bank_access_named``. The bench is release
+1.3.1's patched copy with its cases, unchanged.
+
+The ECO stage (``flow/acs_channel_eco4/``, ``doc/plan.rst``, Release 1.4)
+checks release 1.3's rebuilt partition DEF against
+``eco/release_1_3_layouts.sha256``, lists the points that differ and stops
+unless the four banks' ``clk`` pins are among them, removes the four clock
+buffers and puts each gate in its buffer's place on the same feed net, proves
+the edited netlist equal to the patched RTL, routes the touched nets and the
+nets whose low wires cross a gate on M2 to M5 with every other net held, then
+times both modes, fills, checks the antennas, and writes the GDS and views.
+Four cells are added and four removed, none is resized or moved, 26 nets are
+rerouted and 26 fill and decap cells change. No hold buffer or enable repair
+was needed. The top's stage (``make eco4-top``) checks release 1.3.1's top DEF
+against ``eco/release_1_3_1_layouts.sha256`` and streams its GDS again with
+the new partition's.
+
+``signoff/acs_channel_eco4.toml`` has a ``[frozen]`` table that starts from
+release 1.3's routed spared partition and keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement`` and ``clock_tree``, with the four
+gates, the four removed buffers and the four banks as exceptions, and the
+goals ``power_mw`` at most 19, ``cells_moved`` 0 and ``cells_added`` and
+``cells_removed`` at most 4. ``signoff/breezeway_acs_eco4.toml`` keeps release
+1.3.1's top configuration, reads release 1.4's partition views, has no
+``[frozen]`` table because its DEF is release 1.3.1's own file, and has the
+goal ``power_mw`` at most 120.
+
+What it holds: the patch, the ECO stage with its make rules in ``mk/``, the
+difference list (``make eco4-differences``), the proof of the edited netlist
+(``make eco4-equivalence``), the cells and nets that differ
+(``make eco4-changes``), the top's GDS (``make eco4-top``), the own checks on
+the gated partition inside release 1.3.1's top (``own-checks-eco4``), with
+clock figures that require each bank's ``clk`` to be driven through a gate
+and a scan shift that watches every bank clock, the two hand-applied enable
+mutants (``make eco4-enable-mutant``), the count of each bank's clock edges
+and accesses in the workload run (``make bank-clock-duty``), and the hand-off
+(``make handoff-eco4``) with a count of the ring-bank gates in the partition
+netlist (4, against 0 in release 1.3.1's). The plan's review is in
+``doc/design_review.rst`` (P1 to P6, Q1 to Q8), and the run record of the
+stage is ``runs/r25_ring_bank_gates.rst``.
+
+Closed: the ring banks' clock power, which took 3.03 mW a bank on every edge,
+sign-off of the gated partition and of the top around it in every mode and
+corner, the review of the plan, and a scan shift of the gated partition's own
+final netlist inside the top (release 1.3's shift ran the release's placed
+partition netlist).
+
+Figures
+-------
+
+Both levels passed their sign-off with ``--record``
+(``runs/r25_ring_bank_gates.rst``). The partition takes 16.92 mW on the
+workload run against its goal of 19 mW, and the top 113.23 mW against its goal
+of 120 mW and the limit of 185 mW. Power and IR drop rest on the typical-only
+views of the ring banks and lag memories and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 48 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Status
+     - Run
+   * - Power, workload run (release 1.4)
+     - 19 mW partition, 120 mW top
+     - partition 16.92 mW (release 1.3: 28.93 mW); top 113.23 mW (release
+       1.3.1: 161.29 mW)
+     - met
+     - signoff.csv, r25
+   * - Core clock, setup and hold, all modes and corners
+     - 888.89 ps
+     - partition: setup +20.1 ps, hold +6.5 ps (release 1.3: +20.0, +6.5);
+       top: setup +23.2 ps, hold +6.2 ps (release 1.3.1: +33.3, +6.2)
+     - met
+     - signoff.csv, r25
+   * - Core clock, flat timing
+     - 888.89 ps
+     - setup +14.8 ps at SS, hold +6.5 ps at FF (release 1.3.1: +14.7,
+       +6.5); channel 0's ``psum_pair[4]`` to the psum pipe 18.0 ps at SS
+       (release 1.3.1: 28.0 ps)
+     - met
+     - checks
+   * - Core insertion and skew, gated bank pins counted
+     - 595 ps; 80 ps, 100 ps
+     - 513.6 ps SS, 349.7 ps FF (as release 1.3.1); in a partition 43.6 ps
+       SS (release 1.3.1: 42.5 ps); block-wide 66.2 ps SS, 58.6 ps FF
+       (release 1.3.1: 76.6, 58.6); 16 of 16 bank clock pins behind their
+       gates
+     - met
+     - checks
+   * - Ring-bank clock pin arrival
+     - none
+     - 2 to 7 ps later at FF and 8 to 15 ps later at SS than in release 1.3;
+       the feed nets' other sinks up to 8.9 ps later at SS
+     - measured
+     - r25
+   * - Ring-bank clock edges, workload run
+     - at most 0.146 bank accesses a cycle per channel
+     - every clock edge an access; 225, 1,200, 1,200 and 1,116 accesses for
+       banks 0 to 3 in 50,488 cycles in each channel, 0.0741 a cycle per
+       channel (release 1.3: 50,488 edges for every bank); both hand-applied
+       enable mutants killed by their assertions
+     - met
+     - checks
+   * - Cells changed
+     - 4 added, 4 removed, none moved
+     - 4 added, 4 removed, 0 resized, 0 moved; 26 nets rerouted on M2 to M5;
+       26 fill and decap cells changed
+     - met
+     - r25
+   * - Static IR drop
+     - 1% partition, 2% top
+     - partition 0.26% (release 1.3: 0.53%); top 1.00% (release 1.3.1:
+       1.66%)
+     - met
+     - r25
+   * - Gray buses, SLVT share, latency
+     - 300 ps, 800 ps; 25%; 7 cycles
+     - spread 25.8 ps and bit delay 147.6 ps at SS (as release 1.3.1);
+       partition 4.1%, top 0.0%; 6 cycles on the final netlists
+     - met
+     - checks
+   * - Bench
+     - all runs
+     - release 1.3.1's bench on the patched RTL and the partition's
+       synthesized and final netlists: 12 of 12; partition coverage 412 of
+       412 lines and 166 of 166 branches, top 744 of 744 and 306 of 306;
+       partition draw 26 of 30 and 20 of 20, top draw 27 of 30 and 19 of 20,
+       each with the survivors of the release before
+     - met
+     - sign-off, mutants
+
+Open after release 1.4: the items marked release 1.4 in `Open items and known
+weaknesses`_, beside those of the earlier releases.
 
 
 Release 1.3.1
@@ -656,8 +825,56 @@ builds on.
 Open items and known weaknesses
 ===============================
 
-The full list, for the product (release 1.3.1 and the releases it builds on)
+The full list, for the product (release 1.4 and the releases it builds on)
 and for the 1,250 MHz grade.
+
+- Release 1.4: the 1,250 MHz grade stays release 1.2's, and its ring banks
+  take every clock edge, so its partition keeps 31.4 mW and its top 173.5 mW.
+- Release 1.4: the ring-bank clock pins arrive 2 to 7 ps later at FF and 8 to
+  15 ps later at SS than in release 1.3. Most of it comes from the feed nets,
+  which each gate's clock pin loads with 5.75 fF at SS against the buffer's
+  2.26 fF, and whose other sinks arrive up to 8.9 ps later at SS. The top's
+  worst setup path, from ``u_channel0``'s ``psum_pair[4]`` to
+  ``slice[0].u_psum_pipe.beat_pair[4]``, fell from +33.3 ps to +23.2 ps at SS
+  (flat: 28.0 ps to 18.0 ps), and the partition's slow view gives that output
+  a clock-to-output arc 7.1 ps later. The registers behind the output were
+  not traced to a feed net (``runs/r25_ring_bank_gates.rst``).
+- Release 1.4: the list of points that differ between release 1.3's
+  partition and the patched RTL holds 644 failing points and leaves 534
+  undecided. Its 348 points on the elastic buffers' registers are taken for
+  an artefact of the diagnosis, in which the registers are free: the edited
+  netlist, whose logic differs from release 1.3's only in the banks' clocks,
+  was proved equal to the patched RTL with the same settings, and no
+  elastic-buffer register lies in the fan-out of a bank clock. This rests on
+  reasoning, and no run showed it.
+- Release 1.4: the partition's power goal (19 mW) and the top's (120 mW) do
+  not agree. The top's own cells take about 161.3 - 4 × 28.9 = 45.7 mW, so
+  four partitions at 18.9 mW would meet their goal while the top read about
+  121.3 mW (``doc/design_review.rst``, Q4). The goals stay as the release set
+  them, and release 1.4 meets both, at 16.92 mW and 113.23 mW.
+- Release 1.4: the partition's hand-off SDC names
+  ``u_correlator.g_engine[11].u_engine.g_pair[1].g_lane[1].operand[0]$_DFF_P_/CLK``
+  as the reference pin of every ``core_clk`` port budget, where release 1.3's
+  and 1.3.1's name
+  ``u_correlator.g_engine[13].u_engine.tap[1][10][1]$_DFFE_PP_/CLK``, because
+  the sign-off's helper takes the register clock pin nearest the mean arrival
+  of the final tree, whose arrivals the gates changed. Chip integration must
+  take the partition's SDC with its other views.
+- Release 1.4: the top's LEF, Liberty views, netlist, SPEF and SDC in the
+  hand-off are release 1.3.1's files, byte for byte, and only the top's GDS
+  is new. The top's Liberty views were not written again from release 1.4's
+  partition views, and no run compared them with such views.
+- Release 1.4: the bench reads only ports and can't see a bank gate that
+  stays open. The assertions check the gates on the RTL alone, and the
+  sign-off's mutant check runs without assertions, so the two enable mutants
+  are killed only by ``make eco4-enable-mutant``. On the final partition
+  netlist the gating is shown only by ``make bank-clock-duty`` in the
+  workload run. ``ci-eco4`` runs no mutant draw of the top, whose draw runs
+  in ``make signoff`` alone.
+- Release 1.4: the own checks' figures come from the working tree before the
+  release run, and ``make current-density-eco4`` had not run on the top's IR
+  analysis, so the figures per bump and strap of release 1.4 are not given
+  (``doc/integration.rst``, Release 1.4).
 
 - Release 1.3.1: the list of points that differ between release 1.3's top and
   the patched RTL names the partitions' enables and the lag memories' inputs,
@@ -696,7 +913,8 @@ and for the 1,250 MHz grade.
 - Release 1.3's partition meets hold at FF by +6.5 ps, against +9.9 ps in
   release 1.1, because spare flip-flops on the engines' gated leaves load
   them; the top's rose from +4.9 to +6.2 ps and the flat hold reads +6.5 ps.
-  No repair round was needed, so none was run.
+  No repair round was needed, so none was run. Release 1.4's partition keeps
+  +6.5 ps.
 - 18 of the top's 34 spare groups hold no flip-flop, because no register
   clock pin lies within 20 µm of them: the eight groups of the north channel
   above the partitions, where it holds only repeaters and lockup latches, and
@@ -708,7 +926,8 @@ and for the 1,250 MHz grade.
 - The spare top's scan shift simulation runs the release's placed partition
   netlist inside it, and no scan shift of the spared partition's own netlist
   was run; its chains are those of the release, and the spare check shows
-  that no spare is in a chain. The floorplan check and the chain trace of the
+  that no spare is in a chain. Release 1.4's scan shift runs the gated
+  partition's own final netlist, spares included, inside the top. The floorplan check and the chain trace of the
   spare levels read copies with the spares taken out, since both count every
   scan flip-flop outside a chain as a fault.
 - The held route keeps the existing wires as special wiring without their
@@ -720,7 +939,8 @@ and for the 1,250 MHz grade.
   the mean arrival; a later change must keep that flip-flop's clock.
 - The counts of rerouted nets differ by method: the DEF comparison of
   ``make eco2-changes`` finds 292 in the partition and 26 at the top, the
-  sign-off's ``frozen`` figures 373 and 128.
+  sign-off's ``frozen`` figures 373 and 128. For release 1.4's partition
+  both give 26.
 - Release 1.1 does not put the two gates of each lag memory in the place of
   its clock buffer, as the first review of its plan proposed: built that way,
   the gates' clock pins slowed the shared feed nets and moved clock arrivals
@@ -805,22 +1025,30 @@ ci`` is the test command that CI runs (``.ci/run`` calls it).
        levels, the reset simulation, synthesis of both levels, the partition
        through placement with its equivalence, floorplan, latency and scan
        checks, the early sign-off of both levels, for release 1.1 the bench
-       with its mutants on the patched RTL, its synthesis, equivalence,
-       latency and reset checks, for the 1,250 MHz grade the lock, designs and
-       bench, and the lock of release 1.3's configurations, whose designs and
-       benches are release 1.1's. The grade's mutants and the spare stages run
-       in ``make signoff`` alone
+       on the patched RTL, its synthesis, equivalence, latency and reset
+       checks, for the 1,250 MHz grade the lock, designs and bench, the lock
+       of release 1.3's configurations, whose designs and benches are release
+       1.1's, release 1.3.1's lock, design, bench and mutants on its patched
+       RTL and bench (``ci-eco3``), and release 1.4's lock, design and bench
+       at both levels, the partition's mutants and the two hand-applied
+       enable mutants (``ci-eco4``). The mutant draws in CI are release
+       1.3.1's and release 1.4's partition draw. Every other draw (releases
+       1.0.1, 1.1 and 1.3, the grade and release 1.4's top) runs in ``make
+       signoff`` alone, within the whole sign-off of its configuration, as do
+       the ECO layout stages
    * - ``make model``
      - The two protocol models in Murphi
    * - ``make layout``
      - Both levels to GDS
    * - ``make signoff``
      - Release 1.0.1's levels with their ECO stages, release 1.1's ECO on the
-       top, release 1.3's spare stages on both levels and the 1,250 MHz
+       top, release 1.3's spare stages on both levels, release 1.3.1's metal
+       change, release 1.4's gated partition and its top, and the 1,250 MHz
        grade's two levels from a clean checkout to GDS, the releases' chain
-       and the grade's side by side, the hand-offs of all four, then
-       ``signoff run`` on the seven configurations one at a time and the
-       project's own target scripts on every layout
+       and the grade's side by side, the hand-offs of all six, then
+       ``signoff run`` on the ten configurations one at a time and the
+       project's own target scripts on every layout, with
+       ``eco4-enable-mutant`` and ``bank-clock-duty``
        (``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``)
    * - ``make grade-bench``
      - The grade's testbench: a copy of ``tb/`` in ``build/grade_bench/tb/``
@@ -859,6 +1087,59 @@ ci`` is the test command that CI runs (``.ci/run`` calls it).
        (``OWN_CHECKS_ECO2``), writing under ``build/eco2_checks/``;
        ``current-density-eco2`` fails until both spare sign-offs have written
        their IR analysis
+   * - ``make eco3-rtl``, ``eco3-synth``, ``eco3-bench``
+     - Release 1.3.1: the copy of ``rtl/`` with the patches of releases 1.1
+       and 1.3.1, its synthesis, and the copy of ``tb/`` with the grade's
+       patch and ``eco/ctrl_reset_bench.patch`` in ``build/eco3_bench/``,
+       which release 1.4 also runs
+   * - ``make eco3-layout``, ``eco3-differences``, ``eco3-equivalence``,
+       ``eco3-changes``
+     - Release 1.3.1: the metal change on release 1.3's top in
+       ``build/flow/breezeway_acs_eco3/``, the points that differ before it,
+       the proof of the edited netlist, and the nets that differ after it
+       against the edit's list
+   * - ``make handoff-eco3``, ``own-checks-eco3``
+     - The release 1.3.1 views in ``build/handoff_eco3/``, read back, with the
+       spares whose output drives a net counted (``handoff-cells-eco3``), and
+       the own target scripts on the 1.3.1 top (``OWN_CHECKS_ECO3``), with
+       the spare check reading the edit's list of used spares
+       (``spare-check-eco3``)
+   * - ``make eco4-rtl``, ``eco4-synth``
+     - Release 1.4: the copy of ``rtl/`` in ``build/flow/acs_channel_eco4/``
+       with the patches of releases 1.1, 1.3.1 and 1.4, and its partition
+       synthesized with the release's settings
+   * - ``make eco4-differences``, ``eco4-layout``, ``eco4-equivalence``,
+       ``eco4-changes``
+     - Release 1.4: the points that differ between release 1.3's partition
+       and the patched RTL, which must include the four banks' ``clk``, the
+       ECO stage on release 1.3's partition in
+       ``build/flow/acs_channel_eco4/`` to GDS and views, the proof of the
+       edited netlist before routing, and the cells and nets that differ
+       against the lists of the edit and the held route
+   * - ``make eco4-top``
+     - Release 1.4's top: release 1.3.1's top DEF checked against
+       ``eco/release_1_3_1_layouts.sha256``, after a copy with one wire moved
+       fails that check, and its GDS streamed again with release 1.4's
+       partition in ``build/flow/breezeway_acs_eco4/``
+   * - ``make handoff-eco4``
+     - The release 1.4 views in ``build/handoff_eco4/``: the partition's from
+       its own layout, release 1.3.1's top views with the new GDS, and the
+       SDC of both levels written on the final layouts, read back as for
+       release 1.3.1, with the ring-bank gates counted in the partition
+       netlist after release 1.3.1's netlist fails that count
+       (``handoff-cells-eco4``)
+   * - ``make own-checks-eco4``
+     - The project's own target scripts on release 1.4's partition inside
+       release 1.3.1's top (``OWN_CHECKS_ECO4``), writing under
+       ``build/eco4_checks/``; ``current-density-eco4`` fails until both
+       release 1.4 sign-offs have written their IR analysis
+   * - ``make eco4-enable-mutant``, ``bank-clock-duty``
+     - The gate's enable held high and the bank's chip enable held high, each
+       on a copy of the patched RTL and killed by its assertion, with the
+       patched RTL passing; and each bank's clock edges and accesses in the
+       workload run on release 1.4's partition netlist, after release 1.3's
+       ungated partition and a log over the schedule's rate fail, writing
+       under ``build/eco4_sim/``
    * - ``make handoff-1250``
      - The 1,250 MHz grade's views in ``build/handoff_1250/``, both levels
        from the grade's layouts and the SDC from its constraints, read back as
