@@ -851,8 +851,8 @@ transition sound. Rows Q1 to Q8 are the faults that it found.
      - serious
      - A second assertion in each bank, ``bank_access_named``, written from
        the ring buffer's inputs: the enable rises only for a write or a read
-       that names the bank. The edge-count script also bounds each bank's
-       accesses by the schedule.
+       that names the bank. The edge-count script also bounds each
+       channel's bank accesses a cycle by the schedule's rate.
      - Both hand mutants (enable tied high inside the wrapper, and
        ``chip_enable`` held high) in ``make eco4-enable-mutant``, each
        killed by its assertion; ``make bank-clock-duty``.
