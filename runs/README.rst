@@ -400,6 +400,26 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r26
+     - ``fccea54``
+     - acs_channel_eco4
+     - ring-bank gates rebuilt, GDS and sign-off (release 1.4)
+     - +20.1 (all modes and corners)
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 11,377 die
+   * - r26
+     - ``fccea54``
+     - breezeway_acs_eco4
+     - release 1.3.1's top with the gated partitions rebuilt, GDS and sign-off (release 1.4)
+     - +23.2 (all modes and corners)
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -463,3 +483,6 @@ Records
 - ``r25_ring_bank_gates.rst``: the ring-bank clock gates of release 1.4 on
   release 1.3's partition, the points that differ, the held route, the bank
   pins before and after, and the sign-off of both release 1.4 levels.
+- ``r26_release_1_4.rst``: release 1.4, the release run that rebuilt releases
+  1.0.1, 1.1, 1.2, 1.3 and 1.3.1 and the ring-bank gates and signed off all
+  ten configurations, with release 1.3.1 against release 1.4.

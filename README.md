@@ -39,8 +39,8 @@ release 1.3's with the ring-bank clock gates and whose top is release 1.3.1's;
 the grade is the 1,250 MHz grade of release 1.2. Each figure names its run:
 `rNN` is the run record `runs/rNN_*.rst`, `mutants` is `runs/mutants.rst`,
 `signoff.csv` is `runs/signoff.csv`, `sign-off` is the report of a release 1.4
-level's sign-off and `checks` are release 1.4's own target scripts. The last
-two are working-tree runs before the release run. Where the product has no
+level's sign-off and `checks` are release 1.4's own target scripts, the last
+two in the release run (r26). Where the product has no
 figure of release 1.4, the cell names the release that measured it; release
 1.4 keeps every cell of release 1.3.1 but the four buffers that the gates
 replace. Power, IR drop and paths through the memories rest on the memories'
@@ -74,12 +74,12 @@ earlier releases' figures are in `doc/releases.rst`.
 
 ## Signed-off commit
 
-Release 1.4 is commit `RELEASE_COMMIT` and is signed off at its own commit
+Release 1.4 is commit `fccea54` and is signed off at its own commit
 (`runs/r26_release_1_4.rst`) by one `make signoff SIGNOFF_FLAGS=--release` on
-a fresh clone with an empty `build/`, which rebuilds every earlier release and
-release 1.4's levels, runs all ten configurations and every own target script.
-The release run's figures will be filled in from `r26`; until then the figures
-marked `sign-off` and `checks` are those of the working tree. Release 1.3.1 is
+a fresh clone with an empty `build/`, which rebuilt every earlier release and
+release 1.4's levels, ran all ten configurations and every own target script
+in 243 minutes on 22 December: ten SIGNOFF PASS under the release bars, every
+own check passed, and each `record` check found `signoff.csv`. Release 1.3.1 is
 commit `e1478ba` (`runs/r24_release_1_3_1.rst`), and release 1.3 is commit
 `22b4d8f` (`runs/r22_release_1_3.rst`).
 
@@ -99,12 +99,13 @@ The main open items and weaknesses; the full list is in `doc/releases.rst`
 
 - The 1,250 MHz grade stays release 1.2's and its ring banks are not gated; its block-wide core skew is 89.2 ps of 100 ps at SS, and no synthesis at 800 ps was tried.
 - The ring-bank clock pins arrive 2 to 7 ps later at FF and 8 to 15 ps later at SS than in release 1.3, because each gate's clock pin loads its feed net with 5.75 fF against the buffer's 2.26 fF (r25). The top's setup slack fell from +33.3 ps to +23.2 ps on channel 0's `psum_pair[4]`, whose output arc is 7.1 ps later; its registers were not traced to a feed net (r25).
-- The list of points that differ between release 1.3's partition and the patched RTL holds 644 points and leaves 534 undecided. Its 348 elastic-buffer registers are taken for an artefact of the free-register diagnosis by reasoning, which no run showed (r25).
+- The list of points that differ between release 1.3's partition and the patched RTL holds 644 points; the working-tree run of r25 left 534 undecided, the release run none (r26). Its 348 elastic-buffer registers are taken for an artefact of the free-register diagnosis by reasoning, which no run showed (r25).
 - The partition's power goal (19 mW) and the top's (120 mW) do not agree: four partitions near 19 mW would put the top over 120 mW (`doc/design_review.rst`, Q4).
 - The partition's hand-off SDC takes a different `core_clk` reference pin from release 1.3's, so integration must take release 1.4's partition SDC; the top's still names spare flip-flop `spare_top_3_0_flop/CLK`.
 - The partition meets hold at FF by +6.5 ps in releases 1.3 and 1.4 (release 1.1: +9.9 ps); no repair round was run.
 - New wires near a held clock net keep the LEF's spacing, not the non-default rule's, in release 1.4's held route as in release 1.3's.
 - Current density is not judged: the kit's technology LEF gives no current limit.
+- `doc/integration.rst` (Release 1.4, Power and currents) gives release 1.3.1's worst bumps as 12.7 and 14.7 mA, which are the 1,250 MHz grade's; release 1.3.1's are 11.72 mA on VDD and 13.58 mA on VSS (r26).
 
 ## Building and testing
 
