@@ -58,17 +58,17 @@ The list of points that differ holds the same 644 points as in
 ``r25_ring_bank_gates.rst`` (4 bank clocks, 8 chip and write enables, 284
 address and data inputs, 348 elastic-buffer registers), and this run's
 diagnosis left none undecided, where the working-tree run of ``r25`` had
-printed 534; the cause of that difference was not looked into. The edit named
-the same buffers, gates, feed nets and places as in ``r25``, the chip-enable
-nets taking other generated names (``_06439_`` for bank 0). The hand-off's
+printed 534; the cause of that difference was not looked into. The edit
+removed and added the same cells on the same feed nets as in ``r25``, with
+bank 1's enable on the same net (``_06514_``). The hand-off's
 read-back also failed, as it must, on release 1.3.1's partition netlist::
 
     FAIL build/handoff_eco3/acs_channel.v: 0 cells of ICGx8DC_ASAP7_75t_L named .*u_ring.*g_bank.*u_bank_gate.*, 4 given
 
 The other ``FAIL`` lines of the chains' log are the broken cases of the
 hand-off read-back (an SDC that names a port the views lack, a LEF without a
-pin of the timing view, a GDS whose partition differs), of the spare count on
-release 1.3's top, and of the top's digest check, which fails on a copy of
+pin of the timing view, a GDS whose partition differs), of the used-spare
+count on release 1.3's top netlist, and of the top's digest check, which fails on a copy of
 release 1.3.1's DEF with one wire moved::
 
     build/flow/breezeway_acs_eco4/digest_case/final.def: FAILED
@@ -77,7 +77,8 @@ Release 1.4's edit started only after the digest of release 1.3's rebuilt
 partition was found equal to ``eco/release_1_3_layouts.sha256``, and
 ``breezeway_acs_eco4`` only after release 1.3.1's rebuilt top was found equal
 to ``eco/release_1_3_1_layouts.sha256``. The ``record`` check of each
-configuration found the figures of ``signoff.csv`` again, so every rebuilt
+configuration found the figures of ``signoff.csv`` again (16 of 16 items
+each), so every rebuilt
 release has the figures of its own release and release 1.4 those of
 ``r25_ring_bank_gates.rst``. The ``final.def`` of all nine layouts equals that
 of the working tree byte for byte (SHA-256 ``1ae06e45``, ``66dcbe00``,
@@ -155,8 +156,8 @@ In the workload run each channel's banks 0 to 3 took 225, 1,200, 1,200 and
 1,116 clock edges, each an access, in 50,488 cycles: 3,741 accesses, 0.0741 a
 cycle, against the estimate's 0.146. The spare check found no spare of the
 partition used. The partition's insertion is 204.7 ps at SS and 119.6 ps at
-FF (193.2 and 118.5 ps in release 1.3, from ``make own-checks-eco2`` in this
-run), and the block-wide skew fell from 76.6 to 66.2 ps at SS.
+FF (193.2 and 118.5 ps in releases 1.3 and 1.3.1, from their own checks in
+this run), and the block-wide skew fell from 76.6 to 66.2 ps at SS.
 
 Release 1.3.1 against release 1.4
 ---------------------------------
@@ -166,9 +167,11 @@ Both columns are from this run: release 1.3.1's partition figures from
 keeps), its top's from ``breezeway_acs_eco3``'s, and release 1.4's from
 ``acs_channel_eco4``'s and ``breezeway_acs_eco4``'s. The bank figures are
 from the sign-offs' per-instance power, the enable slacks and the bank pins'
-arrival from ``r25_ring_bank_gates.rst`` (the stage's timing of release 1.3's
-partition and of the edit with extracted parasitics), and the clock figures
-from ``make clock-figures-eco2`` and ``make clock-figures-eco4`` in this run.
+arrival from the stage's timing of release 1.3's partition and of the edit
+with extracted parasitics in this run (the figures of
+``r25_ring_bank_gates.rst``, unchanged), and the clock and flat figures from
+the own checks of release 1.3.1 (``OWN_CHECKS_ECO3``) and of release 1.4 in
+this run.
 
 The gated partition's own power falls by 12.01 mW, almost all of it in the
 four ring banks, whose clock-pin (internal) energy was spent on every edge.
@@ -260,6 +263,8 @@ CI
 
 ``.ci/run`` on a clean clone of ``fccea54`` with an empty home folder passed
 in 16.4 minutes (13:55 to 14:11 UTC), run at a lower priority beside the
-release run's sign-offs.
+release run's sign-offs. On a clean clone of ``43f78f0`` (this record's first
+commit) it passed in 16.8 minutes (16:47 to 17:04 UTC) with the machine
+otherwise idle.
 
 The commits after ``fccea54`` change only ``README.md`` and ``runs/``.
