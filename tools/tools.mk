@@ -112,3 +112,10 @@ define simulate_bench
 $(POPPY) sim -f $(1)/files.f -nospecify --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 \
 	$$(cat $(1)/plusargs.txt) > $(1)/sim.log 2>&1
 endef
+
+# the same from a two-state random start of a module and the instances below it, drawn from the seed: folder, top,
+# module and seed
+define simulate_bench_random_start
+$(POPPY) sim -f $(1)/files.f -nospecify --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 \
+	--two-state=random:$(4) --two-state-module $(3) $$(cat $(1)/plusargs.txt) > $(1)/sim.log 2>&1
+endef
