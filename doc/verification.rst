@@ -397,6 +397,52 @@ whose reads met the core reset.
      - Bit 5 of channel 3's drop counter held at 0
      - Caught by apb_reset after the burst was added
 
+
+Elastic-buffer runs
+-------------------
+
+Releases 1.4.1 and 1.2.1 write each lane word into the elastic buffer on the
+edge that carries it and check the lane-side write pointer only outside
+``test_mode`` (specification, Releases 1.4.1 and 1.2.1). The sign-off's bench
+already holds its twelve runs, so two runs of their own are added to a patched
+copy of release 1.3.1's bench (``eco/elastic_buffer_bench.patch``, applied
+after the grade's patch and ``eco/ctrl_reset_bench.patch``), with cases in
+``tests/cases/elastic_buffer/`` and copies at the grade's clocks in
+``tests/cases/elastic_buffer/grade_1250/``, made by
+``tests/gen_elastic_buffer_cases.py``. ``make eco5-bench`` runs both on four
+RTL copies: each product before the repair, where each run must fail for the
+reason in its case's ``fail.txt``, and after it, where each must end with
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - lane_stop
+     - Channel 1 alone, lane offset -7 words, blocks HCCC. Each lane's clock
+       stops on the edge that takes the first word of the block after the
+       last (``ends.hex``)
+     - Every frame bit for bit, and the header of the last block's frame
+       taken within 9,000 core cycles of the later lane's last edge
+   * - shift_idle_lanes
+     - No lane clock edge after power-up, then ``test_mode`` and ``scan_en``
+       at 1, one 100 MHz clock on every clock port, every reset high and
+       random ``scan_in`` for 300 cycles, from two-state random start states
+       (seeds 1 to 4) with the assertions on
+     - ``scan_out`` stays 0, and no assertion fires
+
+``make eco5-netlist-bench`` runs lane_stop with each product's final
+partition netlist in every channel of its top's RTL: the netlists of releases
+1.4 and 1.2 must fail it, and those of releases 1.4.1 and 1.2.1 must pass it.
+``make eco5-block-end-timing`` measures, on the repaired RTL, the core cycles
+from the later lane's last edge to the channel's ``status_block_end`` and
+from there to the header of its frame, through a harness bound into the bench
+(``tests/elastic_buffer/block_end_timing.sv``), which may probe the design as
+the bench itself may not.
+
 Protocol models
 ===============
 
@@ -615,3 +661,17 @@ are known to be open in the verification itself:
   and the first-frame checks only on the probes' copies of the RTL.
 - The gate-level runs and every layout check of release 1.3.1 have not
   run, because its netlists and layouts do not exist yet.
+- The elastic-buffer runs lie outside the sign-off's bench, which holds its
+  limit of twelve runs, so the sign-off's gate-level runs and mutants do not
+  include them. lane_stop runs on the final partition netlists only through
+  ``make eco5-netlist-bench``, and shift_idle_lanes on the RTL alone.
+- The shift run's seeds 1 to 4 were chosen after seed 5 was seen to pass on
+  the unrepaired RTL, so the run fails before the repair from four start
+  states of those drawn, not from every one.
+- lane_stop skips the closing lane and core resets of the other runs,
+  because three of its channels stay disabled and the grade's RTL resets
+  ``CTRL`` to 0xF.
+- After the repair the rule that every word from the ninth lane edge after a
+  release is kept rests on the reset_marker run (a core reset, the even lane
+  of channel 0) and on the count in the specification. Simulation has no
+  metastability, so the synchronizers always take their shortest count there.
