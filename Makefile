@@ -53,7 +53,8 @@ LAYOUT_SCRIPTS = flow/$(1)/config.mk $(sort $(wildcard flow/$(1)/*.tcl)) $(sort 
 CLOCK_PORTS_acs_channel := core_clk even_clk odd_clk
 CLOCK_PORTS_breezeway_acs := core_clk apb_clk $(foreach lane,0 1 2 3 4 5 6 7,lane$(lane)_clk)
 
-.PHONY: all synth floorplan place cts route gds layout views pictures check equivalence early ci model bench signoff clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds layout views pictures check equivalence early ci model bench signoff signoff-earlier \
+	clean-flow FORCE
 all: layout
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
@@ -329,10 +330,9 @@ ci:
 	$(MAKE) check-acs_channel
 	$(MAKE) scan-shift-acs_channel
 	$(MAKE) ci-eco1
-	$(MAKE) ci-1250
 	$(MAKE) ci-eco2
 	$(MAKE) ci-eco3
-	$(MAKE) ci-eco4
+	$(MAKE) ci-eco5
 
 # release 1.3's configurations include the locked limits; their designs and benches are release 1.1's, which ci-eco1
 # runs
@@ -387,16 +387,19 @@ OWN_CHECKS := latency vt-mix reset-x scan-shift clock-figures gray-spread flat-t
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
-# The releases' chain (partition, top, ECO, the spare stages of both levels, the metal change on the spare top, then
-# the gated partition and its top) and the grade's (partition, top) build side by side, each at FLOW_THREADS, in two
+# The releases' chain (partition, top, ECO, the spare stages of both levels, the metal change on the spare top, the
+# gated partition and its top, then the elastic-buffer repair on that partition and its top) and the grade's
+# (partition, top, then the same repair on its partition and its top) build side by side, each at FLOW_THREADS, in two
 # makes of their own: the flow's make runs its steps in order only without a job server. The release netlists that the
 # grade places are made first, and the grade's make takes them as they stand.
 .PHONY: signoff-layouts signoff-layouts-release signoff-layouts-grade
 signoff-layouts-release: layout handoff check bumps-current eco1-synth eco1-equivalence eco1-layout eco1-changes handoff-eco1 \
 	handoff-cells-eco1 eco2-layout eco2-changes eco2-equivalence handoff-eco2 eco3-synth eco3-differences \
 	eco3-bench eco3-equivalence eco3-layout eco3-changes handoff-eco3 eco4-synth eco4-differences eco4-equivalence \
-	eco4-layout eco4-changes eco4-top handoff-eco4
-signoff-layouts-grade: grade-bench grade-layout equivalence-1250 handoff-1250
+	eco4-layout eco4-changes eco4-top handoff-eco4 eco5-synth eco5-differences eco5-equivalence eco5-layout eco5-changes \
+	eco5-top handoff-eco5
+signoff-layouts-grade: grade-bench grade-layout equivalence-1250 handoff-1250 1250-eco5-synth 1250-eco5-differences \
+	1250-eco5-equivalence 1250-eco5-layout 1250-eco5-changes 1250-eco5-top handoff-1250-eco5
 
 signoff-layouts:
 	$(MAKE) --no-print-directory synth-acs_channel eco1-synth
@@ -407,19 +410,36 @@ signoff-layouts:
 	status=0; \
 	wait $$release || { status=1; tail -n 40 build/layouts_release.log; }; \
 	wait $$grade || { status=1; tail -n 40 build/layouts_grade.log; }; \
-	grep -h -E '^(FAIL|SIGNOFF|latency|cells added)|views read back|MANIFEST' build/layouts_release.log build/layouts_grade.log || true; \
+	grep -h -E '^(FAIL|SIGNOFF|latency|cells added)|views read back|MANIFEST|nets differ' build/layouts_release.log \
+	  build/layouts_grade.log || true; \
 	exit $$status
 
-# The own checks that read only the layouts run beside the ten sign-offs, which run one at a time, and the
-# current figures, which read the sign-offs' IR analysis, after them.
+# The products' current levels, releases 1.4.1 and 1.2.1, are signed off one at a time, while the own checks that
+# read only their layouts run beside them; the current figures, which read the sign-offs' IR analysis, run after them.
+# The earlier releases' layouts are rebuilt on the way and their starts checked by digest; signoff-earlier signs them
+# off again as their own release runs did.
+signoff: signoff-layouts
+	status=0; \
+	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR_CURRENT),$(OWN_CHECKS_CURRENT)) > build/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/acs_channel_eco5.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs_eco5.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/acs_channel_1250_eco5.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/breezeway_acs_1250_eco5.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/own_checks.log; \
+	$(MAKE) -k $(OWN_CHECKS_IR_CURRENT) || status=1; \
+	exit $$status
+
+# The earlier releases' ten sign-offs, one at a time, with their own checks that read only the layouts beside them and
+# the current figures after them.
 OWN_CHECKS_IR := current-density current-density-eco1 current-density-1250 current-density-eco2 current-density-eco3 \
 	current-density-eco4
 
-signoff: signoff-layouts
+signoff-earlier: signoff-layouts
 	status=0; \
 	$(MAKE) -k $(filter-out $(OWN_CHECKS_IR),$(OWN_CHECKS) $(OWN_CHECKS_ECO1) $(OWN_CHECKS_1250) $(OWN_CHECKS_ECO2) $(OWN_CHECKS_ECO3) \
 	  $(OWN_CHECKS_ECO4) eco4-enable-mutant bank-clock-duty) \
-	  > build/own_checks.log 2>&1 & checks=$$!; \
+	  > build/own_checks_earlier.log 2>&1 & checks=$$!; \
 	signoff run signoff/acs_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -431,7 +451,7 @@ signoff: signoff-layouts
 	signoff run signoff/acs_channel_eco4.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/breezeway_acs_eco4.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
-	cat build/own_checks.log; \
+	cat build/own_checks_earlier.log; \
 	$(MAKE) -k $(OWN_CHECKS_IR) || status=1; \
 	exit $$status
 

@@ -1,0 +1,113 @@
+{
+  "top": "acs_channel",
+  "files": [
+    "build/flow/acs_channel_eco5/rtl/acs_pkg.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_clock_gate.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_memory_clock_gate.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_regfile_2p.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_reset_sync.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_sram_sp.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_sync.sv",
+    "build/flow/acs_channel_eco5/rtl/common/acs_test_mux.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_channel.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_correlator.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_deskew.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_drain_collector.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_elastic_buffer.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_lag_engine.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_replay_sequencer.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_ring_buffer.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_ring_writer.sv",
+    "build/flow/acs_channel_eco5/rtl/channel/acs_window_fetch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "even_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "odd_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "even_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "odd_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "breezeway_acs_tb",
+    "files": [
+      "build/flow/acs_channel_eco5/rtl/top/acs_accumulator.sv",
+      "build/flow/acs_channel_eco5/rtl/top/acs_apb_bridge.sv",
+      "build/flow/acs_channel_eco5/rtl/top/acs_dump_control.sv",
+      "build/flow/acs_channel_eco5/rtl/top/acs_psum_pipe.sv",
+      "build/flow/acs_channel_eco5/rtl/top/acs_readout.sv",
+      "build/flow/acs_channel_eco5/rtl/top/acs_register_file.sv",
+      "build/flow/acs_channel_eco5/rtl/top/breezeway_acs.sv",
+      "build/eco3_bench/tb/acs_tb_lane_driver.sv",
+      "build/eco3_bench/tb/breezeway_acs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=release_1_3_1/workload",
+      "+test=release_1_3_1/skew",
+      "+test=release_1_3_1/invalid",
+      "+test=release_1_3_1/markers",
+      "+test=release_1_3_1/pause",
+      "+test=release_1_3_1/core_reset",
+      "+test=release_1_3_1/lane_reset",
+      "+test=release_1_3_1/apb_reset",
+      "+test=release_1_3_1/backpressure",
+      "+test=release_1_3_1/regmap",
+      "+test=release_1_3_1/skew_range",
+      "+test=release_1_3_1/reset_marker"
+    ],
+    "instance": "dut.u_channel0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/acs_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/acs_channel/config.mk",
+    "sdc": [
+      "constraints/acs_channel.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "EVLA Correlator Chip Requirements and Functional Specification"
+    ]
+  }
+}
