@@ -191,8 +191,17 @@ A word moves at a rising edge of ``core_clk`` at which ``readout_valid`` and
 A frame is one header word and 256 lag-pair words, 257 words in all, and
 ``readout_last`` is 1 on its last word alone. Frames are sent in the order
 in which their integrations ended. When two channels end an integration in the
-same cycle, the lower channel is sent first. A frame is not interleaved with
-another.
+same cycle, the lower channel is sent first. Integrations end a fixed number
+of cycles after a job start, and jobs start only on the 16-cycle slot frames of
+window fetch, so the order of two channels' frames is free when the blocks
+that end their integrations complete within 16 core cycles of each other. A
+frame is not interleaved with another.
+
+In release 1.4.1 and in the 1,250 MHz grade's release 1.2.1,
+``status_block_end`` of a correlated block follows the lane edge of the later
+marker of the pair that completes it by 8,216 to 8,232 core cycles, and at
+``N`` = 1 with ``readout_ready`` high the header of its frame follows that
+``status_block_end`` by 74 cycles.
 
 =======  ===========================================================================
 Bits     Header word
@@ -214,8 +223,8 @@ Each channel numbers its ended integrations from 0 after core reset, in 16
 bits that wrap. An integration ends after the ``psum_last`` beat of its
 ``N``-th correlated block. Its result is kept and queued if the previous kept
 frame of the channel has been read completely out of the lag memory when that
-beat reaches the accumulator. Because the readout reads a few words ahead of
-the port, this is the case at the latest once the last word of that frame has
+beat reaches the accumulator. Because the readout reads at most five words ahead
+of the port, this is the case at the latest once the last word of that frame has
 been transferred. Otherwise the result is dropped and its sequence number is
 used up. The dump overrun bit of the channel in ``STATUS`` is then set, and
 the overrun bit is sent in the next kept frame of the channel and cleared. A
@@ -300,7 +309,9 @@ The counters are 16 bits wide and wrap. ``CH_BUSY`` counts the cycles with
 ``status_busy`` high from the cycle after the previous ``status_block_end``
 up to and including the cycle of the current one, and is loaded at
 ``status_block_end``. It reads 8,192 after each correlated block. A prime job
-adds nothing to it. ``CH_DUMP[29:16]`` returns to 0 when an integration ends.
+adds nothing to it. ``CH_DUMP[29:16]`` counts a block when its ``psum_last``
+beat reaches the accumulator and returns to 0 when an integration ends, so it
+reads 0 to ``N``-1.
 ``N`` is taken from ``INTEG`` at the first beat of an integration, so a write
 in mid-integration applies to the next one.
 
@@ -617,7 +628,8 @@ then the one at which they take the reset.
 
 A frame in flight therefore ends with the last word transferred at or before
 edge 1. Unless that word is the 257th of its frame, the frame ends without
-``readout_last``, and the receiver must discard it. The words received of it
+``readout_last``, and the receiver must discard it. The port carries no sign of
+the reset, so the receiver must take ``core_rst_n`` as well. The words received of it
 are its header and its lag-pair words in order, exactly as the whole frame
 would have carried them. Results queued behind it are lost and never sent.
 
@@ -641,7 +653,7 @@ release of the core end in under one).
 =========================================================  ====================================================
 Access                                                     Outcome
 =========================================================  ====================================================
-starts while ``core_rst_n`` is asserted                    held with ``apb_pready`` low for up to eight
+starts while ``core_rst_n`` is asserted                    held with ``apb_pready`` low for up to nine
                                                            ``apb_clk`` cycles. If the core end leaves reset
                                                            within them, the access completes normally after
                                                            the release, otherwise with ``apb_pslverr``, read
@@ -649,7 +661,9 @@ starts while ``core_rst_n`` is asserted                    held with ``apb_pread
 in flight when ``core_rst_n`` is asserted                  normal completion or ``apb_pslverr`` (order free).
                                                            The registers are reset in either case
 made while ``apb_rst_n`` is asserted                       ``apb_pslverr`` with no effect, or held with
-                                                           ``apb_pready`` low until the release (order free)
+                                                           ``apb_pready`` low until the release and then
+                                                           completed as an access that starts at the release
+                                                           (order free)
 write in flight when ``apb_rst_n`` is asserted             takes effect once if its request has reached the
                                                            core end, otherwise not at all (order free)
 starts within eight ``apb_clk`` cycles after the release   normal completion, or ``apb_pslverr`` with read data
@@ -657,7 +671,10 @@ of either reset                                            0 and no effect (orde
 starts later                                               normal completion
 =========================================================  ====================================================
 
-No access completes normally while ``core_rst_n`` is asserted. A reset does
+An access that starts while ``core_rst_n`` is asserted or within eight
+``apb_clk`` cycles after the release of either reset has at most 16 wait
+states. No access that starts while ``core_rst_n`` is asserted completes
+normally before the release. A reset does
 not make the core end see a request that the master did not issue, and it
 does not repeat a write. After an APB reset with a write in
 flight, a read returns either the old value or the value of that write.
