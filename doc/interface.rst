@@ -347,6 +347,9 @@ Release 1.4 changes nothing that software sees. ``ID`` stays 0x4143_5302, and
 the register map, the reset values and the frames are those of release 1.3.1.
 Release 1.4 is told apart by its hand-off alone, whose read-back counts the
 four ring-bank clock gates in each partition netlist, and not by any register.
+Releases 1.4.1 and 1.2.1 keep the registers, reset values and ``ID`` of
+releases 1.4 and 1.2, and deliver the word of a lane's last edge before its
+clock stops, as Lane input requires.
 
 .. list-table:: Access results
    :header-rows: 1

@@ -484,7 +484,11 @@ Reset              Logic reset                                      Path into ot
 An elastic buffer is reset by its lane reset or the core reset. Each side
 releases only after it sees, through a synchronizer, that the pointer of the
 other side is cleared, and a word is accepted only while both sides are out of
-reset. The APB handshake follows the same rule. The engine clock gates are
+reset. A word is written into the storage on the lane edge that carries it,
+and the write pointer steps on that edge, so a lane clock may stop after any
+word. No word is written on the first lane edge after a lane reset, which
+gives a flush on its way one more edge to clear a pointer that has held its
+power-up state. The APB handshake follows the same rule. The engine clock gates are
 enabled while the synchronized core reset is asserted. What each reset does
 at the other ports is given in the interface document.
 
@@ -1932,3 +1936,114 @@ Core skew at SS, partition and block  42.5 ps, 76.6 ps  at most 80 ps and 100 ps
 Static IR drop, partition and top     0.53%, 1.66%      at most 1% and 2%, expected lower
 Every other limit and goal            met               met, reported against release 1.3.1
 ====================================  ================  ========================================
+
+
+Releases 1.4.1 and 1.2.1: elastic-buffer repair
+===============================================
+
+Up to release 1.4 and in the 1,250 MHz grade of release 1.2, each elastic
+buffer registers the lane word (``input_word``) on the edge that carries it and
+writes it into the storage only on the next lane edge. A word therefore
+reaches the core side one lane cycle late, and the word of the last edge before
+a lane clock stops is never written. A marker pair taken on the last edges of
+a burst does not complete its block, so the last block of each burst, and of
+an observation, is never correlated. The lane-side assertion on the write
+pointer also fires in ``shift`` after a power-up with idle lane clocks, where
+the pointer never took a reset and every clock port carries the shift clock.
+
+Releases 1.4.1 (the 1.125 GHz product) and 1.2.1 (the grade) mend both by one
+functional ECO on the routed partitions of releases 1.4 and 1.2. The tops keep
+their routed layouts. Nothing else of the function changes, so ``ID`` keeps
+each release's value.
+
+Change
+------
+
+``eco/elastic_buffer_write.patch`` applies to a copy of ``rtl/`` after each
+product's own patches (releases 1.1, 1.3.1 and 1.4 for the product, release
+1.1 for the grade) and touches ``acs_elastic_buffer`` and ``acs_channel``
+alone. The storage takes ``{lane_marker, lane_valid, lane_sample}`` straight
+from the lane inputs on a push, and ``input_word`` is gone. A push still needs
+``input_open`` as well as ``write_open``. ``input_open`` now follows the lane
+side's synchronized reset, one edge late, in place of ``write_open``. A push on
+the first edge after a lane reset, when a flush on its way may not yet have
+cleared a pointer that has held its power-up state, is therefore still
+refused. After any release ``write_open`` first rises when the flush handshake
+has ended, and ``input_open`` is high by then, so the first word kept after a
+release is the one that release 1.4 kept, and every word from the ninth lane
+edge on is kept (interface document, Resets). ``write_gray_step`` is disabled
+while ``test_mode`` is 1, which ``acs_channel`` now passes to both buffers.
+
+ECO steps
+---------
+
+Both products run the same stage (``flow/acs_channel_eco5``, make rules in
+``mk/release_1_4_1.mk``): ``acs_channel_eco5`` starts from release 1.4's
+partition (``acs_channel_eco4``) and ``acs_channel_1250_eco5`` from release
+1.2's (``acs_channel_1250``), each as make rebuilds it.
+
+1. The start's DEF is checked against the digests of its release run
+   (``eco/release_1_4_layouts.sha256``, ``eco/release_1_2_layouts.sha256``).
+2. An equivalence run of the start's netlist against the patched RTL must
+   fail, and its report must list the twelve ``input_word`` registers as
+   having no partner in the RTL.
+3. The edit script finds each word register by query. Its inverted output
+   drives one inverter, whose output drives the 32 storage multiplexers of its
+   bit, and its scan output the next scan input. The inverter becomes a buffer
+   of the same width and threshold voltage in the same site (``INVx4`` to
+   ``BUFx3``, ``INVx5`` to ``BUFx4``, ``INVx8`` to ``BUFx6f``), fed from the
+   net on the word register's data pin, which carries the lane input. The data
+   pin of each ``input_open`` register moves to the lane reset net, found on
+   the data pin of the core side's lane reset synchronizer. No cell is added,
+   removed or moved, and the word registers stay in their scan chains with no
+   other load.
+4. The edited netlist is proved equal to the patched RTL before routing.
+5. The touched nets, and the nets whose M1 or M2 wires reach over a changed
+   cell, are routed in a session in which every other net keeps its wires, as
+   in release 1.4.
+6. Both modes are timed at SS and FF and repaired only where they miss, then
+   fill, antennas, the GDS, the abstract, the Liberty views (one corner a run)
+   and the SPEF follow.
+
+The storage inputs now take the lane input through one buffer and the
+multiplexer. Their hold is set by the lane input budget (data as early as
+100 ps before the lane edge at the partition pin), and their setup by the
+2.95 ns input delay, against a lane period of 7.27 ns (6.67 ns in the grade).
+
+Tops and sign-off
+-----------------
+
+Each top (``breezeway_acs_eco5``, ``breezeway_acs_1250_eco5``) is its
+release's routed top DEF, checked against that release's digest, with its GDS
+streamed again around the new partition GDS. A copy of the DEF with one wire
+moved must fail the digest check first. The four configurations include the
+locked limits of their levels and name the patched RTL. The partitions'
+``[frozen]`` tables start from the releases' partitions and keep ``ports``,
+``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree`` with no
+exception, and their goals are ``cells_added``, ``cells_removed`` and
+``cells_moved`` 0 and ``cells_resized`` at most 12, with release 1.4's 19 mW
+power goal on the product's partition. The tops have no ``[frozen]`` table,
+as in release 1.4, and keep their releases' power goals (120 mW, 205 mW).
+
+Verification
+------------
+
+The benches of releases 1.3.1 and 1.2 run unchanged on the patched RTL and on
+the netlists. Two runs are added to a patched copy of the product's bench
+(``eco/elastic_buffer_bench.patch``, cases in ``tests/cases/elastic_buffer``)
+and run on both products' RTL before and after the repair, where each must
+fail before and pass after: lanes that stop right after the marker pair that
+completes a block, expecting that block's frame, and ``shift`` entered from a
+power-up with idle lane clocks, from random start states with the assertions
+on. The own checks of releases 1.4 and 1.2 run on the new layouts.
+
+=====================================  =============================  ================================
+Figure                                 Releases 1.4 and 1.2           Releases 1.4.1 and 1.2.1 target
+=====================================  =============================  ================================
+Word of the last lane edge before a    never written                  written on its own edge
+stop
+Lane word to storage                   one lane edge after its own    on its own edge
+Cells added, removed, moved, resized   -                              0, 0, 0, 12
+Every limit and goal                   met                            met, reported against each
+                                                                      release
+=====================================  =============================  ================================
