@@ -849,12 +849,71 @@ In ``func`` the pin is named by the budgets of ``psum_*``, ``status_*``,
 other views of release 1.4.
 
 
+Releases 1.4.1 and 1.2.1
+========================
+
+Releases 1.4.1 and 1.2.1 are releases 1.4 and 1.2 with each elastic buffer
+writing a lane word on the lane edge that carries it, so a lane clock may stop
+after any word (*Breezeway-ACS Interfaces*, Lane input). The change is inside
+the partitions, whose outline, pins, pin order, layers, clock trees and supply
+pins are those of releases 1.4 and 1.2, and each top is its release's routed
+top. The chip swaps the partition's views and the top's GDS and keeps the
+floorplan, as for release 1.4.
+
+Masks
+-----
+
+In each partition twelve inverters become buffers of the same width in the
+same sites (``INVx4`` to ``BUFx3``, ``INVx5`` to ``BUFx4``, ``INVx8`` to
+``BUFx6f``), so the base layers change inside those twelve sites, and the metal
+changes on the nets routed again on M2 to M5, 44 in the product and 51 in the
+grade, with their vias. No cell is added, removed or moved, and no fill
+changes (``runs/r27_elastic_buffer_repair.rst``). The tops' own shapes are
+their releases', and their GDS is streamed again with the new partition GDS.
+
+Timing, power and software
+--------------------------
+
+The storage registers of each buffer now take the lane inputs through one
+buffer and their multiplexer, so the partition's timing views give the lane
+data pins new setup and hold arcs. Their worst setup slack at SS is +3,452.5 ps
+in the product and +2,869.6 ps in the grade, and their hold at FF +42.1 ps and
++48.5 ps. Every other figure of timing, clocks, power, IR drop and bump
+currents is that of release 1.4 or 1.2 within the sign-offs' rounding: the
+product's partition takes 16.92 mW and its top 113.24 mW, with worst bumps of
+10.04 mA on VDD and 10.49 mA on VSS, and the grade's figures are in
+``doc/releases.rst``.
+
+Software sees no change in registers, reset values or ``ID``. A block
+completed by the marker pair on the last lane edges before a stop is now
+correlated and sent, and every block's ``status_block_end`` and frame come
+about one lane cycle earlier than in releases 1.4 and 1.2.
+
+Hand-off
+--------
+
+``make handoff-eco5`` writes release 1.4.1's views to ``build/handoff_eco5``,
+with the release column reading ``1.4.1 (elastic buffer repair)``, and ``make
+handoff-1250-eco5`` writes release 1.2.1's to ``build/handoff_1250_eco5``.
+The partitions' views come from the new layouts, and each top's LEF, Liberty
+views, netlist, SPEF and SDC are its release's files, with the GDS streamed
+again. Both read-backs pass after their broken cases fail. The product
+partition's ``func`` SDC is release 1.4's, line for line, and its ``shift``
+SDC differs in one thing, the reference pin of the ``even_clk`` port budgets
+(``u_even_buffer.storage[132]$_DFFE_PP_/CLK``, release 1.4:
+``u_even_buffer.storage[66]$_DFFE_PP_/CLK``), which the sign-off's helper
+picks among the registers that the lane inputs now reach. The grade
+partition's SDC of both modes is release 1.2's, line for line. No count of
+the read-back tells release 1.4.1 from 1.4.
+
+
 Status
 ======
 
-Both levels are signed off. The README names the release, the run that signed
-it off and its record in ``runs/``. Release 1.4's levels passed their sign-off
-on the working tree before its release run. Some figures rest on views that are
+Both levels of both products are signed off. The README names the releases,
+the run that signed them off and its record in ``runs/``. The levels of
+releases 1.4.1 and 1.2.1 passed their sign-off on the working tree before
+their release run. Some figures rest on views that are
 estimates. The lag memories (``fakeregfile_128x64``) and ring banks
 (``fakeram7_128x64``) have a typical view only, which serves at every corner
 with twice the cells' derate, and their power is that view's plus the 1.5 mW

@@ -33,9 +33,22 @@ at" column, with an empty ``build/``.
      - Signed off at
      - Release run
      - What it is
-   * - 1.4
+   * - 1.4.1
      - named in its release run
      - the same commit
+     - ``runs/r28_release_1_4_1.rst``
+     - Release 1.4 with each elastic buffer writing a lane word on the edge
+       that carries it, an ECO on release 1.4's routed partition, the
+       1.125 GHz product
+   * - 1.2.1
+     - the commit of release 1.4.1
+     - the same commit
+     - ``runs/r28_release_1_4_1.rst``
+     - Release 1.2 with the same elastic-buffer repair, an ECO on release
+       1.2's routed partition, the 1,250 MHz grade
+   * - 1.4
+     - ``fccea54``
+     - ``fccea54``
      - ``runs/r26_release_1_4.rst``
      - Release 1.3.1 with each ring bank's clock gated by its own chip
        enable, an ECO on release 1.3's routed partition, the 1.125 GHz
@@ -78,9 +91,179 @@ at" column, with an empty ``build/``.
 Each release's figures are given in its section: release 1.0.1's for every
 target, from the run that each row names; release 1.1's for the figures that
 it changed; the 1,250 MHz grade's in release 1.2; release 1.3's beside
-release 1.1's; and those of releases 1.3.1 and 1.4 beside the release before
-each. A status of "met" means the figure is within its limit, and
+release 1.1's; and those of releases 1.3.1, 1.4, 1.4.1 and 1.2.1 beside the
+release before each. A status of "met" means the figure is within its limit, and
 "measured" that the target has no limit.
+
+
+Releases 1.4.1 and 1.2.1
+========================
+
+Releases 1.4.1 (the 1.125 GHz product) and 1.2.1 (the 1,250 MHz grade) are
+releases 1.4 and 1.2 with each elastic buffer writing a lane word into its
+storage on the lane edge that carries it. Up to releases 1.4 and 1.2 the
+buffer registered the word and wrote it one lane edge later, so the word of a
+lane's last edge before its clock stopped was never delivered, and a block
+completed by the marker pair on a burst's last edges was never correlated.
+The lane side's Gray-step assertion also fired in ``shift`` after a power-up
+with idle lane clocks. Both releases are one ECO on their releases' routed
+partitions, and each top is its release's routed top. Software sees no
+change, and ``ID`` reads each release's value. The release commit and the
+figures of the release run are in ``runs/r28_release_1_4_1.rst``. The figures
+below come from the sign-offs recorded in ``runs/r27_elastic_buffer_repair.rst``
+and from the own checks run beside them on the working tree.
+
+What they changed
+-----------------
+
+The RTL change (``eco/elastic_buffer_write.patch``) applies to a copy of
+``rtl/`` after each product's patches: releases 1.1, 1.3.1 and 1.4 for the
+product (``make eco5-rtl``), release 1.1 for the grade (``make
+1250-eco5-rtl``). ``acs_elastic_buffer`` writes ``{lane_marker, lane_valid,
+lane_sample}`` into the storage on a push and loses ``input_word``; the open
+flag that a push needs follows the lane's synchronized reset one edge late,
+and ``write_gray_step`` is off while ``test_mode`` is 1.
+
+One stage (``flow/acs_channel_eco5/``, rules in ``mk/release_1_4_1.mk``)
+serves both products. It checks the start DEF against
+``eco/release_1_4_layouts.sha256`` or ``eco/release_1_2_layouts.sha256``,
+requires the start's netlist to differ from the patched RTL with its twelve
+word registers listed without a partner, then turns the inverter behind each
+word register into a buffer of the same width in its own site, fed from the
+lane input on the register's data pin, and moves each open flag's data pin to
+the lane reset net. The edited netlist is proved equal to the patched RTL, the
+touched nets and the nets whose low wires cross a changed cell are routed with
+every other net held, both modes are timed and were repaired nowhere, and
+fill, antennas, GDS and views follow. No cell is added, removed or moved, 12
+are resized, and 44 nets (product) and 51 nets (grade) differ, each listed by
+the edit or the held route. The word registers stay in their scan chains and
+drive only the next scan input. Each top's stage (``make eco5-top``, ``make
+1250-eco5-top``) checks its release's top DEF by digest and streams its GDS
+again around the new partition.
+
+``signoff/acs_channel_eco5.toml`` and ``signoff/acs_channel_1250_eco5.toml``
+have ``[frozen]`` tables that start from the releases' partitions and keep
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+``clock_tree`` with no exception, and the goals ``cells_added``,
+``cells_removed`` and ``cells_moved`` 0 and ``cells_resized`` at most 12,
+with ``power_mw`` at most 19 on the product's partition.
+``signoff/breezeway_acs_eco5.toml`` and
+``signoff/breezeway_acs_1250_eco5.toml`` keep their releases' top
+configurations, read the new partition views, have no ``[frozen]`` table
+because their DEF is the release's own file, and keep the goals of 120 mW and
+205 mW.
+
+What they hold: the patch, the stage, the difference lists (``make
+eco5-differences``, ``1250-eco5-differences``), the proofs of the edited
+netlists (``eco5-equivalence``, ``1250-eco5-equivalence``), the cells and
+nets that differ (``eco5-changes``, ``1250-eco5-changes``), the own checks of
+releases 1.4 and 1.2 pointed at the new layouts (``own-checks-eco5``,
+``own-checks-1250-eco5``), the two elastic-buffer runs on both products
+before and after the repair (``make eco5-bench``), the lane_stop run on the
+final partition netlists (``make eco5-netlist-bench``), the block-end latency
+(``make eco5-block-end-timing``), the hand-offs (``make handoff-eco5``,
+``handoff-1250-eco5``) and the run records ``r27`` and ``r28``. ``make
+signoff`` signs off these four configurations; ``make signoff-earlier`` signs
+off the ten of the earlier releases, whose layouts ``make signoff`` still
+rebuilds as the ECOs' starts.
+
+Closed: the word of a lane's last edge before a stop is written on its own
+edge and its block is completed and correlated, in the RTL, on the final
+partition netlists of both products and at sign-off of both levels of both
+products in every mode and corner; the shift run from idle lane clocks ends
+with no assertion; and the interface's latency from a block's completing
+marker pair to ``status_block_end`` and to its frame is measured.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 48 8 8
+
+   * - Target
+     - Limit
+     - Measured
+     - Status
+     - Run
+   * - Last lane word before a stop
+     - delivered
+     - lane_stop: the last block's frame header 8,291 core cycles after the
+       lanes' last edges on the repaired RTL and final netlists of both
+       products; on releases 1.4's and 1.2's RTL and netlists no frame
+       within 9,000 cycles
+     - met
+     - checks
+   * - Shift from idle lane clocks
+     - no assertion
+     - none on the repaired RTL of both products from four start states;
+       ``write_gray_step`` fired from each of them on releases 1.4 and 1.2
+     - met
+     - checks
+   * - Completing marker pair to ``status_block_end``; to the frame header
+     - none
+     - 8,216 to 8,231 core cycles in 70 runs of each product; 74 cycles in
+       all 140
+     - measured
+     - r27
+   * - Cells changed
+     - 0 added, removed, moved; at most 12 resized
+     - both products: 0 added, 0 removed, 0 moved, 12 resized (inverters
+       made buffers); 44 and 51 nets rerouted on M2 to M5, no fill changed
+     - met
+     - signoff.csv, r27
+   * - Core clock, setup and hold, all modes and corners
+     - 888.89 ps; grade 800 ps
+     - product partition +20.1 ps, +6.5 ps; product top +23.2 ps, +6.2 ps
+       (as release 1.4); grade partition +15.6 ps, +9.5 ps; grade top +29.4 ps, +8.6 ps (as
+       release 1.2)
+     - met
+     - signoff.csv, r27
+   * - Core clock, flat timing
+     - 888.89 ps; grade 800 ps
+     - product setup +14.8 ps at SS, hold +6.5 ps at FF (as release 1.4);
+       grade +11.7 ps, +8.6 ps (as release 1.2)
+     - met
+     - checks
+   * - Lane clocks, flat setup
+     - 7.2727 ns; grade 6.6667 ns
+     - product +3,318.9 ps at SS, grade +3,004.7 ps; the storage inputs,
+       now fed from the lane inputs, +3,452.5 ps (product) and +2,869.6 ps
+       (grade) at SS in the partition, hold +42.1 ps and +48.5 ps at FF
+     - met
+     - checks, r27
+   * - Power, workload run
+     - 19 mW and 120 mW (product); 205 mW (grade)
+     - product partition 16.92 mW, top 113.24 mW (release 1.4: 16.92,
+       113.23); grade partition 31.41 mW, top 173.46 mW (release 1.2:
+       31.41, 173.45)
+     - met
+     - signoff.csv
+   * - Static IR drop
+     - 1% partition, 2% top
+     - product 0.26% and 1.00% (as release 1.4); grade 0.48% and 1.81% (as
+       release 1.2)
+     - met
+     - r27
+   * - Core insertion and skew, Gray buses, SLVT share, latency
+     - 595 ps; 80 ps, 100 ps; 300 ps, 800 ps; 25%; 7 cycles
+     - product: 513.6 ps SS, block-wide skew 66.2 ps SS, bus spread 25.8 ps
+       and bit delay 147.6 ps, SLVT 4.1% and 0.0%, 6 cycles; grade: 520.7
+       ps, 89.2 ps, 18.7 ps and 173.3 ps, as release 1.2; each as its
+       release before
+     - met
+     - checks
+   * - Bench
+     - all runs
+     - release 1.3.1's bench on release 1.4.1's RTL and netlists 12 of 12,
+       release 1.2's on release 1.2.1's 12 of 12; coverage 100% of lines and
+       branches; partition draws 26 of 30 and 20 of 20, top draws 27 of 30
+       and 19 of 20, in both products
+     - met
+     - sign-off
+
+Open after releases 1.4.1 and 1.2.1: the items marked with them in `Open
+items and known weaknesses`_, beside those of the earlier releases.
 
 
 Release 1.4
@@ -825,11 +1008,40 @@ builds on.
 Open items and known weaknesses
 ===============================
 
-The full list, for the product (release 1.4 and the releases it builds on)
-and for the 1,250 MHz grade.
+The full list, for the product (release 1.4.1 and the releases it builds on)
+and for the 1,250 MHz grade (release 1.2.1 and the releases it builds on).
 
-- Release 1.4: the 1,250 MHz grade stays release 1.2's, and its ring banks
-  take every clock edge, so its partition keeps 31.4 mW and its top 173.5 mW.
+- Releases 1.4.1 and 1.2.1: the twelve word registers of each partition's
+  elastic buffers stay in place and in their scan chains, with no load but
+  the next scan input, because the ECO adds and removes no cell. They take
+  clock power and shift cycles and serve no function. The equivalence and
+  the sign-off's ``equiv`` and ``rtl`` checks pass with them unpaired.
+- Releases 1.4.1 and 1.2.1: the hand-off's read-back does not tell release
+  1.4.1 from 1.4, or 1.2.1 from 1.2, by a count: the changed cells keep their
+  synthesized names, and only their masters and connections differ.
+- Releases 1.4.1 and 1.2.1: the lane_stop and shift_idle_lanes runs stand
+  outside the sign-off's bench, which holds its limit of twelve runs, so the
+  sign-off's gate-level runs and mutant draws do not include them. lane_stop
+  runs on the final partition netlists only in ``make eco5-netlist-bench``,
+  and shift_idle_lanes only on the RTL. The shift run's four seeds were
+  chosen after seed 5 was seen to pass on the unrepaired RTL.
+- Releases 1.4.1 and 1.2.1: that every word from the ninth lane edge after a
+  release is kept rests, after the repair, on the reset_marker run and on the
+  count in the specification. The interface's upper bound of 8,232 core
+  cycles from the completing marker pair to ``status_block_end`` adds one
+  cycle, by reasoning, for a synchronizer stage that resolves late, which no
+  simulation shows (``runs/r27_elastic_buffer_repair.rst``).
+- Releases 1.4.1 and 1.2.1: ``make signoff`` rebuilds every earlier release
+  as the ECOs' starts and checks them by digest, but signs off only the four
+  current levels. The ten earlier configurations were last signed off
+  together in release 1.4's release run (``runs/r26_release_1_4.rst``, commit
+  ``fccea54``), and ``make signoff-earlier`` runs them again.
+- Release 1.2.1: the top's hand-off views other than its GDS, its SDC
+  included, are release 1.2's files, written on the top with release 1.2's
+  partition views.
+- Release 1.4: the 1,250 MHz grade has no ring-bank gates in release 1.2 or
+  1.2.1, and its ring banks take every clock edge, so its partition keeps
+  31.4 mW and its top 173.5 mW.
 - Release 1.4: the ring-bank clock pins arrive 2 to 7 ps later at FF and 8 to
   15 ps later at SS than in release 1.3. Most of it comes from the feed nets,
   which each gate's clock pin loads with 5.75 fF at SS against the buffer's
@@ -1026,16 +1238,15 @@ ci`` is the test command that CI runs (``.ci/run`` calls it).
        through placement with its equivalence, floorplan, latency and scan
        checks, the early sign-off of both levels, for release 1.1 the bench
        on the patched RTL, its synthesis, equivalence, latency and reset
-       checks, for the 1,250 MHz grade the lock, designs and bench, the lock
-       of release 1.3's configurations, whose designs and benches are release
-       1.1's, release 1.3.1's lock, design, bench and mutants on its patched
-       RTL and bench (``ci-eco3``), and release 1.4's lock, design and bench
-       at both levels, the partition's mutants and the two hand-applied
-       enable mutants (``ci-eco4``). The mutant draws in CI are release
-       1.3.1's and release 1.4's partition draw. Every other draw (releases
-       1.0.1, 1.1 and 1.3, the grade and release 1.4's top) runs in ``make
-       signoff`` alone, within the whole sign-off of its configuration, as do
-       the ECO layout stages
+       checks, the lock of release 1.3's configurations, whose designs and
+       benches are release 1.1's, release 1.3.1's lock, design, bench and
+       mutants on its patched RTL and bench (``ci-eco3``), and for releases
+       1.4.1 and 1.2.1 the lock, design and bench of both levels of each, the
+       product partition's mutants, release 1.4's two hand-applied enable
+       mutants and the elastic-buffer runs before and after the repair
+       (``ci-eco5``). The mutant draws in CI are release 1.3.1's and release
+       1.4.1's partition draw. Every other draw runs in the whole sign-off of
+       its configuration, as do the ECO layout stages
    * - ``make model``
      - The two protocol models in Murphi
    * - ``make layout``
@@ -1043,18 +1254,25 @@ ci`` is the test command that CI runs (``.ci/run`` calls it).
    * - ``make signoff``
      - Release 1.0.1's levels with their ECO stages, release 1.1's ECO on the
        top, release 1.3's spare stages on both levels, release 1.3.1's metal
-       change, release 1.4's gated partition and its top, and the 1,250 MHz
-       grade's two levels from a clean checkout to GDS, the releases' chain
-       and the grade's side by side, the hand-offs of all six, then
-       ``signoff run`` on the ten configurations one at a time and the
-       project's own target scripts on every layout, with
-       ``eco4-enable-mutant`` and ``bank-clock-duty``
+       change, release 1.4's gated partition and its top, release 1.4.1's
+       repair on that partition and its top, and the 1,250 MHz grade's two
+       levels with release 1.2.1's repair from a clean checkout to GDS, the
+       releases' chain and the grade's side by side, the hand-offs of all
+       eight, then ``signoff run`` on the four configurations of releases
+       1.4.1 and 1.2.1 one at a time and the project's own target scripts on
+       their layouts (``OWN_CHECKS_CURRENT``), with ``eco4-enable-mutant``,
+       ``bank-clock-duty-eco5``, ``eco5-bench`` and ``eco5-netlist-bench``
        (``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``)
+   * - ``make signoff-earlier``
+     - The same layouts, then ``signoff run`` on the ten configurations of
+       releases 1.0.1 to 1.4 and their own target scripts, as release 1.4's
+       release run did
    * - ``make grade-bench``
      - The grade's testbench: a copy of ``tb/`` in ``build/grade_bench/tb/``
        with ``eco/grade_bench_case_name.patch`` applied, so that the checks
        follow the case's own name and the grade's copies of ``regmap`` and
-       ``skew_range`` run them; ``ci-1250`` and ``make signoff`` make it first
+       ``skew_range`` run them; ``ci-1250``, ``ci-eco5`` and ``make signoff`` make
+       it first
    * - ``make grade-layout``, ``equivalence-1250``
      - The 1,250 MHz grade's two levels to GDS in
        ``build/flow/acs_channel_1250/`` and ``build/flow/breezeway_acs_1250/``,
@@ -1140,6 +1358,35 @@ ci`` is the test command that CI runs (``.ci/run`` calls it).
        workload run on release 1.4's partition netlist, after release 1.3's
        ungated partition and a log over the schedule's rate fail, writing
        under ``build/eco4_sim/``
+   * - ``make eco5-rtl``, ``eco5-synth``, ``eco5-differences``,
+       ``eco5-layout``, ``eco5-equivalence``, ``eco5-changes``, ``eco5-top``,
+       and the same with ``1250-`` in front
+     - Releases 1.4.1 and 1.2.1: the patched RTL copy and its synthesis, the
+       points that differ from the start's netlist, the ECO stage on release
+       1.4's partition (``build/flow/acs_channel_eco5/``) or release 1.2's
+       (``build/flow/acs_channel_1250_eco5/``) with its views, the proof of
+       the edited netlist, the cells and nets that differ, and the top's GDS
+       streamed again (``build/flow/breezeway_acs_eco5/``,
+       ``build/flow/breezeway_acs_1250_eco5/``)
+   * - ``make handoff-eco5``, ``handoff-1250-eco5``
+     - The release 1.4.1 views in ``build/handoff_eco5/`` (release 1.4's
+       hand-off pointed at the new partition and top GDS) and the release
+       1.2.1 views in ``build/handoff_1250_eco5/`` (the new partition's views
+       and SDC, release 1.2's top views and SDC, the new top GDS), each read
+       back with its broken cases
+   * - ``make own-checks-eco5``, ``own-checks-1250-eco5``
+     - The project's own target scripts of releases 1.4 and 1.2 on the new
+       layouts (``OWN_CHECKS_ECO5``, ``OWN_CHECKS_1250_ECO5``), writing under
+       ``build/eco5_checks/`` and ``build/grade_eco5_checks/``; the grade's
+       leave out the floorplan checks and the scan shift of release 1.2's
+       placed databases, which the ECO does not change
+   * - ``make eco5-bench``, ``eco5-netlist-bench``, ``eco5-block-end-timing``,
+       ``bank-clock-duty-eco5``
+     - The lane_stop and shift_idle_lanes runs on both products' RTL before
+       and after the repair (``build/eco5_bench/``); lane_stop with releases
+       1.4's, 1.2's, 1.4.1's and 1.2.1's partition netlists in their tops'
+       RTL; the block-end latency on the repaired RTL; and each bank's clock
+       edges and accesses on release 1.4.1's partition netlist
    * - ``make handoff-1250``
      - The 1,250 MHz grade's views in ``build/handoff_1250/``, both levels
        from the grade's layouts and the SDC from its constraints, read back as

@@ -420,6 +420,76 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r27
+     - before ``e4a15b3``
+     - acs_channel_1250_eco5
+     - elastic-buffer edit, stopped on an ``INVx8`` with no plain buffer of its width
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,377 die
+   * - r27
+     - ``e4a15b3``
+     - acs_channel_eco5
+     - elastic-buffer edit, held route, GDS and views
+     - +14.8 (func, stage's extraction)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 11,377 die
+   * - r27
+     - ``e4a15b3``
+     - acs_channel_1250_eco5
+     - elastic-buffer edit, held route, GDS and views
+     - +11.7 (func, stage's extraction)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 11,377 die
+   * - r27
+     - ``e4a15b3``
+     - acs_channel_eco5
+     - sign-off with ``--record``
+     - +20.1 (all modes and corners)
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 11,377 die
+   * - r27
+     - ``e4a15b3``
+     - breezeway_acs_eco5
+     - release 1.3.1's top with the repaired partitions, GDS and sign-off with ``--record``
+     - +23.2 (all modes and corners)
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 97,804 die
+   * - r27
+     - ``e4a15b3``
+     - acs_channel_1250_eco5
+     - sign-off with ``--record``
+     - +15.6 (all modes and corners)
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 11,377 die
+   * - r27
+     - ``e4a15b3``
+     - breezeway_acs_1250_eco5
+     - release 1.2's top with the repaired partitions, GDS and sign-off with ``--record``
+     - +29.4 (all modes and corners)
+     - 0
+     - +8.6
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -486,3 +556,8 @@ Records
 - ``r26_release_1_4.rst``: release 1.4, the release run that rebuilt releases
   1.0.1, 1.1, 1.2, 1.3 and 1.3.1 and the ring-bank gates and signed off all
   ten configurations, with release 1.3.1 against release 1.4.
+- ``r27_elastic_buffer_repair.rst``: the elastic-buffer repair of releases
+  1.4.1 and 1.2.1 on both products' partitions, the bench runs before and
+  after it, the points that differ, the edit, the held route, the changed
+  inputs' timing, the block-end latency and the sign-off of all four levels
+  with ``--record``.

@@ -27,6 +27,20 @@ acs_channel_1250,setup_slack_ns,0.015556
 acs_channel_1250,synth_cells,24804
 acs_channel_1250,timed_endpoints,25347
 acs_channel_1250,wire_length_um,131414
+acs_channel_1250_eco5,bench_block_cycles,8192
+acs_channel_1250_eco5,cell_area_um2,4414.46
+acs_channel_1250_eco5,core_area_um2,10916.7
+acs_channel_1250_eco5,die_area_um2,11376.8
+acs_channel_1250_eco5,excepted_endpoints,194
+acs_channel_1250_eco5,exceptions,23
+acs_channel_1250_eco5,hold_slack_ns,0.009547
+acs_channel_1250_eco5,max_delays_ns,0.8
+acs_channel_1250_eco5,period_ns,0.8
+acs_channel_1250_eco5,power_mw,31.4082
+acs_channel_1250_eco5,setup_slack_ns,0.015556
+acs_channel_1250_eco5,synth_cells,24990
+acs_channel_1250_eco5,timed_endpoints,25345
+acs_channel_1250_eco5,wire_length_um,131417
 acs_channel_eco2,bench_block_cycles,8192
 acs_channel_eco2,cell_area_um2,4414.3
 acs_channel_eco2,core_area_um2,10916.7
@@ -55,6 +69,20 @@ acs_channel_eco4,setup_slack_ns,0.020058
 acs_channel_eco4,synth_cells,24851
 acs_channel_eco4,timed_endpoints,25355
 acs_channel_eco4,wire_length_um,129362
+acs_channel_eco5,bench_block_cycles,8192
+acs_channel_eco5,cell_area_um2,4415.82
+acs_channel_eco5,core_area_um2,10916.7
+acs_channel_eco5,die_area_um2,11376.8
+acs_channel_eco5,excepted_endpoints,194
+acs_channel_eco5,exceptions,23
+acs_channel_eco5,hold_slack_ns,0.006502
+acs_channel_eco5,max_delays_ns,0.8
+acs_channel_eco5,period_ns,0.88889
+acs_channel_eco5,power_mw,16.9174
+acs_channel_eco5,setup_slack_ns,0.020058
+acs_channel_eco5,synth_cells,24969
+acs_channel_eco5,timed_endpoints,25353
+acs_channel_eco5,wire_length_um,129373
 breezeway_acs,bench_block_cycles,8192
 breezeway_acs,cell_area_um2,2499.96
 breezeway_acs,core_area_um2,95996.2
@@ -83,6 +111,20 @@ breezeway_acs_1250,setup_slack_ns,0.029355
 breezeway_acs_1250,synth_cells,9996
 breezeway_acs_1250,timed_endpoints,10612
 breezeway_acs_1250,wire_length_um,318018
+breezeway_acs_1250_eco5,bench_block_cycles,8192
+breezeway_acs_1250_eco5,cell_area_um2,2486.94
+breezeway_acs_1250_eco5,core_area_um2,95996.2
+breezeway_acs_1250_eco5,die_area_um2,97804.1
+breezeway_acs_1250_eco5,excepted_endpoints,362
+breezeway_acs_1250_eco5,exceptions,38
+breezeway_acs_1250_eco5,hold_slack_ns,0.008552
+breezeway_acs_1250_eco5,max_delays_ns,0.8
+breezeway_acs_1250_eco5,period_ns,0.8
+breezeway_acs_1250_eco5,power_mw,173.464
+breezeway_acs_1250_eco5,setup_slack_ns,0.029355
+breezeway_acs_1250_eco5,synth_cells,9996
+breezeway_acs_1250_eco5,timed_endpoints,10612
+breezeway_acs_1250_eco5,wire_length_um,318018
 breezeway_acs_eco1,bench_block_cycles,8192
 breezeway_acs_eco1,cell_area_um2,2522.35
 breezeway_acs_eco1,core_area_um2,95996.2
@@ -139,3 +181,17 @@ breezeway_acs_eco4,setup_slack_ns,0.023249
 breezeway_acs_eco4,synth_cells,9993
 breezeway_acs_eco4,timed_endpoints,10612
 breezeway_acs_eco4,wire_length_um,310475
+breezeway_acs_eco5,bench_block_cycles,8192
+breezeway_acs_eco5,cell_area_um2,2566.85
+breezeway_acs_eco5,core_area_um2,95996.2
+breezeway_acs_eco5,die_area_um2,97804.1
+breezeway_acs_eco5,excepted_endpoints,362
+breezeway_acs_eco5,exceptions,38
+breezeway_acs_eco5,hold_slack_ns,0.006231
+breezeway_acs_eco5,max_delays_ns,0.8
+breezeway_acs_eco5,period_ns,0.88889
+breezeway_acs_eco5,power_mw,113.244
+breezeway_acs_eco5,setup_slack_ns,0.023249
+breezeway_acs_eco5,synth_cells,9993
+breezeway_acs_eco5,timed_endpoints,10612
+breezeway_acs_eco5,wire_length_um,310475
