@@ -490,6 +490,46 @@ that decided something are beside this file.
      - n/a
      - 0
      - 97,804 die
+   * - r28
+     - ``ab94127``
+     - acs_channel_eco5
+     - elastic-buffer repair rebuilt, GDS and sign-off (release 1.4.1)
+     - +20.1 (all modes and corners)
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 11,377 die
+   * - r28
+     - ``ab94127``
+     - breezeway_acs_eco5
+     - release 1.3.1's top with the repaired partitions rebuilt, GDS and sign-off (release 1.4.1)
+     - +23.2 (all modes and corners)
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 97,804 die
+   * - r28
+     - ``ab94127``
+     - acs_channel_1250_eco5
+     - elastic-buffer repair rebuilt, GDS and sign-off (release 1.2.1)
+     - +15.6 (all modes and corners)
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 11,377 die
+   * - r28
+     - ``ab94127``
+     - breezeway_acs_1250_eco5
+     - release 1.2's top with the repaired partitions rebuilt, GDS and sign-off (release 1.2.1)
+     - +29.4 (all modes and corners)
+     - 0
+     - +8.6
+     - n/a
+     - 0
+     - 97,804 die
 
 Records
 -------
@@ -561,3 +601,6 @@ Records
   after it, the points that differ, the edit, the held route, the changed
   inputs' timing, the block-end latency and the sign-off of all four levels
   with ``--record``.
+- ``r28_release_1_4_1.rst``: releases 1.4.1 and 1.2.1, the release run that
+  rebuilt every earlier release and both repairs and signed off their four
+  levels, with the own checks and the CI rehearsal.
